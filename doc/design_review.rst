@@ -6,8 +6,11 @@ it and were given only the requirements and the plan. They worked concrete
 cases through it by reading and arithmetic, and nothing was simulated or laid
 out. A second review of the same kind, also before design work, took the plan
 as fixed after the first. Each of its findings (DR-13 to DR-18) held for that
-plan. The plan was fixed for each finding. Runs of the testbench are named by
-their plusarg.
+plan. The plan was fixed for each finding. DR-19 to DR-22 came later, from
+the lane's route and from the review of the direct fill bus against the
+routed lane and the tile's global route (run records "Lane clock tree and
+routing" and "Review of the direct fill bus"). Runs of the testbench are
+named by their plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -187,3 +190,56 @@ their plusarg.
        0's fill slots, and a cursor never points to node 0.
      - ``+test=miss`` (a tree with a moved root in which node 0 is an inner
        child)
+   * - DR-19
+     - The band above the memories was over capacity and the lane's detailed
+       route did not close. The fill bus took 565 of the band's about 1,560
+       M4 tracks twice, once entering at the inner edge (``fill_in``) and
+       once leaving the outer edge (``fill_out``).
+     - serious
+     - The top's fill register drives ``fill_in`` of all four lanes.
+       ``fill_out``, the lane's second fill register and its clock gate are
+       removed, and the outer lanes' fill wires cross the inner lane on M6
+       with their other signals. Every bank now writes a beat two cycles
+       after it is loaded, and the outer banks' extra cycle of DR-3 is gone.
+     - lane route, run record "Lane clock tree and routing" (not yet run
+       with the change). ``+test=miss``, ``+test=interleave``,
+       ``+test=errors`` and ``+test=workload`` at lane and tile level passed
+       after the change, with the tile testbench at 16 of 16 items, 288
+       batch cycles, 11 step cycles and 286 hot-leaf cycles.
+   * - DR-20
+     - With the lane's fill pins packed into 46 um of its inner edge, the 565
+       fill wires of ``u_lane0`` could not cross ``u_lane1`` on M6 at their
+       height. Of the 713 M6 tracks that the tile's global route counts
+       there, 350 were already in use, which left 363.
+     - serious
+     - The lane's fill pins are interleaved evenly with its dispatch and
+       result pins over the whole edge of the band, from the band's lower
+       edge plus the macro halo to the top of the lane. The fill wires then
+       spread over about 74 um.
+     - global route of the tile with the new lane pins, run record "Tile
+       clock tree and routing" (not done yet). Until then the fit is to be
+       confirmed.
+   * - DR-21
+     - With ``SEPARATORS_PER_PASS`` below 15, a step granted to bank 0 in
+       cycle 100 reads its SRAMs at the ends of cycles 102 and 103. A beat
+       for bank 0 loaded at the end of cycle 101 is written at the end of
+       cycle 103 on the direct bus, at the same edge as the second pass. The
+       tracker held back beats only for the inner banks.
+     - moderate
+     - The tracker holds back a beat for any bank whose step is in its second
+       pass, and a root beat while any bank's step is. The built design is
+       one-pass.
+     - no run recorded yet, because the testbench runs after the change
+       were made on the one-pass build. On a two-pass build the assertion
+       that no SRAM reads and writes in one cycle would catch the clash in
+       ``+test=miss``.
+   * - DR-22
+     - The plan gave every crossing at most about 300 um of wire, but the
+       top's fill register is about 470 um from the fill pins of
+       ``u_lane3``.
+     - minor
+     - The plan gives the fill bus its own figure. With repeaters and
+       clock-to-output the path takes about 435 ps of the 730 ps left outside
+       the lane, so the fill pins keep the lane's ordinary budget.
+     - timing of the routed tile, run record "Tile clock tree and routing"
+       (not done yet with the change)

@@ -149,11 +149,7 @@ Widths of the packed words come from ``btl_pkg``.
    * - ``fill_in_*``
      - in
      - see below
-     - fill bus, on the inner edge
-   * - ``fill_out_*``
-     - out
-     - see below
-     - the same fill bus one cycle later, on the outer edge
+     - fill bus from the top's fill register
    * - ``fill_free``
      - out
      - 5
@@ -161,7 +157,7 @@ Widths of the packed words come from ``btl_pkg``.
        being filled, nor kept for a duplicate fetch whose beats are being
        dropped
 
-Fill bus fields (``fill_in_`` and ``fill_out_`` prefixes):
+Fill bus fields (``fill_in_`` prefix):
 
 .. list-table::
    :header-rows: 1
@@ -268,16 +264,22 @@ Flow control
 Fill scheduling
 ---------------
 
-The top's fill register feeds ``fill_in_*`` of ``u_lane1`` and ``u_lane2``.
-Their ``fill_out_*`` feed ``fill_in_*`` of ``u_lane0`` and ``u_lane3``. A beat
-written into the top's fill register at the end of cycle f is written into
-the SRAMs of an inner lane at the edge that ends cycle f + 2, and of an outer
-lane at the end of cycle f + 3. A step granted in cycle g uses the SRAMs at
-the end of g + 2. The top therefore grants no step to an inner bank in cycle
-f, and none to an outer bank in cycle f + 1, when cycle f loads a beat for
-that bank (every bank for kind 1). A flush takes no SRAM cycle.
+The top's fill register feeds ``fill_in_*`` of all four lanes. A beat
+written into it at the end of cycle f is written into the SRAMs of every bank
+at the edge that ends cycle f + 2. A step granted in cycle g uses the SRAMs
+at the end of g + 2. The top therefore grants no step to bank j in cycle f
+when cycle f loads a beat for that bank (every bank for kind 1). A flush
+takes no SRAM cycle.
+
+With ``SEPARATORS_PER_PASS`` below 15, a step granted in cycle g reads its
+bank again at the end of g + 3, the edge at which a beat loaded in g + 1
+would be written. The tracker therefore loads no beat for bank j in the
+cycle after a grant to bank j, while that step is in its second pass, and no
+beat of kind 1 in the cycle after a grant to any bank.
 
 The top sends the first beat of a kind 0 fetch to bank j only when that bank
 has a free fill slot, counting ``fill_free[j]`` less the first beats sent to
-bank j in the last cycles that the count does not yet show. A fetch whose
-node is already present takes no slot, but is counted all the same.
+bank j in the last ten cycles. A first beat shows in its lane's
+``fill_free``, as the tracker registers it, five cycles after it is sent, so
+the window has a margin of five cycles. A fetch whose node is already
+present takes no slot, but is counted all the same.

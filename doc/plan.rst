@@ -234,6 +234,16 @@ takes no bank cycle while it waits, so the steps that release the holds keep
 running. A fill beat that has its slot takes its bank's SRAM cycle ahead of
 steps.
 
+The top's fill register drives the fill bus of all four lanes, and every bank
+writes a beat two cycles after the register is loaded. That is the same delay
+as from a step's grant to its SRAM access, so the step crossbar keeps bank j
+free only in the cycle in which the tracker loads a beat for bank j (every
+bank for a root beat). A two-pass step reads its bank once more a cycle
+later. In a two-pass build the tracker therefore holds back a beat for any
+bank whose step is in its second pass, and a root beat while any bank's step
+is. The cycle numbers are in "Lane partition boundary", section "Fill
+scheduling".
+
 The preload reads the root and nodes 1 to ``PINNED`` through the same
 entries, with the root written into slot 0 of all banks. It first flushes
 all fill slots and clears the tree-valid flag, and sets the flag at the end
@@ -350,12 +360,20 @@ therefore select between precomputed compares rather than feed the carry
 chain.
 
 The lane's signal pins are on M4 at its inner edge, 1,550 of them on about
-3,460 tracks. The exception is ``fill_out_*`` on the outer edge. The top's
-fill register feeds the inner lanes, which register the bus and pass it out
-of their outer edge to the outer lanes, so no fill wire crosses a lane. The
-outer lanes' ``fill_out_*`` are left open. The other 985 signals of
-``u_lane0`` and ``u_lane3`` cross the inner lane on M6, which has about 2,600
-tracks over a lane less those of the power straps.
+3,460 tracks. The pins beside the memories carry steps, replies, misses,
+wakes, configuration and scan. Along the band the 565 fill pins are
+interleaved evenly with the dispatch and result pins, from the band's lower
+edge plus the macro halo up to the top of the lane, which spreads the fill
+pins over about 74 um.
+
+The top's fill register drives ``fill_in_*`` of all four lanes. The signals
+of ``u_lane0`` and ``u_lane3``, now including their 565 fill wires, cross the
+inner lane on the tile's M6. That is about 1,550 wires on about 2,600 M6
+tracks over a lane, less those under the M6 straps (0.288 um wide every
+10.8 um). The crossing is tightest at the height of the fill pins. Packed
+into 46 um there, the fill wires alone would have needed 565 of about 714
+tracks, which is why they are spread along the band. Whether the spread
+crossing fits is to be confirmed by the tile's global route.
 
 In the top region the ten regfiles lie along the north edge next to the
 query and result pins. The crossbars lie in the middle, and the tracker and
@@ -366,24 +384,26 @@ Timing budgets
 --------------
 
 Each signal between a lane and the top passes a flop at the lane's pin, and
-the crossbars register once in the top. A crossing is then one cycle with at
-most about 300 um of wire (from ``u_lane0``'s inner edge across ``u_lane1``
-and the channel to the middle of the top region) plus one crossbar stage. The
-lane's constraints give each port 80% of the period outside the lane, which
-leaves the lane 200 ps for clock-to-output or setup near its pin.
-
-The fill bus is the exception. Its flops sit between ``fill_in`` on the
-lane's inner edge and ``fill_out`` on its outer edge, 167 um apart, and 200 ps
-cannot cover both sides. ``fill_out`` only feeds the next lane's ``fill_in``
-across a channel of at most 12 um, and that input keeps the 800 ps budget, so
-``fill_out`` gets 500 ps outside the lane. The whole path is then at most
-500 ps in the driving lane, the channel, and 200 ps in the receiving lane.
+the crossbars register once in the top. A crossing through a crossbar is
+then one cycle with at most about 300 um of wire (from ``u_lane0``'s inner
+edge across ``u_lane1`` and the channel to the middle of the top region) plus
+one crossbar stage. The lane's constraints give each port 80% of the period
+outside the lane, which leaves the lane 200 ps for clock-to-output or setup
+near its pin.
 
 On M6 the kit's wire model gives about 12 ohm and 0.18 fF per um. With a
 ``BUFx4`` repeater every 100 um, each segment costs about 80 ps at SS, so
 300 um take about 250 ps. Out of the 800 ps outside the lane, the uncertainty
 (30 ps) and the 5% derate (40 ps) leave the top about 480 ps for the
 crossbar's grant, mux and register setup.
+
+The fill bus has no crossbar stage but the longest wire. The top's fill
+register is placed at tile x 379 to 484 um and y 14 to 115 um, and its worst
+wire runs about 337 um across to the fill pins of ``u_lane3`` and 130 um up,
+about 470 um in all. With repeaters that takes about 375 ps. Together with
+about 60 ps of clock-to-output, the path uses about 435 ps of the 730 ps left
+outside the lane after uncertainty and derate. The fill pins keep the lane's
+ordinary budget and need no exception.
 
 Each stage inside a lane or the top must fit 1.0 ns less the uncertainty at
 SS. The tightest is the bank's SRAM read and compare cycle, at about 700 ps.

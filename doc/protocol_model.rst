@@ -123,24 +123,25 @@ to its next event.
      - lookup + 2
    * - last beat taken from R, hold latched, entry freed, wake sent
      - f
-   * - fill beat written in an inner bank (outer bank)
-     - f + 2 (f + 3)
+   * - fill beat written in the bank
+     - f + 2
    * - wake matched against parked contexts, ready set
      - f + 2
 
-The top grants no step to the bank in a cycle whose SRAM edge belongs to a
-fill beat. It lets a first beat through only while the registered
-``fill_free`` less the first beats of the last three cycles (four for an
-outer bank) is above zero. Tag table updates take effect at the SRAM edge of
-the beat, so a step sees a victim as invalid from the cycle after its first
-beat is written. The AXI slave and the bank grant can wait any number of
-cycles, which stands for other lanes and other fetches.
+The fill delay of two cycles holds for every bank, since the top's fill
+register drives the fill bus of all four lanes. The top grants no step to
+the bank in a cycle whose SRAM edge belongs to a fill beat. It lets a first
+beat through only while the registered ``fill_free`` less the first beats of
+the last three cycles is above zero. Tag table updates take effect at the
+SRAM edge of the beat, so a step sees a victim as invalid from the cycle
+after its first beat is written. The AXI slave and the bank grant can wait
+any number of cycles, which stands for other lanes and other fetches.
 
 With these numbers a miss whose tag check falls between f - 6 and f + 1 is
 looked up after the entry closed, so it claims a new entry. Its first beat
 then finds the node present and is dropped (the cover in the pipeline model
 is hit 1,584 times). A woken step is checked at f + 8 at the earliest, well
-after the last beat is written at f + 3.
+after the last beat is written at f + 2.
 
 Rules decided while writing the models
 --------------------------------------
@@ -182,17 +183,18 @@ Results
      - 2 lanes, 2 contexts, 2 entries, 2 slots, 3 nodes, 3 beats
      - 4,676,341
      - 72 s
-   * - pipeline model, inner bank
+   * - pipeline model
      - 2 lanes, 2 contexts, 2 entries, 2 slots, 2 nodes, 3 beats
      - 270,506
      - 38 s
-   * - pipeline model, outer bank (by hand, two threads)
-     - as above, fill delay 3
-     - 632,826
-     - 102 s
 
 Most of each run is the liveness check. Both models pass every check and hit
 every cover.
+
+While the outer lanes still took the fill bus from the inner lanes, their
+banks wrote a beat one cycle later, and the pipeline model was also run once
+by hand with a fill delay of three (632,826 states, passed). With one fill
+delay for every bank, that run no longer applies.
 
 ``make model-faults`` breaks one rule at a time in a copy of a model and
 requires the run to fail with the expected error. Each of these runs fails
@@ -248,9 +250,6 @@ What the models leave out
   the two-pass compare. Their effect on the protocol is only delay, which the
   models already allow at the grant.
 - Resets in mid-traffic.
-- The outer banks in ``make model``. The pipeline model with a fill delay of
-  three cycles was run once by hand and passed, with the duplicate cover hit
-  2,592 times.
 - Stalls on a full bank at the pipeline size, because two contexts cannot
   fill two slots and still wait for a third.
 

@@ -4,8 +4,8 @@
 // sends the step out to the bank that holds the node, while its own bank
 // serves steps from all four lanes. Replies come back to the context store,
 // which either issues the next step, asks the tracker for a missing node or
-// retires the query. Every port has its own flop, and the fill bus passes
-// through the lane on one register, the same flops that feed the bank.
+// retires the query. Every port has its own flop. The fill bus comes from the
+// top into every lane, so all four banks write a beat on the same cycle.
 module btl_lane
   import btl_pkg::*;
 (
@@ -80,15 +80,6 @@ module btl_lane
   input  logic [31:0] fill_in_node,
   input  logic [8:0] fill_in_hold,
   input  logic [BEAT_BITS-1:0] fill_in_data,
-  output logic fill_out_valid,
-  output logic [1:0] fill_out_kind,
-  output logic [1:0] fill_out_bank,
-  output logic [3:0] fill_out_entry,
-  output logic [1:0] fill_out_beat,
-  output logic fill_out_error,
-  output logic [31:0] fill_out_node,
-  output logic [8:0] fill_out_hold,
-  output logic [BEAT_BITS-1:0] fill_out_data,
   output logic [4:0] fill_free
 );
 
@@ -142,7 +133,6 @@ module btl_lane
     wake_entry_q <= wake_entry;
     wake_error_q <= wake_error;
     result_credit_q <= result_credit;
-    fill_out_valid <= fill_in_valid;
     fill_valid_q <= fill_in_valid;
   end
 
@@ -151,7 +141,6 @@ module btl_lane
   logic bank_clk;
   logic reply_clk;
   logic fill_clk;
-  logic fill_out_clk;
   logic [Q_LOWER_BOUND:0] disp_query_q;
   logic [1:0] bank_lane_q;
   logic [STEP_W-1:0] bank_data_q;
@@ -198,8 +187,6 @@ module btl_lane
     reply_data_q <= reply_data;
   end
 
-  // The bank gets its own copy of the fill flops, so the outer-edge outputs
-  // drive only their pins and not the six node memories as well.
   always_ff @(posedge fill_clk) begin
     fill_kind_q <= fill_in_kind;
     fill_bank_q <= fill_in_bank;
@@ -209,26 +196,6 @@ module btl_lane
     fill_node_q <= fill_in_node;
     fill_hold_q <= fill_in_hold;
     fill_data_q <= fill_in_data;
-  end
-
-  // The outer-edge copy has its own clock gate, since one gate for both copies
-  // drove over a thousand flops from one spot.
-  btl_clock_gate u_fill_out_gate (
-    .clk      (clk),
-    .enable   (fill_in_valid),
-    .scan_en  (scan_en),
-    .gated_clk(fill_out_clk)
-  );
-
-  always_ff @(posedge fill_out_clk) begin
-    fill_out_kind <= fill_in_kind;
-    fill_out_bank <= fill_in_bank;
-    fill_out_entry <= fill_in_entry;
-    fill_out_beat <= fill_in_beat;
-    fill_out_error <= fill_in_error;
-    fill_out_node <= fill_in_node;
-    fill_out_hold <= fill_in_hold;
-    fill_out_data <= fill_in_data;
   end
 
   // reply decode

@@ -50,8 +50,6 @@ module btl_step_xbar
   logic [LANES-1:0][LANES-1:0] arriving;
 
   // bank availability
-  logic outer_fill_0_q;
-  logic outer_fill_3_q;
   logic [LANES-1:0] blocked;
   logic [LANES-1:0] available;
 
@@ -69,25 +67,12 @@ module btl_step_xbar
   logic [LANES-1:0] lane_granted;
   logic [LANES-1:0] bank_granted;
 
-  // Fill beats reach the SRAMs of the inner banks (1 and 2) one cycle before
-  // those of the outer banks (0 and 3), which sit one fill register further out.
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      outer_fill_0_q <= 1'b0;
-      outer_fill_3_q <= 1'b0;
-    end else begin
-      outer_fill_0_q <= fill_load[0];
-      outer_fill_3_q <= fill_load[3];
-    end
-  end
-
   if (PASSES == 2) begin : g_two_pass
     logic [LANES-1:0] granted_q;
 
-    // A two-pass step reads its bank again one cycle later, so an outer bank
-    // is also held off in the fill's own cycle. The tracker holds back a beat
-    // for an inner bank whose step is in its second pass.
-    assign blocked = {outer_fill_3_q | fill_load[3], fill_load[2], fill_load[1], outer_fill_0_q | fill_load[0]};
+    // A two-pass step reads its bank again one cycle later, so the tracker
+    // holds back a beat for a bank whose step is in its second pass.
+    assign blocked = fill_load;
     assign second_pass = granted_q;
 
     always_ff @(posedge clk) begin
@@ -100,7 +85,7 @@ module btl_step_xbar
 
     assign available = ~blocked & ~granted_q;
   end else begin : g_one_pass
-    assign blocked = {outer_fill_3_q, fill_load[2], fill_load[1], outer_fill_0_q};
+    assign blocked = fill_load;
     assign second_pass = '0;
     assign available = ~blocked;
   end

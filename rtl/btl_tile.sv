@@ -116,7 +116,7 @@ module btl_tile
   logic [LANES-1:0] fill_load;
   logic [LANES-1:0] second_pass;
 
-  // fill bus: top register, then the inner lanes' outputs
+  // fill bus, from one top register to every lane
   logic top_fill_valid;
   logic [1:0] top_fill_kind;
   logic [1:0] top_fill_bank;
@@ -127,25 +127,6 @@ module btl_tile
   logic [8:0] top_fill_hold;
   logic [BEAT_BITS-1:0] top_fill_data;
 
-  logic lane1_fill_valid;
-  logic [1:0] lane1_fill_kind;
-  logic [1:0] lane1_fill_bank;
-  logic [3:0] lane1_fill_entry;
-  logic [1:0] lane1_fill_beat;
-  logic lane1_fill_error;
-  logic [31:0] lane1_fill_node;
-  logic [8:0] lane1_fill_hold;
-  logic [BEAT_BITS-1:0] lane1_fill_data;
-
-  logic lane2_fill_valid;
-  logic [1:0] lane2_fill_kind;
-  logic [1:0] lane2_fill_bank;
-  logic [3:0] lane2_fill_entry;
-  logic [1:0] lane2_fill_beat;
-  logic lane2_fill_error;
-  logic [31:0] lane2_fill_node;
-  logic [8:0] lane2_fill_hold;
-  logic [BEAT_BITS-1:0] lane2_fill_data;
 
   // configuration
   logic [31:0] tree_base_page;
@@ -388,24 +369,15 @@ module btl_tile
     .result_valid     (lane_result_valid[0]),
     .result_data      (lane_result_data[0]),
     .result_credit    (result_credit[0]),
-    .fill_in_valid    (lane1_fill_valid),
-    .fill_in_kind     (lane1_fill_kind),
-    .fill_in_bank     (lane1_fill_bank),
-    .fill_in_entry    (lane1_fill_entry),
-    .fill_in_beat     (lane1_fill_beat),
-    .fill_in_error    (lane1_fill_error),
-    .fill_in_node     (lane1_fill_node),
-    .fill_in_hold     (lane1_fill_hold),
-    .fill_in_data     (lane1_fill_data),
-    .fill_out_valid   (),
-    .fill_out_kind    (),
-    .fill_out_bank    (),
-    .fill_out_entry   (),
-    .fill_out_beat    (),
-    .fill_out_error   (),
-    .fill_out_node    (),
-    .fill_out_hold    (),
-    .fill_out_data    (),
+    .fill_in_valid    (top_fill_valid),
+    .fill_in_kind     (top_fill_kind),
+    .fill_in_bank     (top_fill_bank),
+    .fill_in_entry    (top_fill_entry),
+    .fill_in_beat     (top_fill_beat),
+    .fill_in_error    (top_fill_error),
+    .fill_in_node     (top_fill_node),
+    .fill_in_hold     (top_fill_hold),
+    .fill_in_data     (top_fill_data),
     .fill_free        (fill_free[0])
   );
   /* verilator lint_on PINCONNECTEMPTY */
@@ -458,15 +430,6 @@ module btl_tile
     .fill_in_node     (top_fill_node),
     .fill_in_hold     (top_fill_hold),
     .fill_in_data     (top_fill_data),
-    .fill_out_valid   (lane1_fill_valid),
-    .fill_out_kind    (lane1_fill_kind),
-    .fill_out_bank    (lane1_fill_bank),
-    .fill_out_entry   (lane1_fill_entry),
-    .fill_out_beat    (lane1_fill_beat),
-    .fill_out_error   (lane1_fill_error),
-    .fill_out_node    (lane1_fill_node),
-    .fill_out_hold    (lane1_fill_hold),
-    .fill_out_data    (lane1_fill_data),
     .fill_free        (fill_free[1])
   );
 
@@ -518,15 +481,6 @@ module btl_tile
     .fill_in_node     (top_fill_node),
     .fill_in_hold     (top_fill_hold),
     .fill_in_data     (top_fill_data),
-    .fill_out_valid   (lane2_fill_valid),
-    .fill_out_kind    (lane2_fill_kind),
-    .fill_out_bank    (lane2_fill_bank),
-    .fill_out_entry   (lane2_fill_entry),
-    .fill_out_beat    (lane2_fill_beat),
-    .fill_out_error   (lane2_fill_error),
-    .fill_out_node    (lane2_fill_node),
-    .fill_out_hold    (lane2_fill_hold),
-    .fill_out_data    (lane2_fill_data),
     .fill_free        (fill_free[2])
   );
 
@@ -570,24 +524,15 @@ module btl_tile
     .result_valid     (lane_result_valid[3]),
     .result_data      (lane_result_data[3]),
     .result_credit    (result_credit[3]),
-    .fill_in_valid    (lane2_fill_valid),
-    .fill_in_kind     (lane2_fill_kind),
-    .fill_in_bank     (lane2_fill_bank),
-    .fill_in_entry    (lane2_fill_entry),
-    .fill_in_beat     (lane2_fill_beat),
-    .fill_in_error    (lane2_fill_error),
-    .fill_in_node     (lane2_fill_node),
-    .fill_in_hold     (lane2_fill_hold),
-    .fill_in_data     (lane2_fill_data),
-    .fill_out_valid   (),
-    .fill_out_kind    (),
-    .fill_out_bank    (),
-    .fill_out_entry   (),
-    .fill_out_beat    (),
-    .fill_out_error   (),
-    .fill_out_node    (),
-    .fill_out_hold    (),
-    .fill_out_data    (),
+    .fill_in_valid    (top_fill_valid),
+    .fill_in_kind     (top_fill_kind),
+    .fill_in_bank     (top_fill_bank),
+    .fill_in_entry    (top_fill_entry),
+    .fill_in_beat     (top_fill_beat),
+    .fill_in_error    (top_fill_error),
+    .fill_in_node     (top_fill_node),
+    .fill_in_hold     (top_fill_hold),
+    .fill_in_data     (top_fill_data),
     .fill_free        (fill_free[3])
   );
   /* verilator lint_on PINCONNECTEMPTY */

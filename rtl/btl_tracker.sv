@@ -70,7 +70,7 @@ module btl_tracker
     end
   end
 
-  // A first beat shows in an outer lane's fill_free, as registered here, six
+  // A first beat shows in its lane's fill_free, as registered here, five
   // cycles after it is sent. We count it against its bank for ten.
   localparam int FILL_FREE_WINDOW = 10;
 
@@ -330,11 +330,10 @@ module btl_tracker
 
   // The beat's kind and bank are looked up on arrival, so that the go
   // decision, which also blocks the step crossbar, starts from flops.
-  logic inner_bank_busy;
+  logic bank_busy;
 
-  assign inner_bank_busy = (r_kind_q == FILL_ROOT) ? (second_pass[1] | second_pass[2])
-                                                   : (second_pass[r_bank_q] & (r_bank_q[0] ^ r_bank_q[1]));
-  assign r_go = r_valid_q & (~r_takes_slot_q | slot_ok_q[r_bank_q]) & ~inner_bank_busy;
+  assign bank_busy = (r_kind_q == FILL_ROOT) ? (|second_pass) : second_pass[r_bank_q];
+  assign r_go = r_valid_q & (~r_takes_slot_q | slot_ok_q[r_bank_q]) & ~bank_busy;
   assign axi_rready = ~r_valid_q | r_go;
   assign r_accept = axi_rvalid & axi_rready;
 
@@ -469,7 +468,7 @@ module btl_tracker
 
   // wake and release
   // The wake leaves one cycle after the third beat. By the time a woken step
-  // reaches a bank, the beat has long been written in the outer lanes too.
+  // reaches a bank, the beat has long been written.
   logic wake_valid_q;
   logic [3:0] wake_entry_q;
   logic wake_error_q;

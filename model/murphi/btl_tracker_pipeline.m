@@ -7,7 +7,7 @@ const
   NODES: 2;
   BEATS: 3;
 
-  -- Inner bank. The outer banks use 3.
+  -- Fill register to SRAM write, every bank
   FILL_DELAY: 2;
 
   READY_TO_QUEUE: 3;
