@@ -40,12 +40,16 @@
       "rtl/btl_tracker.sv",
       "rtl/btl_csr.sv",
       "rtl/btl_cfg_port.sv",
-      "rtl/btl_tile.sv",
+      "tb/btl_lane_monitor.sv",
+      "tb/btl_tile_shell.sv",
       "tb/btl_axi_memory.sv",
       "tb/btl_cfg_host.sv",
       "tb/btl_tile_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "LANE_MONITORS"
+    ],
     "data": [
       "tests/cases"
     ],

@@ -25,6 +25,8 @@ module btl_tile_tb;
   localparam int BATCH_GOAL = 300;
   localparam int STEP_GOAL = 11;
   localparam int STREAM_DEPTH = 40;
+  // All 256 contexts parked about 280 cycles after the last query was taken.
+  localparam int PARK_WAIT = 600;
 
   // clocks
   real period_ns = 1.0;
@@ -80,7 +82,12 @@ module btl_tile_tb;
   logic [20:0] scan_in = '0;
   logic [20:0] scan_out;
 
+  // The lane level runs the tile's copy that carries a monitor beside each lane.
+`ifdef LANE_MONITORS
+  btl_tile_shell dut (
+`else
   btl_tile dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .cfg_clk(cfg_clk),
@@ -197,7 +204,9 @@ module btl_tile_tb;
   endfunction
 
   function automatic void finish_run();
-    int total = failures + memory.failures;
+    int total;
+    check_monitors();
+    total = failures + memory.failures;
     $display("INFO test=%s cycles %0d queries %0d results %0d ARs %0d beats %0d error beats %0d",
              test_name, cycle, queries_taken, results_seen, memory.ar_total,
              memory.beats_total, memory.error_beats);
@@ -207,6 +216,27 @@ module btl_tile_tb;
       $display("BENCH FAIL test=%s: %0d failures", test_name, total);
     end
     $finish;
+  endfunction
+
+  // At the lane level a boundary monitor watches each lane's ports and counts
+  // its checks here. A monitor that checked nothing has not run, and that
+  // counts as a failure.
+  int monitor_steps [4] = '{default: 0};
+  int monitor_replies [4] = '{default: 0};
+  int monitor_misses [4] = '{default: 0};
+  int monitor_free [4] = '{default: 0};
+
+  function automatic void check_monitors();
+`ifdef LANE_MONITORS
+    for (int lane = 0; lane < 4; lane++) begin
+      $display("INFO lane %0d monitor: %0d steps, %0d bank replies, %0d miss requests, %0d cycles of fill_free checked",
+               lane, monitor_steps[lane], monitor_replies[lane], monitor_misses[lane],
+               monitor_free[lane]);
+      check(monitor_free[lane] > 0, $sformatf("the monitor of lane %0d never ran", lane));
+      check(queries_taken == 0 || monitor_steps[lane] > 0 || monitor_replies[lane] > 0,
+            $sformatf("the monitor of lane %0d checked no step", lane));
+    end
+`endif
   endfunction
 
   // random numbers
@@ -1866,6 +1896,49 @@ module btl_tile_tb;
     $display("INFO hot stream: latency mean %0d, most %0d cycles",
              latency_sum / latency_count, latency_max);
     check(bound_checked >= 16, $sformatf("only %0d missed queries were timed", bound_checked));
+
+    held_slots();
+  endtask
+
+  // Each fill slot of each bank is filled once after a preload, and every
+  // query of the round is parked on its fetch before the last beat is let go.
+  // One bank's node takes 160 queries and the other three 32, so every slot
+  // position carries a hold above 128 in one of the banks.
+  task automatic held_slots();
+    int unsigned nodes [4];
+    int counts [4];
+    int tag;
+
+    start_tree("big");
+    set_memory_calm();
+    for (int round = 0; round < 16; round++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        nodes[bank] = take_fresh_leaf(bank);
+        counts[bank] = bank == round % 4 ? 160 : 32;
+        memory.set_hold(line_of(nodes[bank]), 1'b1);
+      end
+      for (int q = 0; q < 160; q++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          if (q < counts[bank]) begin
+            submit(point_on(nodes[bank]), tag);
+          end
+        end
+      end
+
+      while (query_queue.size() > 0) begin
+        @(posedge clk);
+      end
+      wait_cycles(PARK_WAIT);
+      foreach (nodes[bank]) begin
+        memory.set_hold(line_of(nodes[bank]), 1'b0);
+      end
+      drain(3000, $sformatf("round %0d of held slots", round));
+      foreach (nodes[bank]) begin
+        check(memory.fetch_count(line_of(nodes[bank])) == 1,
+              $sformatf("node %0d was read %0d times for one round", nodes[bank],
+                        memory.fetch_count(line_of(nodes[bank]))));
+      end
+    end
   endtask
 
   // backpressure on results
