@@ -38,21 +38,25 @@ set_load 10 [all_outputs]
 
 # Port budgets
 # Every lane port meets a flop or a clock gate at the pin, so the outside gets 80% of the period in functional
-# mode and 3 ns of the 10 ns shift period.
+# mode and 3 ns of the 10 ns shift period. Every input is driven by a register in the top, whose clock is
+# balanced to the lane's registers. Hold at the inputs is shared: the lane holds data that changes 50 ps
+# after the mean clock arrival, and the tile makes up what its register's clock-to-output (71 ps at SS,
+# 33 ps at FF for SDFHx1) and wire leave short of that. With 25 ps the lane needed 3,600 hold buffers,
+# most of them beside its pins.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set budget [expr {$mode eq "shift" ? 3000 : 800}]
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max $budget $inputs
-set_input_delay {*}$outside -min 0 $inputs
+set_input_delay {*}$outside -min 50 $inputs
 set_output_delay {*}$outside -max $budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
-# Fill bus to the outer lane
-# fill_out_* feeds nothing but the outer lane's fill_in_* across a channel of at most 12 um, and that input
-# keeps its 800 ps budget, of which the receiving lane uses 200 ps. An output budget of 500 ps therefore
-# leaves the whole crossing at 500 ps here, the channel and 200 ps there, within the period. The fill_out
-# flops sit near the fill_in pins on the other edge, so most of the lane's width falls in this budget.
+# Clock gate enables
+# Four valid inputs enable a clock gate at the pin. The gate needs 64 ps of setup at SS and is clocked about
+# 120 ps before the mean of its registers, so 200 ps inside the lane is not enough. These inputs get 650 ps
+# outside instead. Their drivers in the top are registers within 470 um (fill) or 300 um (crossbars) of the
+# pin, which take about 435 ps.
 if {$mode eq "func"} {
-  set_output_delay {*}$outside -max 500 [get_ports fill_out_*]
+  set_input_delay {*}$outside -max 650 [get_ports {disp_valid bank_valid reply_valid fill_in_valid}]
 }

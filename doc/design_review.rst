@@ -9,7 +9,9 @@ as fixed after the first. Each of its findings (DR-13 to DR-18) held for that
 plan. The plan was fixed for each finding. DR-19 to DR-22 came later, from
 the lane's route and from the review of the direct fill bus against the
 routed lane and the tile's global route (run records "Lane clock tree and
-routing" and "Review of the direct fill bus"). Runs of the testbench are
+routing" and "Review of the direct fill bus"). DR-23 to DR-27 came from a
+review of the changed plan of the same kind as the first two, and from the
+lane's clock tree with the change. Runs of the testbench are
 named by their plusarg.
 
 .. list-table::
@@ -212,13 +214,13 @@ named by their plusarg.
        height. Of the 713 M6 tracks that the tile's global route counts
        there, 350 were already in use, which left 363.
      - serious
-     - The lane's fill pins are interleaved evenly with its dispatch and
-       result pins over the whole edge of the band, from the band's lower
-       edge plus the macro halo to the top of the lane. The fill wires then
-       spread over about 74 um.
-     - global route of the tile with the new lane pins, run record "Tile
-       clock tree and routing" (not done yet). Until then the fit is to be
-       confirmed.
+     - The lane's fill pins are interleaved with its dispatch and result
+       pins, and all 1,550 signal pins are spread evenly over the whole
+       inner edge. The fill, dispatch and result group then covers lane y 75
+       to 171 um.
+     - tile global route with these pins, run record "Direct fill bus"
+       (1,311 nets over ``u_lane1`` on 2,666 M6 tracks, 562 tracks over the
+       global router's reserve and none over the layer's tracks).
    * - DR-21
      - With ``SEPARATORS_PER_PASS`` below 15, a step granted to bank 0 in
        cycle 100 reads its SRAMs at the ends of cycles 102 and 103. A beat
@@ -240,6 +242,54 @@ named by their plusarg.
      - minor
      - The plan gives the fill bus its own figure. With repeaters and
        clock-to-output the path takes about 435 ps of the 730 ps left outside
-       the lane, so the fill pins keep the lane's ordinary budget.
+       the lane.
      - timing of the routed tile, run record "Tile clock tree and routing"
        (not done yet with the change)
+   * - DR-23
+     - ``fill_in_valid`` enables a clock gate at the lane pin and has 650 ps
+       outside the lane (DR-24). From a register at tile x 379 um, y 14 um to
+       the highest fill pins of ``u_lane3`` the wire is about 490 um, one
+       span of 166 um over ``u_lane2`` cannot be repeated, and the register's
+       clock-to-output at SS is 95 to 101 ps, so the path takes about 530 of
+       the 580 ps left after uncertainty and derate.
+     - medium
+     - The budget is met with less margin than the plan first claimed. The
+       fill valid register is placed by the tile's timing-driven placement,
+       and the routed tile's timing is the judge.
+     - timing of the routed tile (not done yet with the change)
+   * - DR-24
+     - The four valid inputs that enable a clock gate at the lane pin
+       (``disp_valid``, ``bank_valid``, ``reply_valid``, ``fill_in_valid``)
+       had 200 ps inside the lane like every other input. The gate needs
+       64 ps of setup at SS and its clock arrives about 120 ps before the
+       mean of its registers, so after the lane's clock tree the fill gates
+       missed setup by 80 ps.
+     - serious
+     - These four inputs get 650 ps outside the lane and 350 ps inside. The
+       crossbar and dispatch valids need about 360 ps in the top.
+     - lane clock tree, run record "Direct fill bus"
+   * - DR-25
+     - The plan placed the fill pins "along the band", but an even spread of
+       1,550 pins puts the fill, dispatch and result group at lane y 75 to
+       171 um, so about 160 fill pins stand beside the pointer column.
+     - low
+     - The plan gives the pins' spread along the whole edge, and the fill
+       wire lengths are taken from the routed tile.
+     - tile global route, run record "Direct fill bus"
+   * - DR-26
+     - In a two-pass build, a root beat may load only after a cycle with no
+       grant to any bank, so a stream of steps could hold it back and stall
+       the AXI read channel.
+     - low
+     - none needed: root beats come only from a preload, which starts only
+       while the tile is idle, and a query dispatched during a preload
+       returns at once without a step (Interface, "Registers").
+     - ``+test=config``
+   * - DR-27
+     - The lane boundary said that every input passes a flop at the pin,
+       while four valid inputs drive a clock gate, and the two-pass rule
+       named the step's second pass instead of the cycle after the grant.
+     - low
+     - The lane boundary lists the four gate enables with their budgets, and
+       both documents state the rule by the cycle after the grant.
+     - documents only

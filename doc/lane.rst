@@ -4,8 +4,25 @@ Lane partition boundary
 ``btl_lane`` is hardened once and placed four times. Lane i holds contexts
 of its own queries and node-cache bank i, so ``bank`` and ``lane`` share an
 index. Every lane input is captured by a flop at the lane's pin, and every
-lane output comes straight from a flop at the pin. The top registers each
-crossbar once, so every crossing between a lane and the top is one cycle.
+lane output comes straight from a flop at the pin. The exceptions are
+``disp_valid``, ``bank_valid``, ``reply_valid`` and ``fill_in_valid``, which
+each enable the clock gate of their word's flops at the pin. The top
+registers each crossbar once, so every crossing between a lane and the top
+is one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - outside the lane, after the mean clock arrival
+   * - every input, latest
+     - 800 ps (650 ps for the four clock gate enables)
+   * - every input, earliest change
+     - 50 ps
+   * - every output, latest
+     - 800 ps
+   * - every output, earliest change
+     - 0 ps
 
 Step pipeline
 -------------
@@ -55,13 +72,15 @@ register is loaded at the end of that cycle.
      - lane i
 
 The bank's SRAM access of a step granted in cycle g happens at the clock
-edge that ends cycle g + 2. The bank pipeline never stalls, so a reply leaves
-bank j exactly five cycles after its request entered the bank input flops.
+edge that ends cycle g + 2. The bank pipeline never stalls. A step that is on
+lane j's ``bank_*`` pins in cycle 4 leaves on its ``bank_reply_*`` pins in
+cycle 8, so the bank takes four cycles from pin to pin.
 
 With ``SEPARATORS_PER_PASS`` below 15 a step takes two passes: the bank reads
 the node in two consecutive cycles, compares separators 0 to P-1 in the first
-and P to 14 in the second, and the reply leaves one cycle later. The request
-crossbar then grants a bank at most once every two cycles.
+and P to 14 in the second, and the reply leaves one cycle later (five cycles
+from pin to pin). The request crossbar then grants a bank at most once every
+two cycles.
 
 Signals
 -------
@@ -103,7 +122,8 @@ Widths of the packed words come from ``btl_pkg``.
    * - ``disp_release``
      - out
      - 1
-     - one context was freed (a dispatch credit back to the top)
+     - high in the same cycles as ``result_valid``: the context whose result
+       leaves is free again, which is a dispatch credit back to the top
    * - ``step_valid``, ``step_bank``, ``step_data``
      - out
      - 1, 2, ``STEP_W``
@@ -219,6 +239,10 @@ Step and reply words
    * - 169:106
      - high key
 
+For a point query the lane puts the low key into the high key field as well.
+The bank relies on this, because it ranks both keys against the leaf's keys
+whatever the range bit says.
+
 .. list-table:: reply word (``REPLY_W`` = 120)
    :header-rows: 1
 
@@ -239,6 +263,11 @@ Step and reply words
    * - 119
      - range continues
 
+Mask, value, cursor and range-continues are defined in leaf replies only. In
+child and miss replies they are don't-care. A miss reply, for example,
+repeats the fields of the bank's previous hit, which are unknown in
+simulation until the bank's first hit.
+
 Flow control
 ------------
 
@@ -249,8 +278,14 @@ Flow control
   of the top's queue for that lane and bank. ``step_credit_*`` returns one
   when the top grants a step out of that queue. The top grants at most one
   step of each lane a cycle, so each lane receives at most one reply a cycle.
-  A lane offers a waiting root step only when it has no other step waiting,
-  because a root step could go to any bank and another step to only one.
+- Root steps: the top's step crossbar passes over a root step at the head of
+  one of lane i's queues while the head of another of lane i's queues is a
+  non-root step. The top takes one step of a lane a cycle, and a non-root
+  step can only use its node's bank, so it goes first. A held root step
+  still leaves when nothing else of lane i can be offered and a new step of
+  lane i for the same bank is granted, since a grant takes the head of the
+  queue. The lane has no part in the rule and sends a root step like any
+  other.
 - Results: the lane keeps two result credits for the top's input queue.
 - Misses: a lane sends one ``miss_valid`` pulse and waits for the answer
   before the next. The top keeps one request of each lane and serves one
@@ -274,8 +309,23 @@ takes no SRAM cycle.
 With ``SEPARATORS_PER_PASS`` below 15, a step granted in cycle g reads its
 bank again at the end of g + 3, the edge at which a beat loaded in g + 1
 would be written. The tracker therefore loads no beat for bank j in the
-cycle after a grant to bank j, while that step is in its second pass, and no
-beat of kind 1 in the cycle after a grant to any bank.
+cycle after a grant to bank j, and no beat of kind 1 in the cycle after a
+grant to any bank.
+
+``fill_free`` changes three cycles after its cause is on the lane's pins. A
+fill beat on ``fill_in_*`` in cycle c shows in cycle c + 3, and so does a
+woken step on ``bank_*`` in cycle c that releases a slot's last hold. In the
+step pipeline that release is made at the tag check in cycle 5 and shows in
+cycle 7.
+
+The first beat of a kind 0 fetch whose node is not present takes an empty
+fill slot when the bank has one (Interface, "Misses"), and otherwise an idle
+one, which is valid and neither held nor kept for a duplicate. Which of
+several empty or idle slots it takes is not specified and may change. No
+word at the boundary carries a slot number, and ``fill_free`` counts empty
+and idle slots alike. The choice shows only in which node leaves the bank,
+so a step that is not woken, to a fill-slot node that no query holds, may
+come back as a miss.
 
 The top sends the first beat of a kind 0 fetch to bank j only when that bank
 has a free fill slot, counting ``fill_free[j]`` less the first beats sent to

@@ -239,9 +239,9 @@ writes a beat two cycles after the register is loaded. That is the same delay
 as from a step's grant to its SRAM access, so the step crossbar keeps bank j
 free only in the cycle in which the tracker loads a beat for bank j (every
 bank for a root beat). A two-pass step reads its bank once more a cycle
-later. In a two-pass build the tracker therefore holds back a beat for any
-bank whose step is in its second pass, and a root beat while any bank's step
-is. The cycle numbers are in "Lane partition boundary", section "Fill
+later. In a two-pass build the tracker therefore loads no beat for a bank in
+the cycle after a grant to that bank, and no root beat in the cycle after a
+grant to any bank. The cycle numbers are in "Lane partition boundary", section "Fill
 scheduling".
 
 The preload reads the root and nodes 1 to ``PINNED`` through the same
@@ -360,20 +360,19 @@ therefore select between precomputed compares rather than feed the carry
 chain.
 
 The lane's signal pins are on M4 at its inner edge, 1,550 of them on about
-3,460 tracks. The pins beside the memories carry steps, replies, misses,
-wakes, configuration and scan. Along the band the 565 fill pins are
-interleaved evenly with the dispatch and result pins, from the band's lower
-edge plus the macro halo up to the top of the lane, which spreads the fill
-pins over about 74 um.
+3,460 tracks, spread evenly along the whole edge. From the south they carry
+misses, wakes, configuration and scan, then steps, bank words and replies,
+and along the band the 565 fill pins interleaved with the dispatch and
+result pins. An even spread leaves each pin about 2.2 M4 tracks at the
+lane's edge and 1.7 M6 tracks in the tile above the inner lane.
 
 The top's fill register drives ``fill_in_*`` of all four lanes. The signals
-of ``u_lane0`` and ``u_lane3``, now including their 565 fill wires, cross the
+of ``u_lane0`` and ``u_lane3``, their 565 fill wires included, cross the
 inner lane on the tile's M6. That is about 1,550 wires on about 2,600 M6
 tracks over a lane, less those under the M6 straps (0.288 um wide every
-10.8 um). The crossing is tightest at the height of the fill pins. Packed
-into 46 um there, the fill wires alone would have needed 565 of about 714
-tracks, which is why they are spread along the band. Whether the spread
-crossing fits is to be confirmed by the tile's global route.
+10.8 um). Packed into 46 um of the edge, the fill wires alone would have
+needed 565 of about 714 tracks at their height, which is why every pin gets
+the same share of the edge.
 
 In the top region the ten regfiles lie along the north edge next to the
 query and result pins. The crossbars lie in the middle, and the tracker and
@@ -389,7 +388,23 @@ then one cycle with at most about 300 um of wire (from ``u_lane0``'s inner
 edge across ``u_lane1`` and the channel to the middle of the top region) plus
 one crossbar stage. The lane's constraints give each port 80% of the period
 outside the lane, which leaves the lane 200 ps for clock-to-output or setup
-near its pin.
+near its pin. Hold at the lane's inputs is shared in the same way. Every
+input is driven by a register in the top, which the top's tree clocks with
+the lane's registers. The lane holds any input that changes 50 ps or more
+after the mean clock arrival, and the top makes up what its register's
+clock-to-output (71 ps at SS and 33 ps at FF for ``SDFHx1``) and its wire
+leave short of that, in practice only at FF and only on short crossings.
+With 0 ps, every one of the 1,550 inputs needed about 70 ps of delay cells
+inside the lane, and with 25 ps about 1,200 inputs still did. Those 3,600
+cells stood beside the pins and crowded the pin strip.
+
+Four valid inputs (``disp_valid``, ``bank_valid``, ``reply_valid`` and
+``fill_in_valid``) enable a clock gate at the pin instead of a flop. An ICG
+needs about 64 ps of setup at SS, and its clock arrives about 120 ps before
+the mean of the registers behind it, so 200 ps inside the lane cannot cover
+it. These four inputs get 650 ps outside and 350 ps inside. Their drivers
+in the top are registers, the crossbars' within 300 um and the fill
+register within 470 um, which need about 435 ps at most.
 
 On M6 the kit's wire model gives about 12 ohm and 0.18 fF per um. With a
 ``BUFx4`` repeater every 100 um, each segment costs about 80 ps at SS, so
@@ -402,8 +417,8 @@ register is placed at tile x 379 to 484 um and y 14 to 115 um, and its worst
 wire runs about 337 um across to the fill pins of ``u_lane3`` and 130 um up,
 about 470 um in all. With repeaters that takes about 375 ps. Together with
 about 60 ps of clock-to-output, the path uses about 435 ps of the 730 ps left
-outside the lane after uncertainty and derate. The fill pins keep the lane's
-ordinary budget and need no exception.
+outside the lane after uncertainty and derate, and ``fill_in_valid`` uses
+about 435 ps of its 580 ps.
 
 Each stage inside a lane or the top must fit 1.0 ns less the uncertainty at
 SS. The tightest is the bank's SRAM read and compare cycle, at about 700 ps.

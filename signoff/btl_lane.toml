@@ -15,21 +15,40 @@ sdc = ["constraints/btl_lane.sdc"]
 name = "shift"
 sdc = ["constraints/btl_lane.sdc"]
 
-# The fill bus to the outer lane crosses a channel of at most 12 um into an input with 200 ps inside the
-# receiving lane, so it takes 500 ps outside.
+# valid inputs that enable a clock gate at the pin: 65% of the period outside
 [[timing.port]]
-name = "fill_out_*"
+name = "disp_valid"
 modes = ["func"]
-input_ns = [0.0, 0.8]
-output_ns = [0.0, 0.5]
+input_ns = [0.05, 0.65]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# lane ports: a flop at every pin, 80% of the period outside
+[[timing.port]]
+name = "bank_valid"
+modes = ["func"]
+input_ns = [0.05, 0.65]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "reply_valid"
+modes = ["func"]
+input_ns = [0.05, 0.65]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "fill_in_valid"
+modes = ["func"]
+input_ns = [0.05, 0.65]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# lane ports: a flop at every pin, 80% of the period outside, and a register in the top driving every input
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.8]
+input_ns = [0.05, 0.8]
 output_ns = [0.0, 0.8]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
@@ -37,7 +56,7 @@ load_ff = 10
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 3.0]
+input_ns = [0.05, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
