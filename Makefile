@@ -18,7 +18,7 @@ TILE_BUILD ?= build/tile
 
 .PHONY: FORCE synth-lane synth-tile equiv-lane equiv-lane-place equiv-tile early-lane early-tile doc-image \
         lane-floorplan lane-place lane-detail lane-groute lane-check lane-image lane-lib \
-        tile-floorplan tile-place tile-hold tile-timing tile-groute tile-ir tile-image ci ci-function ci-flow
+        tile-floorplan tile-place tile-hold tile-timing tile-groute tile-ir tile-image ci ci-function ci-flow signoff
 
 # Content stamps
 # A stamp holds the checksums of a stage's inputs and is rewritten only when they change, so a stage runs
@@ -95,13 +95,14 @@ lane-image: build/lane/place.odb
 	  openroad -no_init -no_splash -exit flow/lane/image.tcl
 
 # Tile layout
-# The tile places the hardened lane by its abstract and times it by a Liberty view of the placed lane.
+# The tile places the hardened lane by its abstract and times it by the lane's views: those of the routed
+# lane once they exist, else the placed lane's with the lane's clock tree added (flow/tile/tile.mk).
 TILE_SDC := constraints/btl_tile.sdc
 TILE_NETLIST ?= build/tile/synth.v
 TILE_FLOW := $(wildcard flow/common/*.tcl) $(wildcard flow/tile/pins.tcl flow/tile/scan.tcl)
-LANE_VIEWS := LANE_LEF=build/lane/btl_lane.lef LANE_LIB=build/lane/btl_lane.lib
+LANE_VIEWS = LANE_LEF=build/lane/btl_lane.lef LANE_LIB=$(TILE_LANE_SS)
 
-lane-lib: build/lane/btl_lane.lib build/lane/btl_lane_tt.lib build/lane/btl_lane_ff.lib
+lane-lib: build/lane/placed/btl_lane.lib build/lane/placed/btl_lane_tt.lib build/lane/placed/btl_lane_ff.lib
 tile-floorplan: build/tile/floorplan.odb
 tile-place: build/tile/place.odb
 tile-hold: build/tile/hold.odb
@@ -110,25 +111,29 @@ tile-ir: build/tile/ir.log
 tile-image: build/tile/place.png
 tile-timing: build/tile/timing_ss.log
 
-# Lane views
-# One Liberty view of the placed lane for each corner, each written in a session of its own.
+# Placed lane views
+# One Liberty view of the placed lane for each corner, each written in a session of its own. The routed
+# lane's hand-off views are made by flow/lane/lane.mk.
 lane_view = CORNER=$(1) SDC=$(LANE_SDC) IN_DB=build/lane/place.odb OUT_LIB=$@ \
   $(call layout,$(@:.lib=.log),flow/tile/lane_view.tcl)
 
 build/lane/views.stamp: build/lane/place.odb FORCE
 	$(call stamp,build/lane/place.def flow/tile/lane_view.tcl $(LANE_SDC) $(wildcard flow/common/*.tcl),$(LAYOUT_VERSION))
 
-build/lane/btl_lane.lib: build/lane/views.stamp
+build/lane/placed/btl_lane.lib: build/lane/views.stamp
+	@mkdir -p $(@D)
 	$(call lane_view,SS)
 
-build/lane/btl_lane_tt.lib: build/lane/views.stamp
+build/lane/placed/btl_lane_tt.lib: build/lane/views.stamp
+	@mkdir -p $(@D)
 	$(call lane_view,TT)
 
-build/lane/btl_lane_ff.lib: build/lane/views.stamp
+build/lane/placed/btl_lane_ff.lib: build/lane/views.stamp
+	@mkdir -p $(@D)
 	$(call lane_view,FF)
 
-build/tile/floorplan.stamp: $(TILE_NETLIST) build/lane/btl_lane.lib FORCE
-	$(call stamp,$(TILE_NETLIST) build/lane/btl_lane.lef build/lane/btl_lane.lib flow/tile/floorplan.tcl $(TILE_SDC) $(TILE_FLOW),$(LAYOUT_VERSION))
+build/tile/floorplan.stamp: $(TILE_NETLIST) $(TILE_LANE_PREREQUISITES) FORCE
+	$(call stamp,$(TILE_NETLIST) build/lane/btl_lane.lef $(TILE_LANE_SS) flow/tile/floorplan.tcl $(TILE_SDC) $(TILE_FLOW),$(LAYOUT_VERSION))
 
 build/tile/floorplan.odb: build/tile/floorplan.stamp
 	NETLIST=$(TILE_NETLIST) SDC=$(TILE_SDC) $(LANE_VIEWS) OUT_DB=$@ OUT_DEF=$(@:.odb=.def) \
@@ -142,11 +147,11 @@ build/tile/place.odb: build/tile/place.stamp
 	  $(call layout,$(@:.odb=.log),flow/tile/place.tcl)
 
 # Hold is repaired at FF and checked again at SS.
-build/tile/hold.stamp: build/tile/place.odb build/lane/btl_lane_ff.lib FORCE
-	$(call stamp,build/tile/place.def build/lane/btl_lane_ff.lib flow/tile/hold.tcl $(TILE_SDC) $(TILE_FLOW),$(LAYOUT_VERSION))
+build/tile/hold.stamp: build/tile/place.odb $(TILE_LANE_PREREQUISITES) FORCE
+	$(call stamp,build/tile/place.def $(TILE_LANE_FF) flow/tile/hold.tcl $(TILE_SDC) $(TILE_FLOW),$(LAYOUT_VERSION))
 
 build/tile/hold.odb: build/tile/hold.stamp
-	SDC=$(TILE_SDC) LANE_LEF=build/lane/btl_lane.lef LANE_LIB=build/lane/btl_lane_ff.lib IN_DB=build/tile/place.odb \
+	SDC=$(TILE_SDC) LANE_LEF=build/lane/btl_lane.lef LANE_LIB=$(TILE_LANE_FF) IN_DB=build/tile/place.odb \
 	  OUT_DB=$@ OUT_DEF=$(@:.odb=.def) OUT_NETLIST=$(@:.odb=.v) $(call layout,$(@:.odb=.log),flow/tile/hold.tcl)
 
 build/tile/timing_ss.stamp: build/tile/hold.odb FORCE
@@ -201,18 +206,19 @@ early-lane: build/lane/synth.v
 	  --out build/signoff/btl_lane.early
 
 early-tile: build/tile/synth.v
-	signoff run signoff/btl_tile.toml --early $(or $(wildcard build/tile/hold.def),build/tile/synth.v) \
-	  --out build/signoff/btl_tile.early
+	signoff run signoff/btl_tile.toml -D lane_views=$(if $(LANE_ROUTED),build/lane,build/lane/placed) \
+	  --early $(or $(wildcard build/tile/hold.def),build/tile/synth.v) --out build/signoff/btl_tile.early
 
 # Continuous integration
-# Two streams run side by side under make -j2: the sign-off command's checks of sources and bench at both
-# levels, and the lane's flow through placement with its checks, equivalence and the early constraint checks.
+# Two streams run side by side under make -j2: the sign-off command's checks of sources, bench, coverage and
+# mutants at both levels, and the lane's flow through placement with its checks, equivalence and the early constraint checks.
 # The tile's early check reads the lane's views, which come from the placed lane.
 ci: ci-function ci-flow
 
 ci-function:
-	signoff run signoff/btl_lane.toml --only lock,design,bench,mutants --out build/signoff/btl_lane.ci
-	signoff run signoff/btl_tile.toml --only lock,design,bench,mutants --out build/signoff/btl_tile.ci
+	python3 tb/make_tile_shell.py --check
+	signoff run signoff/btl_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/btl_lane.ci
+	signoff run signoff/btl_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/btl_tile.ci
 
 ci-flow:
 	$(MAKE) lane-check
@@ -221,6 +227,19 @@ ci-flow:
 	$(MAKE) lane-lib
 	$(MAKE) equiv-tile
 	$(MAKE) early-tile
+
+# Sign-off
+# Every level is rebuilt from its sources to GDS, and then judged by the sign-off command and by the
+# project's own checks. The tile is made in a second pass, so that it reads the views of the routed lane.
+# Each step runs to its end, so that one miss hides no other. This runs outside CI.
+signoff:
+	$(MAKE) lane-gds lane-views
+	$(MAKE) tile-gds
+	@failed=""; \
+	signoff run signoff/btl_lane.toml --out build/signoff/btl_lane || failed="$$failed btl_lane"; \
+	signoff run signoff/btl_tile.toml --out build/signoff/btl_tile || failed="$$failed btl_tile"; \
+	$(MAKE) --no-print-directory checks CHECK_BENCH_REPORT=build/signoff/btl_tile/report.json || failed="$$failed checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 
 # README picture, made from the placed tile's full-size picture
 doc-image: build/tile/place.png

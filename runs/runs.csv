@@ -58,3 +58,14 @@ lane clean checkout at 2e2c42c,btl_lane,global route,31455,-0.148,-6.531,0.011,4
 tile clean checkout at 2e2c42c,btl_tile,placement,41237,0.043,0.000,0.003,,,,runs/tile_route.rst
 tile clean checkout at 2e2c42c,btl_tile,global route,,0.051,0.000,0.034,44,,,runs/tile_route.rst
 tile with rst_n port buffer at 7a45e21,btl_tile,detailed route,,0.026,0.000,0.008,,0,,runs/tile_signoff.rst
+lane direct fill bus,btl_lane,synthesis,23559,0.006,,,,,13222,runs/lane_direct_fill.rst
+lane direct fill bus with band pins interleaved,btl_lane,global route,,-0.064,-0.361,0.011,259,,,runs/lane_direct_fill.rst
+lane pins spread over the whole edge,btl_lane,global route,,-0.052,-0.175,0.013,24,,,runs/lane_direct_fill.rst
+lane core sized for routed growth,btl_lane,global route,,-0.087,-0.993,0.014,0,,,runs/lane_direct_fill.rst
+lane core sized for routed growth,btl_lane,detailed route,,,,,,3891,,runs/lane_direct_fill.rst
+lane inputs held from 25 ps,btl_lane,detailed route,,,,,,3638,,runs/lane_direct_fill.rst
+lane inputs held from 50 ps,btl_lane,detailed route,,,,,,2020,,runs/lane_direct_fill.rst
+lane east strip sized for pointer outputs,btl_lane,detailed route,,,,,,27,,runs/lane_direct_fill.rst
+lane gaps between memories,btl_lane,detailed route,,,,,,1,,runs/lane_direct_fill.rst
+tile on the abstract of lane run with band pins,btl_tile,global route,,-0.408,,0.020,7503,,,runs/lane_direct_fill.rst
+tile with M6 reserve 10% over lanes,btl_tile,global route,,-0.191,,0.020,3,,,runs/lane_direct_fill.rst

@@ -249,8 +249,7 @@ def check_pins(layout, settings, limits, misses):
     pin_layer = settings["pin_layer"]
     supply_layer = limits["routing"]["top_supply_layer"]
     top_level = metal_level(limits["routing"]["top_layer"])
-    x0, _, x1, _ = layout.die
-    places = {}
+    _, _, x1, _ = layout.die
     for name, (net, point, layers, _) in layout.pins.items():
         if point is None:
             misses.append(f"pin {name} is not placed")
@@ -263,18 +262,8 @@ def check_pins(layout, settings, limits, misses):
             misses.append(f"pin {name} is on {sorted(set(layers))}, not {pin_layer}")
         if any(metal_level(layer) > top_level for layer in layers):
             misses.append(f"pin {name} lies above {limits['routing']['top_layer']}")
-        edge_x = x0 if name.startswith("fill_out_") else x1
-        side = "west" if name.startswith("fill_out_") else "east"
-        if abs(point[0] - edge_x) > 0.1:
-            misses.append(f"pin {name} is not on the {side} edge")
-        places[name] = point[1]
-    for name, y in places.items():
-        if name.startswith("fill_out_"):
-            partner = "fill_in_" + name[len("fill_out_"):]
-            if partner not in places:
-                misses.append(f"fill output {name} has no input {partner}")
-            elif abs(places[partner] - y) > 0.05:
-                misses.append(f"{name} leaves at y {y:.3f} but {partner} enters at y {places[partner]:.3f}")
+        if abs(point[0] - x1) > 0.1:
+            misses.append(f"pin {name} is not on the east edge")
 
 
 def check_layers(layout, settings, limits, misses):

@@ -120,7 +120,7 @@ def check_clock(level, path, misses):
         return
     with open(path) as report:
         text = report.read()
-    insertion = re.search(r"insertion delay: ([-\d.]+) to ([-\d.]+) ps, mean ([-\d.]+) ps", text)
+    insertion = re.search(r"insertion delay:? ([-\d.]+) to ([-\d.]+) ps, mean ([-\d.]+) ps", text)
     skew = re.findall(r"([-\d.]+)\s+setup skew", text)
     if not insertion or not skew:
         misses.append(f"{level} clock skew and insertion delay not measured (no figures in {path})")

@@ -2,6 +2,9 @@
 include = "signoff/btl_tile.limits.toml"
 design = "design.json"
 
+[vars]
+lane_views = "build/lane"
+
 [files]
 synth = "build/tile/synth.v"
 def = "build/tile/final.def"
@@ -73,11 +76,11 @@ scheme = "reset"
 from = ["u_reset_sync.stages[2]"]
 reason = "the clk side's synchronized reset gates the handshake outputs asynchronously and reaches cfg_clk only through btl_sync, which opens cfg_ack after the clk side is out of reset"
 
-# the hardened lane, by its abstract and its timing views
+# the hardened lane, by its abstract and its timing views: the routed lane's, or in CI the placed lane's
 [[macro]]
 name = "btl_lane"
 lef = "build/lane/btl_lane.lef"
-lib = { SS = "build/lane/btl_lane.lib", TT = "build/lane/btl_lane_tt.lib", FF = "build/lane/btl_lane_ff.lib" }
+lib = { SS = "$lane_views/btl_lane.lib", TT = "$lane_views/btl_lane_tt.lib", FF = "$lane_views/btl_lane_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

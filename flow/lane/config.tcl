@@ -2,6 +2,9 @@
 
 # Floorplan
 set lane_utilization 0.50
+# The target holds for the routed lane. Port and hold buffers, repair and the clock tree added 6% to the
+# cell and macro area between synthesis and the first routed layout, so the core is sized for that growth.
+set cell_area_growth 0.06
 # Placement adds buffers for slew, timing and the scan enable tree, which move utilization by up to
 # about 3 points.
 set utilization_tolerance 0.03

@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
   }
   set content [expr {$content + double([$master getWidth]) * [$master getHeight] / $units / $units}]
 }
-set core_area [expr {$content / $lane_utilization}]
+set core_area [expr {$content * (1 + $cell_area_growth) / $lane_utilization}]
 set die_height [expr {round(sqrt($core_area) / $die_grid_y) * $die_grid_y + 2 * $core_margin}]
 set core_height [expr {$die_height - 2 * $core_margin}]
 set die_width [expr {ceil($core_area / $core_height / $die_grid_x) * $die_grid_x + 2 * $core_margin}]
@@ -71,11 +71,11 @@ set rf_height [micron [$rf_master getHeight]]
 
 # Pin order
 # Pins follow the data flow. Beside the memory columns the east edge carries, from the south, the miss,
-# wake and configuration ports, then step and bank words, then reply words right below the band. The reply
+# wake and configuration ports, then step and bank words, then reply words nearest the band. The reply
 # leaves from the ranks of the compare channel, which reach the east side only through the band, and the
 # bank words feed the memory addresses the same way, so these two groups sit nearest the band. Bit i of
 # each outgoing word lies next to bit i of the word that the top's crossbar returns, so the crossbar can be
-# built in bit slices. The fill bus crosses the band, and disp and result ports sit at the north end.
+# built in bit slices. The fill bus and the disp and result ports share the edge of the band.
 proc port_bits {name} {
   set bits {}
   foreach port [get_ports -quiet $name] {
@@ -124,28 +124,30 @@ set north_pins [ports_of disp_valid disp_fault disp_query* disp_release result_v
 
 set placed [concat $south_pins $fill_pins $north_pins clk]
 foreach port [get_ports *] {
-  if {[get_full_name $port] ni $placed && ![string match fill_out_* [get_full_name $port]]} {
+  if {[get_full_name $port] ni $placed} {
     error "port [get_full_name $port] has no place in the pin order"
   }
 }
 
 # Macro columns
 # Three columns of two memories stand on the south edge. The key memories 0 to 3 face each other across the
-# compare channel, so the first column is mirrored. Columns two and three abut, and the pointer memories of
-# column three face the pin strip. A macro's pins are on its west edge, and MY turns them to the east.
+# compare channel, so the first column is mirrored. Columns two and three stand side by side, and the
+# pointer memories of column three face the pin strip. A macro's pins are on its west edge, and MY turns
+# them to the east.
 set site_width 0.054
 set row_height 0.27
 
 # The room beside the memories is shared between the compare channel and the east strip by the wires that
-# must come down into each from the band, where the logic that feeds them sits: the driven inputs of the
-# key memories for the channel, and those of the pointer memories and the ports beside the columns for
-# the strip. Memory outputs are read where they leave. Split by all pins instead, the strip was left with
-# no free vertical track at the top of the columns.
-proc driven_inputs {inst} {
+# must run along each between the memories' pins and the band: the driven inputs of the key memories for the
+# channel, and for the strip those of the pointer memories, their outputs, which are registered at the pins
+# and selected in the band, and the ports beside the columns. The key memories' outputs are compared where
+# they leave. Without the pointer outputs the strip was 36 um wide and its top, where every one of these
+# wires turns into the band, had 940 of the 2,020 routing violations left in a 10 um square.
+proc signal_pins {inst direction} {
   set count 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    if {[$iterm getIoType] eq $direction && $net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
       incr count
     }
   }
@@ -153,17 +155,24 @@ proc driven_inputs {inst} {
 }
 set channel_pins 0
 foreach index {0 1 2 3} {
-  incr channel_pins [driven_inputs [dict get $node_rams $index]]
+  incr channel_pins [signal_pins [dict get $node_rams $index] INPUT]
 }
-set strip_pins [llength $south_pins]
+set strip_pins [expr {round([llength $placed] * 2 * $ram_height / $die_height)}]
 foreach index {4 5} {
-  incr strip_pins [driven_inputs [dict get $node_rams $index]]
+  incr strip_pins [signal_pins [dict get $node_rams $index] INPUT]
+  incr strip_pins [signal_pins [dict get $node_rams $index] OUTPUT]
 }
-set beside [expr {$core_high - $core_low - 3 * $ram_width}]
+# Abutting memories broke the spacing rules between their blockages, and the pins at the ends of two stacked
+# memories (clk at 46.6 um below, rd_out[0] at 0.05 um above) could not both be reached. Columns two and
+# three stand 0.54 um apart (ten sites), and the two memories of a column 0.576 um apart (twelve M4 tracks,
+# so the pins stay on track).
+set column_gap 0.54
+set stack_gap 0.576
+set beside [expr {$core_high - $core_low - 3 * $ram_width - $column_gap}]
 set east_strip [expr {$beside * $strip_pins / double($channel_pins + $strip_pins)}]
 set pointer_x [expr {$core_high - $east_strip - $ram_width}]
 set pointer_x [expr {floor($pointer_x / $site_width) * $site_width}]
-set key_east_x [expr {$pointer_x - $ram_width}]
+set key_east_x [expr {$pointer_x - $column_gap - $ram_width}]
 set key_east_x [expr {floor($key_east_x / $site_width) * $site_width}]
 set channel [expr {$key_east_x - $core_low - $ram_width}]
 puts [format "compare channel %.2f um, east strip %.2f um" $channel [expr {$core_high - $pointer_x - $ram_width}]]
@@ -176,10 +185,27 @@ foreach column $columns {
   set y $core_low
   foreach index [list $lower $upper] {
     place_macro -macro_name [[dict get $node_rams $index] getName] -location "$x $y" -orientation $orient -exact
-    set y [expr {$y + $ram_height}]
+    set y [expr {$y + $ram_height + $stack_gap}]
   }
 }
-set band_low [expr {$core_low + 2 * $ram_height}]
+set band_low [expr {$core_low + 2 * $ram_height + $stack_gap}]
+
+# The gaps between the memories would be tunnels for M2 and M4 under the blockages of the memories beside
+# them. Global route sent wires from the east strip to the compare channel through the gap between stacked
+# memories, and the last router knots were at its ends, so the gaps are closed to routing below M5.
+proc close_to_routing {x_low y_low x_high y_high} {
+  global block units
+  foreach layer_name {M1 M2 M3 M4} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] \
+      [expr {round($x_low * $units)}] [expr {round($y_low * $units)}] \
+      [expr {round($x_high * $units)}] [expr {round($y_high * $units)}]
+  }
+}
+foreach column $columns {
+  set x [lindex $column 2]
+  close_to_routing $x [expr {$core_low + $ram_height}] [expr {$x + $ram_width}] [expr {$core_low + $ram_height + $stack_gap}]
+}
+close_to_routing [expr {$key_east_x + $ram_width}] $core_low $pointer_x $band_low
 
 # Context store
 # The regfiles stand in a row in the north-west corner of the band, with their pins toward the pin strip.
@@ -242,29 +268,34 @@ proc place_edge_pins {pins edge_x y_low y_high layer} {
   set pitch [expr {($y_high - $y_low) / $count}]
   puts [format "%d pins from y %.2f to %.2f um, %.2f M4 tracks apart" $count $y_low $y_high [expr {$pitch / 0.048}]]
   set y [expr {$y_low + $pitch / 2}]
-  set places {}
   foreach pin $pins {
     place_pin -pin_name $pin -layer $layer -location "$edge_x $y" -force_to_die_boundary
-    dict set places $pin $y
     set y [expr {$y + $pitch}]
   }
-  return $places
 }
-set middle [expr {$die_height / 2}]
-set south_count [llength $south_pins]
-set clock_slot [expr {int($south_count * $middle / $band_low)}]
-set south_pins [linsert $south_pins $clock_slot clk]
-set fill_low [expr {$band_low + $macro_halo_y}]
-set fill_high [expr {$rf_y - $macro_halo_y}]
-place_edge_pins $south_pins $die_width 0 $band_low $pin_layer
-set fill_places [place_edge_pins $fill_pins $die_width $fill_low $fill_high $pin_layer]
-place_edge_pins $north_pins $die_width $fill_high $die_height $pin_layer
 
-# Each fill output leaves the west edge on the row where its input enters, so the fill wires run straight.
-dict for {pin y} $fill_places {
-  regsub {^fill_in_} $pin fill_out_ out_pin
-  place_pin -pin_name $out_pin -layer $pin_layer -location "0 $y" -force_to_die_boundary
+# The outer lanes' pins cross the inner lane on the tile's M6, one track each where they run straight, and
+# inside the lane every pin's wire leaves the edge on M2 or M4. Packed into 46 um, the fill bus alone wanted
+# 565 of the 714 M6 tracks at its height, and with 1.8 M4 tracks a pin the edge of the band overflowed. So
+# the fill and north pins are interleaved, each group in its own order, and every pin gets the same share of
+# the whole edge. The clock pin sits in the middle.
+proc merge_evenly {first second} {
+  set total [expr {[llength $first] + [llength $second]}]
+  set merged {}
+  set taken 0
+  foreach pin $first {
+    set due [expr {int(double([llength $merged] + 1) * [llength $second] / $total)}]
+    while {$taken < $due} {
+      lappend merged [lindex $second $taken]
+      incr taken
+    }
+    lappend merged $pin
+  }
+  return [concat $merged [lrange $second $taken end]]
 }
+set edge_pins [concat $south_pins [merge_evenly $fill_pins $north_pins]]
+set edge_pins [linsert $edge_pins [expr {[llength $edge_pins] / 2}] clk]
+place_edge_pins $edge_pins $die_width 0 $die_height $pin_layer
 
 # Power grid
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

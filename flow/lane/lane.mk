@@ -18,13 +18,20 @@ build/lane/cts.odb: build/lane/cts.stamp
 build/lane/clock_report.log: build/lane/cts.odb flow/lane/clock_report.tcl
 	CORNER=TT SDC=$(LANE_SDC) IN_DB=build/lane/cts.odb $(call layout,$@,flow/lane/clock_report.tcl)
 
-# Routing, antenna check and fill
+# Routing, then the repair of what the router left, antenna check and fill
 build/lane/route.stamp: build/lane/cts.odb FORCE
 	$(call stamp,build/lane/cts.def flow/lane/route.tcl $(LANE_SDC) $(LANE_FLOW),$(LAYOUT_VERSION))
 
-build/lane/final.odb: build/lane/route.stamp
+build/lane/routed.odb: build/lane/route.stamp
 	SDC=$(LANE_SDC) IN_DB=build/lane/cts.odb OUT_DB=$@ OUT_DEF=$(@:.odb=.def) \
 	  $(call layout,build/lane/route.log,flow/lane/route.tcl)
+
+build/lane/finish.stamp: build/lane/routed.odb FORCE
+	$(call stamp,build/lane/routed.def flow/lane/finish.tcl $(LANE_SDC) $(LANE_FLOW),$(LAYOUT_VERSION))
+
+build/lane/final.odb: build/lane/finish.stamp
+	SDC=$(LANE_SDC) IN_DB=build/lane/routed.odb OUT_DB=$@ OUT_DEF=$(@:.odb=.def) \
+	  $(call layout,build/lane/finish.log,flow/lane/finish.tcl)
 
 # The memories have no layout in the kit, so the merge allows them empty.
 build/lane/final.gds: build/lane/final.odb flow/lane/gds.py

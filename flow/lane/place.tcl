@@ -14,20 +14,14 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 # Port flops
 # Every port has its own flop, and the 200 ps left to it inside the lane hold only if the flop sits at its
 # pin. A flop that also feeds logic deep in the lane would otherwise be drawn away from its pin. The pins of
-# each 10.8 um stretch of an edge therefore get a region beside them, as deep as their flops need at 60%
-# density, which holds the flops. The fill bus has two registers loaded from fill_in, one for the bank and
-# one for fill_out on the far edge. The bank's copy stays with fill_in. The fill_out register crosses the
-# lane, so it is held where the wire splits in proportion to the time on each side (170 ps from fill_in,
-# 470 ps to fill_out). Held with fill_in, the two copies crowded the top of the east strip and global
-# route overflowed there. Left free, the register drifted to the middle and missed the input budget.
-set crossing_share [expr {170.0 / (170.0 + 470.0)}]
+# each 10.8 um stretch of the pin edge therefore get a region beside them, as deep as their flops need at 60%
+# density, which holds the flops.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set stretch [expr {round(10.8 * $units)}]
 set cell_keys {}
 set cell_pins {}
-set cell_edges {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
@@ -72,12 +66,10 @@ foreach bterm [$block getBTerms] {
   }
 
   set pin_box [$bterm getBBox]
-  set edge [expr {[$pin_box xMin] < ([$die xMax] / 2) ? "west" : "east"}]
   set index [expr {[$pin_box yCenter] / $stretch}]
   foreach cell $cells {
-    dict lappend cell_edges $cell $edge
     if {![dict exists $cell_keys $cell] || [$bterm getIoType] eq "INPUT"} {
-      dict set cell_keys $cell [list $edge $index]
+      dict set cell_keys $cell $index
       dict set cell_pins $cell [$pin_box yCenter]
     }
   }
@@ -85,36 +77,25 @@ foreach bterm [$block getBTerms] {
 set groups {}
 set spans {}
 dict for {cell key} $cell_keys {
-  if {[llength [lsort -unique [dict get $cell_edges $cell]]] > 1} {
-    set key [list crossing [lindex $key 1]]
-  }
   dict lappend groups $key $cell
   dict lappend spans $key [dict get $cell_pins $cell]
 }
 
 set port_cells 0
 set row_height [expr {round(0.27 * $units)}]
-dict for {key cells} $groups {
-  lassign $key place index
+dict for {index cells} $groups {
   set area 0
   foreach cell $cells {
     set master [$cell getMaster]
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
   }
-  set low [expr {max([$die yMin], [tcl::mathfunc::min {*}[dict get $spans $key]] - $row_height)}]
-  set high [expr {min([$die yMax], [tcl::mathfunc::max {*}[dict get $spans $key]] + $row_height)}]
+  set low [expr {max([$die yMin], [tcl::mathfunc::min {*}[dict get $spans $index]] - $row_height)}]
+  set high [expr {min([$die yMax], [tcl::mathfunc::max {*}[dict get $spans $index]] + $row_height)}]
   set depth [expr {max(round(2.16 * $units), round($area / ($high - $low) / 0.6))}]
-  set region [odb::dbRegion_create $block "port_flops_${place}_$index"]
-  if {$place eq "west"} {
-    odb::dbBox_create $region [$die xMin] $low [expr {[$die xMin] + $depth}] $high
-  } elseif {$place eq "crossing"} {
-    set middle [expr {round([$die xMax] - $crossing_share * ([$die xMax] - [$die xMin]))}]
-    odb::dbBox_create $region [expr {$middle - $depth / 2}] $low [expr {$middle + $depth / 2}] $high
-  } else {
-    odb::dbBox_create $region [expr {[$die xMax] - $depth}] $low [$die xMax] $high
-  }
+  set region [odb::dbRegion_create $block "port_flops_$index"]
+  odb::dbBox_create $region [expr {[$die xMax] - $depth}] $low [$die xMax] $high
   $region setRegionType INCLUSIVE
-  set group [odb::dbGroup_create $region "port_flops_${place}_$index"]
+  set group [odb::dbGroup_create $region "port_flops_$index"]
   foreach cell $cells {
     $group addInst $cell
     incr port_cells

@@ -1,4 +1,4 @@
-# Lane routing and fill: IN_DB and SDC in, OUT_DB and OUT_DEF out, with the router's reports beside OUT_DB
+# Lane routing: IN_DB and SDC in, OUT_DB and OUT_DEF out, with the router's reports beside OUT_DB
 
 set ::env(CORNERS) {SS FF}
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
@@ -39,43 +39,7 @@ check_placement -verbose
 global_route -allow_congestion -congestion_report_file $stem.repaired.congestion.rpt
 
 # Detailed route
+# The router stops when its rounds no longer reduce the count. What it leaves is repaired in the next stage,
+# on this database.
 detailed_route -output_drc $stem.drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 1
-
-# Antennas
-check_antennas -report_file $stem.antenna.rpt
-
-# Fill
-# Each threshold voltage has its own implant layer, so each gets fill of its own kind.
-set fill_cells {}
-foreach vt {R L SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-# The database and DEF are written before extraction, which drops the router's patches.
 write_results
-
-# A route that leaves violations stops here, since extraction refuses shorts.
-set report [open $stem.drc.rpt]
-set markers [regexp -all -line {^violation type} [read $report]]
-close $report
-if {$markers} {
-  puts "detailed route left $markers violations"
-  exit 1
-}
-
-# Timing on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-report_worst_slack -max -digits 1
-report_tns -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -min -digits 1
-report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
-report_checks -path_delay min -group_path_count 3 -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_slvt_share
-report_design_area

@@ -85,9 +85,8 @@ unsuppress_message TAP 32
 
 # Regfiles
 # The ten buffer regfiles stand in one row under the north edge, intake to the west below the query pins and
-# result to the east below the result pins. The lanes' fill pins enter the top region just below that row,
-# so the fill bus runs across the region free of macros. The two halves of each 64-bit buffer column face
-# each other across a shared gap (the west half mirrored, since a regfile's pins are on its west edge),
+# result to the east below the result pins. The two halves of each 64-bit buffer column face each other
+# across a shared gap (the west half mirrored, since a regfile's pins are on its west edge),
 # where their write data fans out, their read data is selected and the hold buffers of their inputs find
 # room. Pairs stand back to back, and the ends of the row stay open for the wires of the lanes' dispatch
 # and result pins, which enter the top region beside it.

@@ -16,6 +16,8 @@ set report_dir [file dirname $::env(OUT_DB)]
 # Global route
 set_routing_layers -signal M2-M7 -clock M2-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+# Over the lanes M6 carries only straight crossings, with no pins to reach, so it keeps less in reserve.
+set_global_routing_layer_adjustment M6 0.10
 # Congestion is allowed here so that a crowded layout still gets its map. The overflow figure decides.
 global_route -allow_congestion -congestion_report_file $report_dir/groute_congestion.rpt -verbose
 
@@ -55,7 +57,7 @@ for {set i 0} {$i < [llength $columns]} {incr i} {
 close $map
 
 # M6 over the inner lanes
-# Every wire of u_lane0 and u_lane3 but the fill bus crosses the inner lane beside it on M6, the only
+# Every wire of u_lane0 and u_lane3 crosses the inner lane beside it on M6, the only
 # horizontal layer above the lanes. We count the nets whose M6 guides span the middle of each inner lane.
 set m6 [[ord::get_db_tech] findLayer M6]
 set m6_pitch [$m6 getPitchY]

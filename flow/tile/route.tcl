@@ -45,6 +45,8 @@ foreach inst [$block getInsts] {
 # Global route
 set_routing_layers -signal M2-M7 -clock M2-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+# Over the lanes M6 carries only straight crossings, with no pins to reach, so it keeps less in reserve.
+set_global_routing_layer_adjustment M6 0.10
 global_route -allow_congestion -congestion_report_file $stem.congestion.rpt
 estimate_parasitics -global_routing
 report_corner_slacks {SS FF}

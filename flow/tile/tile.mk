@@ -4,7 +4,8 @@
 # The routed lane's views carry its clock tree in their arcs. Until they are newer than the routed lane's
 # DEF, the tile takes the placed lane's views with the tree added: the mean insertion delay of the lane's
 # flops after its own clock tree stage (ps at SS, TT and FF) and the root buffer's input as the clock pin
-# load. The lane's views are read here, never made, so that a tile target does not start a lane stage.
+# load. The routed lane's views are read here, never made, so that a tile target does not start the lane's
+# routing.
 LANE_ROUTED := $(shell [ build/lane/btl_lane.lib -nt build/lane/final.def ] && [ -f build/lane/final.v ] && echo yes)
 LANE_TREE_SS := 334
 LANE_TREE_TT := 236
@@ -35,18 +36,20 @@ tile-gds: build/tile/final.gds
 
 lane_tree_view = python3 flow/tile/lane_tree_view.py $(1) $@ $(2) $(LANE_CLOCK_PIN_FF)
 
-build/tile/lane_views.stamp: FORCE
-	$(call stamp,build/lane/btl_lane.lib build/lane/btl_lane_tt.lib build/lane/btl_lane_ff.lib \
+build/tile/lane_views.stamp: build/lane/placed/btl_lane.lib build/lane/placed/btl_lane_tt.lib \
+  build/lane/placed/btl_lane_ff.lib FORCE
+	@mkdir -p build/tile/lane_views
+	$(call stamp,build/lane/placed/btl_lane.lib build/lane/placed/btl_lane_tt.lib build/lane/placed/btl_lane_ff.lib \
 	  flow/tile/lane_tree_view.py,$(LANE_TREE_SS) $(LANE_TREE_TT) $(LANE_TREE_FF) $(LANE_CLOCK_PIN_FF))
 
 build/tile/lane_views/btl_lane_ss.lib: build/tile/lane_views.stamp
-	$(call lane_tree_view,build/lane/btl_lane.lib,$(LANE_TREE_SS))
+	$(call lane_tree_view,build/lane/placed/btl_lane.lib,$(LANE_TREE_SS))
 
 build/tile/lane_views/btl_lane_tt.lib: build/tile/lane_views.stamp
-	$(call lane_tree_view,build/lane/btl_lane_tt.lib,$(LANE_TREE_TT))
+	$(call lane_tree_view,build/lane/placed/btl_lane_tt.lib,$(LANE_TREE_TT))
 
 build/tile/lane_views/btl_lane_ff.lib: build/tile/lane_views.stamp
-	$(call lane_tree_view,build/lane/btl_lane_ff.lib,$(LANE_TREE_FF))
+	$(call lane_tree_view,build/lane/placed/btl_lane_ff.lib,$(LANE_TREE_FF))
 
 # Clock tree, with setup and hold repaired after it
 build/tile/cts.stamp: build/tile/hold.odb $(TILE_LANE_PREREQUISITES) FORCE
