@@ -192,7 +192,8 @@ set band_low [expr {$core_low + 2 * $ram_height + $stack_gap}]
 
 # The gaps between the memories would be tunnels for M2 and M4 under the blockages of the memories beside
 # them. Global route sent wires from the east strip to the compare channel through the gap between stacked
-# memories, and the last router knots were at its ends, so the gaps are closed to routing below M5.
+# memories, and the last router knots were at its ends, so the gaps are closed to routing below M5. The gap
+# of a column stays open for 1 um in front of the pin edge, where the end pins of both memories are reached.
 proc close_to_routing {x_low y_low x_high y_high} {
   global block units
   foreach layer_name {M1 M2 M3 M4} {
@@ -201,9 +202,16 @@ proc close_to_routing {x_low y_low x_high y_high} {
       [expr {round($x_high * $units)}] [expr {round($y_high * $units)}]
   }
 }
+set pin_room 1.0
 foreach column $columns {
-  set x [lindex $column 2]
-  close_to_routing $x [expr {$core_low + $ram_height}] [expr {$x + $ram_width}] [expr {$core_low + $ram_height + $stack_gap}]
+  lassign $column lower upper x orient
+  set gap_low [expr {$core_low + $ram_height}]
+  set gap_high [expr {$gap_low + $stack_gap}]
+  if {$orient eq "MY"} {
+    close_to_routing $x $gap_low [expr {$x + $ram_width - $pin_room}] $gap_high
+  } else {
+    close_to_routing [expr {$x + $pin_room}] $gap_low [expr {$x + $ram_width}] $gap_high
+  }
 }
 close_to_routing [expr {$key_east_x + $ram_width}] $core_low $pointer_x $band_low
 
