@@ -108,56 +108,6 @@ proc destroy_wires {names} {
 file copy -force [file rootname $::env(IN_DB)].drc.rpt $stem.drc.rpt
 repair_markers
 
-# Timing repair on extracted wires
-# Global routes read the SRAM read and compare cycle about 70 ps worse than the router's wires turn out, so
-# the last setup and hold misses are repaired here, on the extracted parasitics of both corners, as an ECO:
-# new and changed cells are legalized, the nets of every cell that changed or moved lose their wires, and
-# only those are routed again.
-proc cell_states {} {
-  set states [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $states
-}
-proc extract_corners {} {
-  global platform stem
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $stem.spef
-  foreach corner {SS FF} {
-    read_spef -corner $corner $stem.spef
-  }
-}
-extract_corners
-report_corner_slacks {SS FF}
-if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
-  set before [cell_states]
-  global_route -start_incremental
-  repair_setup
-  set delay_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
-  unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin 5
-  set_dont_use $delay_cells
-  detailed_placement
-  set changed {}
-  dict for {name state} [cell_states] {
-    if {![dict exists $before $name] || [dict get $before $name] ne $state} {
-      foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-          lappend changed [$net getName]
-        }
-      }
-    }
-  }
-  set changed [lsort -unique $changed]
-  puts "timing repair changed the pins of [llength $changed] nets"
-  destroy_wires $changed
-  global_route -end_incremental
-  detailed_route -output_drc $stem.drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 1
-  repair_markers
-}
-
 # Antennas
 check_antennas -report_file $stem.antenna.rpt
 
@@ -184,11 +134,17 @@ if {$left} {
 }
 
 # Timing on extracted wires
-extract_corners
+# The values reach the timer through the SPEF, once for each corner.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $stem.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $stem.spef
+}
 report_corner_slacks {SS FF}
 report_tns -max -digits 1
 report_tns -min -digits 1
 report_checks -path_delay max -corner SS -group_path_count 3 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -corner SS -group_path_count 3 -digits 1
 report_checks -path_delay min -corner FF -group_path_count 3 -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_slvt_share
