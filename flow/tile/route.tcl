@@ -58,9 +58,32 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_design
-repair_setup
+# Global routes read the slews of the long fill wires over the lanes about 20% short of the extracted ones,
+# and setup at the west-end ports 10 ps short, so both are repaired with that much in hand.
+repair_design -slew_margin 20
+repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 5
+
+# Port buffer of rst_n
+# Repair can rebuild logic onto the port's own net, past its buffer (an AND2 of the reset gating did so),
+# so every other load is moved back behind the buffer.
+set port_net [$block findNet rst_n]
+set port_buffer ""
+foreach iterm [$port_net getITerms] {
+  if {[string match rst_n_port* [[$iterm getInst] getName]]} {
+    set port_buffer [$iterm getInst]
+  }
+}
+if {$port_buffer eq ""} {
+  error "rst_n has no port buffer"
+}
+set buffered_net [[$port_buffer findITerm Y] getNet]
+foreach iterm [$port_net getITerms] {
+  if {[$iterm getInst] ne $port_buffer} {
+    $iterm disconnect
+    $iterm connect $buffered_net
+  }
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -allow_congestion -congestion_report_file $stem.repaired.congestion.rpt
