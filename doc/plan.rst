@@ -499,3 +499,11 @@ comparator and adds no flop.
 The ECO is a script on the routed lane database, with the RTL change as a
 patch applied to a copy. Macros, clock tree, power grid and pins stay frozen,
 and at most 200 cells may be added or moved in each partition.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 6b55c65, the direct fill bus. Both levels were routed from it and signed off
+whole, and the runs that followed asked for no RTL change. From here on an RTL change needs a reason from
+a report, a review or a failing test, written in its commit, and the ECO revision is made as a patch on a
+copy (section "ECO readiness").

@@ -90,3 +90,53 @@ Not checked
 
 The flow fixes above (constraints after parasitics, input buffers) have not been through sign-off. The
 hand-off views were not written, because extraction refuses a layout with shorts.
+
+Second whole run: the routed lane
+---------------------------------
+
+The second whole run took the lane of the direct fill bus, routed with no violation left (run record
+"Direct fill bus", commit d08e2b2), with its GDS and its views written from the routed database. The
+verdict was FAIL only because three rows of the pending list (routing, DRC, LVS) no longer had anything
+under them; the rows were removed. Two checks stay open::
+
+    OPEN  electrical   7 of 13 items passed
+          fail slew/func/SS: 24 pins over; worst load_slew4229/A 0.5191 ns (at most 0.32)
+    OPEN  slack        33 of 36 items passed
+          fail setup/func/SS: -0.007032 ns, disp_query[96] to disp_query_q[96]$_DFF_P_/D; 13 of 12883 endpoints miss
+          fail hold/func/SS: -0.002768 ns, fill_in_data[87] to fill_data_q[87]$_DFF_P_/D; 2 of 12883 endpoints miss
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first run (unclosed route)
+     - second run
+   * - router violations, DRC markers judged, LVS
+     - 61,968, 5,492, 363 shorts
+     - 0, 0, pass
+   * - setup slack at SS, TT, FF
+     - -172.9 ps at SS
+     - -7.0, +54.1, +82.2 ps
+   * - hold slack at SS, TT, FF
+     - -70.4 ps at SS, -34.6 ps at FF
+     - -2.8, +15.0, +9.2 ps
+   * - clock latency, skew, port skew, clock slew
+     - 74 ps skew, 32 ps port skew, 32.4 ps
+     - 305 ps, 76 ps, 22 ps, 35.9 ps
+   * - utilization, cells placed
+     -
+     - 49.7%, 31,220
+   * - power, IR drop
+     - 70.6 mW, 0.57%
+     - 69.8 mW (62.3 mW in the memories), 0.56%
+   * - lines, branches, mutants (all, control)
+     - 18 of 30 mutants
+     - 99.6%, 98.1%, 28 of 30, 18 of 20
+   * - equivalence, gate-level simulation
+     - pass
+     - pass (6 items), 24 of 24
+
+An ECO round on the routed database that resized for setup and slew and added hold buffers only where hold
+failed (1 buffer, 46 and 21 cells resized, 34 slew buffers, 172 nets routed again) had not closed its
+reroute when the session's time ran short: the router still left between 76 and 202 same-net markers at the
+top of the pointer column. The open slack and slew stand in the pending list.

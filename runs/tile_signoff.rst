@@ -55,3 +55,25 @@ killed the sign-off command's own process again, at 44 GB resident, before any o
 The command cannot take this tile on a machine of 48 GB as it stands, which the pending list records as a
 fault of the tool. The project's own figures for those checks remain the flow's: 0 DRC markers from the
 router, IR drop 1.10% by the flow's estimate, clock skew in "Tile from placement to GDS".
+
+Whole run on the routed lane
+----------------------------
+
+After the direct fill bus the tile was built again on the views of the routed lane (commit d08e2b2 for the
+lane, a98b01c's flow without its route changes for the tile) and signed off whole. This time the command
+finished, in 1,321 s, with its DRC and LVS of the tile with the four lanes merged, so the two 'tool:' rows
+were removed. Verdict: FAIL on ir, slack, clocks, electrical and levels::
+
+    FAIL  ir           fail drop/VDD: 2.8066 % (at most 1.5), 19.6 mV at u_result.g_half[1].g_column[0].u_rf.u_macro
+                       fail drop/VSS: 2.5841 % (at most 1.5), 18.1 mV at u_intake.g_half[0].g_column[2].u_rf.u_macro
+    FAIL  slack        fail setup/func/SS: -0.004468 ns, scan_in[9] to scan_in_q[9]$_DFF_P_/D; 13 of 26826 endpoints miss
+    FAIL  clocks       fail port_skew/func/FF/clk: 0.056246 ns (at most 0.05), scan_in_q[13]$_DFF_P_/CLK; 32 of 1072 port registers over
+    FAIL  electrical   fail slew/func/SS: 97 pins over; worst rebuffer2852/A 0.4175 ns, u_lane0/fill_in_data[380] 0.391 ns
+                       fail port_buffers: rst_n
+    PASS  drc, lvs, routing, bench, coverage, mutants (27 of 30, 18 of 20), gatesim, equiv, crossings, power (79.6 mW)
+
+The average drop was 1.45 mV, so the grid as a whole is sound: the drop gathers at the regfile row under
+the north edge, where the regfiles take the M1 to M4 rows away and draw their current through two M5
+straps each. The slew misses are the fill wires to the outer lanes, whose last span crosses an inner lane
+without a repeater, and the rst_n buffer had been taken out by setup repair. Levels was judged without the
+lane: the lane's [[macro]] entry gave no GDS, which it now does.

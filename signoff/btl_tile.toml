@@ -80,6 +80,7 @@ reason = "the clk side's synchronized reset gates the handshake outputs asynchro
 [[macro]]
 name = "btl_lane"
 lef = "build/lane/btl_lane.lef"
+gds = "build/lane/final.gds"
 lib = { SS = "$lane_views/btl_lane.lib", TT = "$lane_views/btl_lane_tt.lib", FF = "$lane_views/btl_lane_ff.lib" }
 
 [[inserted]]

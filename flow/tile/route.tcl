@@ -65,24 +65,13 @@ repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 5
 
 # Port buffer of rst_n
-# Repair can rebuild logic onto the port's own net, past its buffer (an AND2 of the reset gating did so),
-# so every other load is moved back behind the buffer.
+# Setup repair takes out the buffer that placement put at rst_n, whose only loads are the reset logic, so one
+# is put back after the last repair.
 set port_net [$block findNet rst_n]
-set port_buffer ""
-foreach iterm [$port_net getITerms] {
-  if {[string match rst_n_port* [[$iterm getInst] getName]]} {
-    set port_buffer [$iterm getInst]
-  }
-}
-if {$port_buffer eq ""} {
-  error "rst_n has no port buffer"
-}
-set buffered_net [[$port_buffer findITerm Y] getNet]
-foreach iterm [$port_net getITerms] {
-  if {[$iterm getInst] ne $port_buffer} {
-    $iterm disconnect
-    $iterm connect $buffered_net
-  }
+set port_loads [$port_net getITerms]
+set first_load [[[lindex $port_loads 0] getInst] getMaster]
+if {[llength $port_loads] != 1 || ![string match BUF* [$first_load getName]]} {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net rst_n -buffer_name rst_n_port -net_name rst_n_buffered
 }
 detailed_placement
 check_placement -verbose
