@@ -25,7 +25,7 @@ foreach pin [all_registers -clock_pins] {
     continue
   }
   set name [get_full_name $pin]
-  if {[get_property [get_cells -of_objects $pin] is_macro]} {
+  if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
     lappend memories [list $arrival $name]
   } else {
     lappend flops [list $arrival $name]
@@ -38,6 +38,9 @@ foreach pin [all_registers -clock_pins] {
 }
 
 foreach {group pins} [list flops $flops memories $memories] {
+  if {![llength $pins]} {
+    error "no $group clock pin has a clock arrival"
+  }
   set pins [lsort -real -index 0 $pins]
   set times [lmap pin $pins {lindex $pin 0}]
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
