@@ -53,6 +53,11 @@ Lane runs
      - 0
      - -67.3 ps
      - 1
+   * - 8
+     - the gaps closed to routing below M5, except 1 um in front of the pin edges
+     - 0
+     - -7.8 ps
+     - 0
 
 Run 1 overflowed at the lane's edge beside the band, where 842 pins stood 1.8 M4 tracks apart, and a tile
 global route on its abstract overflowed by 7,503 tracks over the top of the inner lanes. Spreading all 1,550
@@ -84,3 +89,21 @@ the inner lanes, which the router took for east-west wires of the outer lanes. W
 strips and M6 over the lanes keeping 10% in reserve instead of 25%, the overflow was 0, with 1,569 nets
 crossing ``u_lane1`` on M6 (2,666 tracks). The worst setup slack there was -98.0 ps, on the step crossbar's
 allocation from its queue pointers, with ideal clocks.
+
+Closing the route
+-----------------
+
+Runs 7 and a repeat of it left one knot each, at the ends of the gap between the stacked pointer memories.
+Global route had used that 0.576 um gap as a tunnel from the east strip to the compare channel, for buffer
+nets such as ``net7861``, which drives the write data of memories 0 and 2 from a buffer at x 130.8 um. A
+second call of the router on the same wires, and a reroute of the nets at each marker, did not open it;
+with every net within 2 um unrouted it grew to 668 markers. Closing the gaps to routing up to the macro
+edges broke the spacing to the upper memory's first pin (10 markers), and leaving 1 um open in front of the
+pin edges gave run 8, whose detailed route ended with no violation.
+
+On extracted wires run 8 read -13.5 ps of setup at SS (output ports ``bank_reply_data`` and ``step_data``),
+-13.3 ps of hold at SS (fill inputs) and +9.4 ps of hold at FF. An ECO round on the routed database was
+tried twice: a free repair of setup and hold added 907 hold buffers for 17 ends, and a targeted one (sizes
+and threshold voltages for setup, 34 slew buffers, one hold buffer, 172 nets routed again) left 76 to 254
+same-net markers at the top of the pointer column. Neither was kept, and the routed lane was signed off as
+it stood (run record "Lane sign-off", second run).

@@ -69,3 +69,8 @@ lane east strip sized for pointer outputs,btl_lane,detailed route,,,,,,27,,runs/
 lane gaps between memories,btl_lane,detailed route,,,,,,1,,runs/lane_direct_fill.rst
 tile on the abstract of lane run with band pins,btl_tile,global route,,-0.408,,0.020,7503,,,runs/lane_direct_fill.rst
 tile with M6 reserve 10% over lanes,btl_tile,global route,,-0.191,,0.020,3,,,runs/lane_direct_fill.rst
+lane routed with gaps closed to routing,btl_lane,detailed route,31220,-0.014,-0.375,-0.013,0,0,14633,runs/lane_direct_fill.rst
+lane second whole sign-off,btl_lane,sign-off,31220,-0.007,,-0.003,,0,14536,runs/lane_signoff.rst
+tile on the routed lane views,btl_tile,detailed route,,-0.015,-0.230,0.008,,0,,runs/tile_signoff.rst
+tile whole sign-off on the routed lane,btl_tile,sign-off,62254,-0.004,,0.009,,0,,runs/tile_signoff.rst
+tile route with slew and setup margins,btl_tile,detailed route,,0.031,0.000,0.006,,0,,runs/tile_signoff.rst
