@@ -176,7 +176,7 @@ def check_macros(layout, settings, sizes, misses):
         if left < core[0] - 1e-6 or bottom < core[1] - 1e-6 or right > core[2] + 1e-6 or top > core[3] + 1e-6:
             misses.append(f"macro {name} lies outside the core")
 
-    # Rows beside a macro are either absent or long enough for a tap.
+    # Rows beside a macro are either absent or long enough for a tap. A gap under two halos holds no row.
     for name, (left, bottom, right, top) in boxes.items():
         edges = [core[0], core[2]]
         for other, (other_left, other_bottom, other_right, other_top) in boxes.items():
@@ -185,7 +185,7 @@ def check_macros(layout, settings, sizes, misses):
         west = min((left - edge for edge in edges if edge <= left + 1e-6), default=None)
         east = min((edge - right for edge in edges if edge >= right - 1e-6), default=None)
         for side, gap in (("west", west), ("east", east)):
-            if gap is not None and 0.06 < gap < row_min + 2 * halo_x - 1e-6:
+            if gap is not None and 2 * halo_x - 1e-6 <= gap < row_min + 2 * halo_x - 1e-6:
                 misses.append(f"macro {name} leaves a {gap:.2f} um gap on its {side}, too short for a tapped row")
 
     def faces_east(name):
