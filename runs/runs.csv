@@ -74,3 +74,4 @@ lane second whole sign-off,btl_lane,sign-off,31220,-0.007,,-0.003,,0,14536,runs/
 tile on the routed lane views,btl_tile,detailed route,,-0.015,-0.230,0.008,,0,,runs/tile_signoff.rst
 tile whole sign-off on the routed lane,btl_tile,sign-off,62254,-0.004,,0.009,,0,,runs/tile_signoff.rst
 tile route with slew and setup margins,btl_tile,detailed route,,0.031,0.000,0.006,,0,,runs/tile_signoff.rst
+tile whole sign-off with route margins,btl_tile,sign-off,62027,0.037,,0.009,,0,,runs/tile_signoff.rst

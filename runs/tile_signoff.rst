@@ -77,3 +77,45 @@ the north edge, where the regfiles take the M1 to M4 rows away and draw their cu
 straps each. The slew misses are the fill wires to the outer lanes, whose last span crosses an inner lane
 without a repeater, and the rst_n buffer had been taken out by setup repair. Levels was judged without the
 lane: the lane's [[macro]] entry gave no GDS, which it now does.
+
+Whole run with the route stage's margins
+----------------------------------------
+
+The route stage now repairs slew with 20% and setup with 10 ps in hand on global routes, and puts the rst_n
+port buffer back after the last repair (commit 705c18c). The tile was routed again on the same lane views
+(0 router violations; SS setup +30.8 ps, FF hold +6.0 ps on the flow's extraction) and signed off whole.
+Verdict FAIL on ir and electrical, which the pending list then carried, and open on levels and record;
+26 checks passed, among them slack, clocks, DRC and LVS::
+
+    FAIL  electrical   fail slew/func/SS: 80 pins over; worst rebuffer19617/A 0.3677 ns (at most 0.32)
+    FAIL  ir           fail drop/VDD: 2.8144 % (at most 1.5), 19.7 mV at u_result.g_half[1].g_column[0].u_rf.u_macro
+    OPEN  levels       fail btl_lane: build/signoff/btl_lane/report.json says FAIL
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before the margins
+     - with them
+   * - setup and hold slack (SS, FF)
+     - -4.5 ps, +9.5 ps
+     - +37.3 ps, +8.6 ps
+   * - pins over the slew limit at SS
+     - 97, worst 418 ps
+     - 80, worst 368 ps
+   * - port skew at FF, clock skew, clock slew
+     - 56 ps, 70 ps, 46 ps
+     - 48.5 ps, 57 ps, 32 ps
+   * - rst_n port buffer
+     - missing
+     - present
+   * - IR drop VDD, VSS
+     - 2.81%, 2.58%
+     - 2.81%, 2.59%
+   * - power with the four lanes, cells at all levels
+     -
+     - 358.9 mW, 121,001
+
+One attempt at the IR drop gave each regfile M6 straps of its own at a 2.7 um pitch, joined down to its
+M5 straps. Those straps took the M6 tracks that the top's wires use across the regfile row, and the route
+left 24 violations and missed setup on the fill bus to ``u_lane3`` by 58 ps, so the change was dropped.
