@@ -116,6 +116,10 @@ Verdict FAIL on ir and electrical, which the pending list then carried, and open
      -
      - 358.9 mW, 121,001
 
+Run again with the pending list brought up to date and ``--record``, the verdict was::
+
+    SIGNOFF OPEN btl_tile (not signed off): 26 passed; open: ir, electrical, levels
+
 One attempt at the IR drop gave each regfile M6 straps of its own at a 2.7 um pitch, joined down to its
 M5 straps. Those straps took the M6 tracks that the top's wires use across the regfile row, and the route
 left 24 violations and missed setup on the fill bus to ``u_lane3`` by 58 ps, so the change was dropped.
