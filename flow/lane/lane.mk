@@ -1,9 +1,10 @@
 # Lane clock tree, routing, GDS and hand-off views, included by the top Makefile
 
-.PHONY: lane-cts lane-route lane-gds lane-views lane-clock-report lane-signoff
+.PHONY: lane-cts lane-route lane-eco lane-gds lane-views lane-clock-report lane-signoff
 
 lane-cts: build/lane/cts.odb
-lane-route: build/lane/final.odb
+lane-route: build/lane/finished.odb
+lane-eco: build/lane/final.odb
 lane-gds: build/lane/final.gds
 lane-views: build/lane/final_views.stamp
 lane-clock-report: build/lane/clock_report.log
@@ -27,11 +28,19 @@ build/lane/routed.odb: build/lane/route.stamp
 	  $(call layout,build/lane/route.log,flow/lane/route.tcl)
 
 build/lane/finish.stamp: build/lane/routed.odb FORCE
-	$(call stamp,build/lane/routed.def flow/lane/finish.tcl $(LANE_SDC) $(LANE_FLOW),$(LAYOUT_VERSION))
+	$(call stamp,build/lane/routed.def flow/lane/finish.tcl flow/lane/markers.tcl $(LANE_SDC) $(LANE_FLOW),$(LAYOUT_VERSION))
 
-build/lane/final.odb: build/lane/finish.stamp
+build/lane/finished.odb: build/lane/finish.stamp
 	SDC=$(LANE_SDC) IN_DB=build/lane/routed.odb OUT_DB=$@ OUT_DEF=$(@:.odb=.def) \
 	  $(call layout,build/lane/finish.log,flow/lane/finish.tcl)
+
+# Timing ECO on the finished layout: changes of threshold voltage for the last slew, setup and hold misses
+build/lane/eco.stamp: build/lane/finished.odb FORCE
+	$(call stamp,build/lane/finished.def flow/lane/eco.tcl $(LANE_SDC) $(LANE_FLOW),$(LAYOUT_VERSION))
+
+build/lane/final.odb: build/lane/eco.stamp
+	SDC=$(LANE_SDC) IN_DB=build/lane/finished.odb OUT_DB=$@ OUT_DEF=$(@:.odb=.def) OUT_NETLIST=$(@:.odb=.v) \
+	  $(call layout,build/lane/eco.log,flow/lane/eco.tcl)
 
 # The memories have no layout in the kit, so the merge allows them empty.
 build/lane/final.gds: build/lane/final.odb flow/lane/gds.py
