@@ -59,8 +59,12 @@ set_propagated_clock [all_clocks]
 global_route -start_incremental
 estimate_parasitics -global_routing
 # Global routes read the slews of the long fill wires over the lanes about 20% short of the extracted ones,
-# and setup at the west-end ports 10 ps short, so both are repaired with that much in hand.
+# and setup at the west-end ports 10 ps short, so both are repaired with that much in hand. The case on
+# scan_en is lifted meanwhile, since repair leaves a net under case analysis alone and the scan enable
+# tree's leaves came out 35 ps over the slew limit at SS.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 5
 
