@@ -57,3 +57,7 @@ checks-self-test:
 	  $(CHECK_TILE_NETLIST) $(CHECK_LANE_NETLIST)
 	python3 scripts/check_targets.py --self-test --lane-def $(CHECK_LANE_DEF) --tile-def $(CHECK_TILE_DEF) \
 	  --lane-lef build/lane/btl_lane.lef --bench-report $(CHECK_BENCH_REPORT)
+	! FLAT_MODE=func FLAT_CORNER=FF TILE_NETLIST=$(FLAT_TILE_NETLIST) LANE_NETLIST=$(FLAT_LANE_NETLIST) \
+	  TILE_PARASITICS=$(FLAT_TILE_PARASITICS) LANE_PARASITICS=$(FLAT_TILE_PARASITICS) \
+	  sta -no_init -exit -threads 4 scripts/flat_timing.tcl > $(CHECK_DIR)/flat_timing_bad.log 2>&1
+	grep -q "parasitics incomplete" $(CHECK_DIR)/flat_timing_bad.log
