@@ -1,0 +1,105 @@
+Lane timing ECO
+===============
+
+The routed lane of the run record "Direct fill bus" missed setup and hold by a few picoseconds at SS and
+the slew limit on 24 pins (sign-off, second run). This round added an ECO stage after the finishing stage
+and tried five ways to mend the misses on the routed database. The figures are the ECO stage's own timing
+on its extracted wires, with all three corners loaded and the constraints read after the parasitics.
+
+Cause
+-----
+
+Every slew miss sits on a wire that the detailed router led a long way round. The worst nets run 2.5 to
+4.5 times their half-perimeter:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - driver
+     - half-perimeter (um)
+     - routed length (um)
+   * - ``net2466``
+     - ``rebuffer2466`` (BUFx6f)
+     - 182
+     - 428
+   * - ``net4228``
+     - ``load_slew4228`` (BUFx3)
+     - 97
+     - 233
+   * - ``net6601``
+     - ``load_slew7034`` (BUFx2)
+     - 63
+     - 277
+   * - ``_12316_``
+     - ``_30327_`` (INVx1)
+     - 39
+     - 147
+
+Their drivers stand in the east strip, most of them within 10 um of the top of the pointer column (x 120
+to 131 um, y 88 to 106 um), where the wires of the pointer memories turn from the strip into the band.
+Global route saw none of these detours, so repair on global routes could not allow for them.
+
+Attempts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - change
+     - nets routed again
+     - router result
+     - setup / hold at SS
+     - slew pins
+   * - finished layout
+     -
+     -
+     - 0
+     - -9.1 / -2.1 ps
+     - 31
+   * - 1
+     - slew buffers and sizes, flavours, all in one incremental routing session
+     - 532 (overflow 128, 461 wires taken)
+     - stuck at 76 to 110, same-net, at the top of the pointer column
+     -
+     -
+   * - 2
+     - flavours outside the session, 28 slew buffers, overflow allowed
+     - 46
+     - 1,046, then 50, then 12,313: not converging
+     -
+     -
+   * - 3
+     - as 2, every wire taken up, old guides
+     - all
+     - 66,773 to 23,301, the router gave up
+     -
+     -
+   * - 4
+     - as 2, every wire taken up, global route again
+     - all
+     - 0
+     - -51.4 / +0.7 ps
+     - 31
+   * - 5
+     - flavours only, no wire changed
+     - none
+     - 0 (unchanged)
+     - +8.0 / +8.1 ps
+     - 12
+
+Attempt 4 routed clean, but the router's detours moved to other nets: a fill input then read -51.4 ps
+behind a delay cell whose output slew was 167 ps, and 31 pins broke the slew limit again. Every reroute
+through that corner redraws the detours, so the stage kept attempt 5.
+
+The stage changes 21 drivers of slow wires to SLVT, 182 cells for setup by the repair's threshold-voltage
+moves, 9 registers and a delay cell that the repair leaves out, and two input buffers of fill data two
+steps slower (SLVT to RVT) for hold. SLVT cells are 9.6% of the standard cells (limit 25%). Twelve pins stay over the slew limit, worst
+``hold10949/A`` at 463 ps, all on the detoured nets above.
+
+What is open
+------------
+
+The slew misses need room at the top of the pointer column, which is a floorplan change and a new
+layout of the lane. It was not tried in this round.
