@@ -185,17 +185,27 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Followpins feed the rows, M5 straps stand over the top region, and M6 and M7 straps run the whole tile so
-# that they reach the lanes' M5 supply pins. M8 and M9 carry the supply from the bumps.
+# that they reach the lanes' M5 supply pins. M8 and M9 carry the supply from the bumps. Every strap pattern
+# starts with VSS at its offset (the strap's centre line), which the macro grids below rely on. No signal is
+# routed on M8 or M9, so M8 is at its 2 um width limit with the 1 um spacing of wide metal and M9 is 3 um
+# wide with the same gap. M8 starts at 5 um: from 2 um, pdngen left an M7 piece under each mirrored lane
+# that crossed the die edge by 9 nm.
 define_pdn_grid -name tile -voltage_domains CORE
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 1.23 -pitch 2.7 -offset 1.0
-add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 2.0
+set m6_width 0.288
+set m6_spacing 5.112
+set m6_pitch 10.8
+set m6_offset 2.0
+add_pdn_stripe -grid tile -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid tile -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid tile -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
-set m9_width 2.0
+add_pdn_stripe -grid tile -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 5.0
+set m9_width 3.0
+set m9_pitch 8.0
 set m9_offset 2.0
-add_pdn_stripe -grid tile -layer M9 -width $m9_width -spacing $m9_width -pitch [expr {4 * $m9_width}] -offset $m9_offset
+add_pdn_stripe -grid tile -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] -pitch $m9_pitch \
+  -offset $m9_offset
 add_pdn_connect -grid tile -layers {M1 M2}
 add_pdn_connect -grid tile -layers {M2 M5}
 add_pdn_connect -grid tile -layers {M5 M6}
@@ -205,32 +215,59 @@ add_pdn_connect -grid tile -layers {M7 M8}
 # Default V8 arrays break the GDS wire check.
 add_pdn_connect -grid tile -layers {M8 M9} -cut_pitch 0.114
 
+# The drop analysis takes a lane's current at the middle of each of its M5 supply pins (and at their ends),
+# up to 6 um of 0.12 um M5 away from the nearest tile M6 strap of its net. A VSS and a VDD strap therefore
+# cross each lane at its middle, 0.09 um below and 0.61 um above it. This pair stands four M6 tracks above
+# the centred position because it routed with the best timing of the positions tried: the top's port paths
+# moved by tens of ps from one position to the next. Over the lanes M7 straps stand at half the M6 pitch,
+# since a V6 array at the cut pitch below holds only six cuts. Elsewhere M7 keeps the tile's pitch: at half
+# of it over the whole tile, global routing overflowed 3.5 times as many edges along the lanes and timing
+# fell. A macro grid takes over the tile's straps on its layers, so the lanes' grid repeats the tile's M6
+# pattern, counted from the lane's own origin.
+set lane_m6_offset [expr {fmod($m6_offset + $m6_width + $m6_spacing - $lane_y, $m6_pitch)}]
+if {$lane_m6_offset < 0} {
+  set lane_m6_offset [expr {$lane_m6_offset + $m6_pitch}]
+}
 define_pdn_grid -macro -name lanes -cells btl_lane -voltage_domains CORE -grid_over_boundary
+add_pdn_stripe -grid lanes -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch \
+  -offset $lane_m6_offset -starts_with POWER
+add_pdn_stripe -grid lanes -layer M6 -width $m6_width -spacing [expr {0.7 - $m6_width}] -pitch $m6_pitch \
+  -offset [expr {$lane_height / 2 - 0.094}] -number_of_straps 1 -starts_with GROUND
+add_pdn_stripe -grid lanes -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid lanes -layers {M5 M6}
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid lanes -layers {M7 M8}
 
-# Over each regfile a VDD and a VSS strap pass 0.35 um either side of its middle. The drop analysis takes a
-# macro's current at the pin metal nearest its middle, and a strap there keeps that current off the thin M4
-# supply bars.
+# Over each regfile three VSS and VDD pairs of M5 straps cross its M4 supply bars at 2.4 um, and an M7 strap
+# over each M5 strap takes the current up through stacked V5 and V6 arrays wherever a tile M6 strap crosses,
+# instead of along the thin M6 to the tile's M7. The drop analysis draws a regfile's current at the middle of
+# each bar, so a VDD strap is centred there and its VSS partner stands 0.5 um west. These M7 straps replace
+# the tile's over the regfiles, where few signal wires run on M7.
 define_pdn_grid -macro -name regfiles -cells fakeregfile_128x64 -voltage_domains CORE \
   -halo "$halo_x $halo_y $halo_x $halo_y"
-add_pdn_stripe -grid regfiles -layer M5 -width 0.216 -spacing 0.484 -pitch 2.4 \
-  -offset [expr {$rf_width / 2 - 0.35 - 0.108 - 2.4}]
+set rf_strap_pitch 2.4
+add_pdn_stripe -grid regfiles -layer M5 -width 0.408 -spacing 0.092 -pitch $rf_strap_pitch \
+  -offset [expr {$rf_width / 2 - 0.5 - $rf_strap_pitch}] -number_of_straps 3 -starts_with GROUND
+add_pdn_stripe -grid regfiles -layer M7 -width 0.544 -spacing 0.156 -pitch $rf_strap_pitch \
+  -offset [expr {$rf_width / 2 - 0.7 - $rf_strap_pitch}] -number_of_straps 3 -starts_with GROUND
 add_pdn_connect -grid regfiles -layers {M4 M5}
 add_pdn_connect -grid regfiles -layers {M5 M6}
+add_pdn_connect -grid regfiles -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid regfiles -layers {M7 M8}
 pdngen -dont_add_pins
 
 # Bumps
 # The supply enters at bumps on a 36 um grid, VDD and VSS alternating as on a checkerboard, so the bumps of one
 # rail stand about 51 um apart. Each bump lands on the M9 straps of its net under its 16 um pad, and these
 # landings are the tile's supply pins, so the drop analysis feeds the grid where the package does. Pad edges
-# are snapped into the gaps between straps, so every pad holds two whole straps of each net.
+# are snapped to the middles of the gaps between straps, so every pad holds two whole straps of each net.
 set bump_pitch 36.0
 set pad_half 8.0
 set bump_columns [expr {round($die_width / $bump_pitch)}]
 set bump_rows [expr {round($die_height / $bump_pitch)}]
 set bump_x0 [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2}]
 set bump_y0 [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2}]
-set gap_start [expr {$m9_offset - $m9_width / 2}]
+set gap_middle [expr {$m9_offset + $m9_pitch / 4}]
 set m9 [[ord::get_db_tech] findLayer M9]
 foreach net_name {VDD VSS} sig_type {POWER GROUND} parity {0 1} {
   set net [$block findNet $net_name]
@@ -252,7 +289,7 @@ foreach net_name {VDD VSS} sig_type {POWER GROUND} parity {0 1} {
         continue
       }
       set x [expr {$bump_x0 + $column * $bump_pitch}]
-      set x [expr {$gap_start + round(($x - $gap_start) / (2 * $m9_width)) * 2 * $m9_width}]
+      set x [expr {$gap_middle + round(($x - $gap_middle) / ($m9_pitch / 2)) * $m9_pitch / 2}]
       set x [expr {round($x * $units)}]
       set y [expr {round(($bump_y0 + $row * $bump_pitch) * $units)}]
       set half [expr {round($pad_half * $units)}]
