@@ -7,10 +7,10 @@ btl_lane,core_area_um2,29412.9
 btl_lane,die_area_um2,29412.9
 btl_lane,excepted_endpoints,0
 btl_lane,exceptions,1
-btl_lane,hold_slack_ns,-0.002768
+btl_lane,hold_slack_ns,0.007261
 btl_lane,period_ns,1
-btl_lane,power_mw,69.7837
-btl_lane,setup_slack_ns,-0.007032
+btl_lane,power_mw,69.7882
+btl_lane,setup_slack_ns,0.008141
 btl_lane,synth_cells,23464
 btl_lane,timed_endpoints,26714
 btl_lane,wire_length_um,577934
