@@ -144,3 +144,47 @@ top of the pointer column. The open slack and slew stand in the pending list.
 Run again on the same layout with the stale rows removed and ``--record``, the verdict was::
 
     SIGNOFF OPEN btl_lane (not signed off): 25 passed; open: slack, electrical
+
+Third whole run: after the timing ECO
+-------------------------------------
+
+The third whole run took the same routed lane after the timing ECO stage (run record "Lane timing ECO",
+commit d35bf5a), which changed threshold voltages only. It was made with ``--record``. The verdict was FAIL
+on one item, the pending row for slack, which no longer had a miss under it and was removed::
+
+    SIGNOFF FAIL btl_lane (not signed off): 25 passed; failed: slack; open: electrical
+          fail pending/*: nothing fails under the pending row btl_lane:slack: remove the row
+    OPEN  electrical   7 of 13 items passed
+          fail slew/func/SS: 9 pins over; worst load_slew4229/A 0.4825 ns (at most 0.32), load_slew4333/A 0.4613 ns (at most 0.32)
+          fail slew/func/TT: 4 pins over; worst load_slew4229/A 0.4598 ns (at most 0.32)
+          fail slew/func/FF: 3 pins over; worst load_slew4229/A 0.4479 ns (at most 0.32)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - second run
+     - third run
+   * - setup slack at SS, TT, FF
+     - -7.0, +54.1, +82.2 ps
+     - +8.1, +64.8, +87.0 ps
+   * - hold slack at SS, TT, FF
+     - -2.8, +15.0, +9.2 ps
+     - +7.3, +17.0, +9.2 ps
+   * - pins over the slew limit at SS, TT, FF
+     - 24 at SS
+     - 9, 4, 3
+   * - port skew at SS, clock slew at TT
+     - 22 ps, 35.9 ps
+     - 22 ps, 35.9 ps
+   * - power, IR drop
+     - 69.8 mW, 0.56%
+     - 69.8 mW, 0.56%
+   * - mutants (all, control)
+     - 28 of 30, 18 of 20
+     - 27 of 30, 18 of 20
+
+Routing, DRC, LVS, equivalence with the RTL and the synthesized netlist, gate-level simulation (24 of 24)
+and the other checks passed as before. One mutant fewer was caught (27 of 30, still over the bar of 85%);
+the second run had set one mutant aside, and why the count moved was not analysed. The slew misses are the
+detoured wires of the ECO record, and they stay open.
