@@ -65,6 +65,7 @@ puts [format "top flops on clk: %d, arrival %.1f to %.1f ps, mean %.1f ps, lane 
 set tolerance 10.0
 set units [$block getDbUnitsPerMicron]
 set delay_buffer BUFx12f_ASAP7_75t_R
+set lane_pin_slew 150.0
 foreach index {0 1 2 3} {
   set pin [get_pins u_lane$index/clk]
   set arrival [get_property $pin arrival_max_rise]
@@ -89,6 +90,19 @@ foreach index {0 1 2 3} {
     incr bypassed
     estimate_parasitics -placement
     set arrival [get_property $pin arrival_max_rise]
+    # A bypass lengthens the wire into the pin. After four on the way to u_lane3, its clock pin read
+    # 725 ps of slew here and 331 ps at SS once routed (limit 320 ps), so a bypass that takes the slew past
+    # half the limit is undone by a buffer at the pin.
+    if {[get_property $pin slew_max] > $lane_pin_slew} {
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -buffer_cell $delay_buffer -load_pins $pin \
+        -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
+        -buffer_name u_lane${index}_clk_drive -net_name u_lane${index}_clk_drive
+      incr bypassed -1
+      estimate_parasitics -placement
+      set arrival [get_property $pin arrival_max_rise]
+      break
+    }
   }
   set added 0
   while {$arrival < $lane_target - $tolerance && $added < 8} {
