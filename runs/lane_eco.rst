@@ -88,6 +88,12 @@ Attempts
      - 0 (unchanged)
      - +8.0 / +8.1 ps
      - 12
+   * - corner
+     - soft blockage at the corner, new layout from the floorplan
+     - all
+     - 0
+     - -82.9 / +7.2 ps (-14.4 ps at FF)
+     - 58
 
 Attempt 4 routed clean, but the router's detours moved to other nets: a fill input then read -51.4 ps
 behind a delay cell whose output slew was 167 ps, and 31 pins broke the slew limit again. Every reroute
@@ -98,8 +104,16 @@ moves, 9 registers and a delay cell that the repair leaves out, and two input bu
 steps slower (SLVT to RVT) for hold. SLVT cells are 9.6% of the standard cells (limit 25%). Twelve pins stay over the slew limit, worst
 ``hold10949/A`` at 463 ps, all on the detoured nets above.
 
+Room at the corner
+------------------
+
+One new layout of the lane tried to give the router room at the corner: a soft placement blockage of 28 by
+20 um over the column's north-east corner, from the floorplan on. It routed with 0 violations, but the
+finished layout was worse everywhere: setup -82.9 ps at SS, hold -14.4 ps at FF and 58 slew misses up to
+1,203 ps, most of them on hold buffers pushed away from the pins they serve. It was not kept.
+
 What is open
 ------------
 
-The slew misses need room at the top of the pointer column, which is a floorplan change and a new
-layout of the lane. It was not tried in this round.
+Twelve pins over the slew limit in the stage's own timing (nine at SS in sign-off). They need a floorplan
+that gives the pointer column's wires a shorter way into the band, which this round did not find.
