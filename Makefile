@@ -233,8 +233,8 @@ ci-flow:
 # project's own checks. The tile is made in a second pass, so that it reads the views of the routed lane.
 # Each step runs to its end, so that one miss hides no other. This runs outside CI.
 signoff:
-	$(MAKE) lane-gds lane-views
-	$(MAKE) tile-gds
+	$(MAKE) lane-gds lane-views lane-clock-report
+	$(MAKE) tile-gds tile-clock-report
 	@failed=""; \
 	signoff run signoff/btl_lane.toml --out build/signoff/btl_lane || failed="$$failed btl_lane"; \
 	signoff run signoff/btl_tile.toml --out build/signoff/btl_tile || failed="$$failed btl_tile"; \

@@ -75,3 +75,9 @@ tile on the routed lane views,btl_tile,detailed route,,-0.015,-0.230,0.008,,0,,r
 tile whole sign-off on the routed lane,btl_tile,sign-off,62254,-0.004,,0.009,,0,,runs/tile_signoff.rst
 tile route with slew and setup margins,btl_tile,detailed route,,0.031,0.000,0.006,,0,,runs/tile_signoff.rst
 tile whole sign-off with route margins,btl_tile,sign-off,62027,0.037,,0.009,,0,,runs/tile_signoff.rst
+lane timing ECO by threshold voltage,btl_lane,eco,,0.008,0.000,0.008,,0,,runs/lane_eco.rst
+lane ECO with slew buffers and the whole lane routed again,btl_lane,eco,,-0.051,-0.136,0.001,,0,,runs/lane_eco.rst
+lane with a soft blockage at the pointer column's corner,btl_lane,eco,,-0.083,,-0.014,,0,,runs/lane_eco.rst
+lane whole sign-off after the timing ECO,btl_lane,sign-off,31220,0.008,,0.007,,0,,runs/lane_signoff.rst
+tile on the new power grid,btl_tile,detailed route,,0.009,0.000,0.009,,0,,runs/tile_signoff.rst
+tile whole sign-off on the new power grid,btl_tile,sign-off,63863,0.014,,0.008,,0,,runs/tile_signoff.rst

@@ -123,3 +123,62 @@ Run again with the pending list brought up to date and ``--record``, the verdict
 One attempt at the IR drop gave each regfile M6 straps of its own at a 2.7 um pitch, joined down to its
 M5 straps. Those straps took the M6 tracks that the top's wires use across the regfile row, and the route
 left 24 violations and missed setup on the fill bus to ``u_lane3`` by 58 ps, so the change was dropped.
+
+Whole runs on the new power grid
+--------------------------------
+
+The lane was taken through a timing ECO (run record "Lane timing ECO"), and the tile was built again on its
+views with three changes: a power grid with wide M5 pairs and M7 straps over each regfile, an M6 pair
+across every lane's middle and wider M8 and M9 (commit 77843eb), the ``scan_en`` case lifted while route
+repair fixes slew (commit e4e2cfd), and a limit on the clock buffers that the tree stage bypasses on the way
+to a lane (commit ba3c16a). Without that limit, four bypasses left ``u_lane3/clk`` at 331 ps of slew at SS.
+
+``make signoff`` from a clean checkout of commit 29f1f45 (before the grid and the bypass limit) rebuilt both
+levels; the lane came out identical to the stage-by-stage build (same DEF checksum). Its verdicts::
+
+    SIGNOFF OPEN btl_lane (not signed off): 27 passed; open: electrical
+    SIGNOFF FAIL btl_tile (not signed off): 25 passed; failed: clocks, record; open: ir, electrical, levels
+
+The tile of commit ba3c16a, run whole with ``--record``, read::
+
+    PASS  slack        42 of 42 items passed
+    PASS  ir           drop/VDD: 1.2979 % (at most 1.5), 9.09 mV; drop/VSS: 1.135 % (at most 1.5), 7.95 mV
+    PASS  electrical   0 pins over at every corner; worst rebuffer19695/A 0.2888 ns (at most 0.32)
+    FAIL  clocks       port_skew/func/SS/clk: 0.074492 ns (at most 0.05), u_result.stored_count[5]$_DFF_P_/CLK
+                       at 0.6136, mean 0.5391; 43 of 1072 port registers over
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile of commit 705c18c
+     - tile of commit ba3c16a
+   * - setup and hold slack (SS, FF)
+     - +37.3 ps, +8.6 ps
+     - +14.0 ps, +8.0 ps
+   * - IR drop VDD, VSS
+     - 2.81%, 2.59%
+     - 1.30%, 1.14%
+   * - pins over the slew limit at SS
+     - 80, worst 368 ps
+     - 0, worst 289 ps
+   * - port skew on clk at SS
+     - within 50 ps (48.5 ps at FF)
+     - 74.5 ps
+   * - power with the four lanes
+     - 358.9 mW
+     - 359.3 mW
+
+The port registers over the limit are the chains' port stages in the strip at the west end, the clock sinks
+furthest from the root, clocked 60 to 75 ps after the port registers' mean. They hang on four leaf buffers
+that drive nothing else. Taking those buffers out in the tree stage would have left the stages' clock slew
+at 56 to 76 ps in the stage's estimate, over its aim of 55 ps at SS, so the change was not kept, and port
+skew stays open.
+
+Flat timing on these layouts (lane of commit d35bf5a, tile of commit ba3c16a) met hold in both modes
+(+9.2 ps at FF) and missed setup at SS by 39.4 ps (TNS -1.38 ns), on the paths from ``u_lane0`` into the
+step and reply crossbars. The tile's run on the lane's views reads +14.0 ps for the same paths. Flat, the
+lanes' registers are clocked up to 64 ps after the top's latest (594.4 to 772.9 ps against 565.4 to 708.5
+ps at SS). On a worst flat path of the ``make signoff`` tile, the lane's root clock buffer with the top's
+wire in front of it took 110 ps, against about 25 ps in the lane's own run. Why the lane's timing view does
+not carry that difference into the tile's run has not been analysed, and the gap is open.
