@@ -171,9 +171,11 @@ The tile of commit ba3c16a, run whole with ``--record``, read::
 
 The port registers over the limit are the chains' port stages in the strip at the west end, the clock sinks
 furthest from the root, clocked 60 to 75 ps after the port registers' mean. They hang on four leaf buffers
-that drive nothing else. Taking those buffers out in the tree stage would have left the stages' clock slew
-at 56 to 76 ps in the stage's estimate, over its aim of 55 ps at SS, so the change was not kept, and port
-skew stays open.
+that drive nothing else. Two changes in the tree stage were tried and not kept. Taking those buffers out
+would have left the stages' clock slew at 56 to 76 ps in the stage's estimate, over its aim of 55 ps at SS.
+Moving each leaf one level up, past its parent buffer, left 197 to 219 ps of slew at the leaf's input,
+because the net above runs far along the strip. The stages need a branch of the tree balanced for them,
+and port skew stays open.
 
 Flat timing on these layouts (lane of commit d35bf5a, tile of commit ba3c16a) met hold in both modes
 (+9.2 ps at FF) and missed setup at SS by 39.4 ps (TNS -1.38 ns), on the paths from ``u_lane0`` into the
