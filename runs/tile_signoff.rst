@@ -139,6 +139,11 @@ levels; the lane came out identical to the stage-by-stage build (same DEF checks
     SIGNOFF OPEN btl_lane (not signed off): 27 passed; open: electrical
     SIGNOFF FAIL btl_tile (not signed off): 25 passed; failed: clocks, record; open: ir, electrical, levels
 
+In the same run scan shift and the four-state check passed, flat timing missed setup, and the target
+check failed because ``make signoff`` did not build the clock reports it reads (it does now). On the final
+netlists of the layouts below, scan shift through every chain of both levels, the four-state check and the
+target check pass.
+
 The tile of commit ba3c16a, run whole with ``--record``, read::
 
     PASS  slack        42 of 42 items passed
@@ -177,9 +182,9 @@ Moving each leaf one level up, past its parent buffer, left 197 to 219 ps of sle
 because the net above runs far along the strip. The stages need a branch of the tree balanced for them,
 and port skew stays open.
 
-Flat timing on these layouts (lane of commit d35bf5a, tile of commit ba3c16a) met hold in both modes
-(+9.2 ps at FF) and missed setup at SS by 39.4 ps (TNS -1.38 ns), on the paths from ``u_lane0`` into the
-step and reply crossbars. The tile's run on the lane's views reads +14.0 ps for the same paths. Flat, the
+Flat timing on these layouts (lane of commit d35bf5a, tile of commit ba3c16a) met hold at FF in both modes
+(+9.2 ps in ``func``, +9.6 ps in ``shift``) and setup in ``shift`` (+266.5 ps), and missed setup at SS in
+``func`` by 39.4 ps (TNS -1.38 ns), on the paths from ``u_lane0`` into the step and reply crossbars. The tile's run on the lane's views reads +14.0 ps for the same paths. Flat, the
 lanes' registers are clocked up to 64 ps after the top's latest (594.4 to 772.9 ps against 565.4 to 708.5
 ps at SS). On a worst flat path of the ``make signoff`` tile, the lane's root clock buffer with the top's
 wire in front of it took 110 ps, against about 25 ps in the lane's own run. Why the lane's timing view does
