@@ -106,12 +106,9 @@ Routing
 Global route reports that 29% of the die asks for more than detailed routing can fill, up to 146% near
 (132, 94) um at the top of the pointer memories. The same report before the tree read 28%, up to 141% at
 the same place, so the crowding comes from the floorplan and placement, and the tree and hold cells only
-add to it. The detailed route on M2 to M5 ran eight rounds and stopped::
-
-    [INFO DRT-0199]   Number of violations = 48491.
-    ...
-    [WARNING DRT-9910] 69749 violations are left after 8 rounds; this layout does not close.
-    [INFO DRT-9984] Why: the count falls too little from its peak (48491 to 67358 in 14 passes).
+add to it. The detailed route on M2 to M5 ran eight rounds and stopped with 69,749 violations left, since
+the count fell too little from its peak (48,491 to 67,358 in 14 passes). The router's lines are kept with
+the tool notes.
 
 Most markers are shorts and end-of-line spacing on M2 to M4. Counted in 20 um squares of the router's
 report (20,000 markers drawn evenly), they lie in the band above the memories and in the east strip:

@@ -47,7 +47,8 @@ overflow, most of it on horizontal layers inside the top region between y = 100 
     M2    978711   231652   23.67%   3 / 0 / 147
     M4    989156   460268   46.53%   4 / 0 / 226
     M6   2579301   897680   34.80%   3 / 0 / 1151
-    [INFO GRT-9011] Tightest area (487.9, 171.0) (490.2, 173.3) um: 112% of what detailed routing can fill
+
+The tightest area, at (487.9, 171.0) to (490.2, 173.3) um, asked for 112% of what detailed routing can fill.
 
 The placement picture showed the gaps in front of the regfile pins empty. Global placement treated the
 partial blockages as full ones, so every regfile connection had to leave its gap sideways. The lane pins

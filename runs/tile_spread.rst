@@ -4,8 +4,9 @@ Tile congestion at the tracker
 With the scan port stages in place, global route left 76 tracks of overflow (27 in the first round). Most
 of the new part lay on M2 to M4 in the south-west of the top region::
 
-    [INFO GRT-9011] Tightest area (385.3, 26.2) (387.6, 28.5) um: 108% of what detailed routing can fill
     M4              945095        402851           42.63%             2 /  0 / 22
+
+The tightest area, at (385.3, 26.2) to (387.6, 28.5) um, asked for 108% of what detailed routing can fill.
 
 The cells under that spot are the tracker's entry compare logic (164 ``u_tracker.entry_node`` registers
 and about 1,400 gates in a 25 x 20 um window). Global placement had estimated the top 1% of the region at
