@@ -448,7 +448,10 @@ Power plan
 
 The tile's grid runs straps on M8 and M9 from the supply pins, M6 and M7
 straps down to the lanes' M5 supply pins, and followpins in the rows. Each
-lane has its own grid up to M5, with straps over its SRAMs.
+lane has its own grid up to M5, with straps over its SRAMs. The regfiles in
+the top draw 7 mW each from thin M4 bars, so each gets wide M5 straps with M7
+straps above them that take its current straight up to M8, and each lane gets
+an extra M6 pair across its middle, where the drop analysis draws its current.
 
 .. list-table::
    :header-rows: 1
