@@ -174,6 +174,10 @@ The tile of commit ba3c16a, run whole with ``--record``, read::
      - 358.9 mW
      - 359.3 mW
 
+A later run of the same tile, made against a copy of the lane's report from another build folder, did not
+count the lanes: the levels check found no lane run that had judged this GDS, and the lanes drew no power
+in it (80.1 mW in all). Its figures were set aside.
+
 The port registers over the limit are the chains' port stages in the strip at the west end, the clock sinks
 furthest from the root, clocked 60 to 75 ps after the port registers' mean. They hang on four leaf buffers
 that drive nothing else. Two changes in the tree stage were tried and not kept. Taking those buffers out
