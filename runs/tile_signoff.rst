@@ -193,3 +193,12 @@ lanes' registers are clocked up to 64 ps after the top's latest (594.4 to 772.9 
 ps at SS). On a worst flat path of the ``make signoff`` tile, the lane's root clock buffer with the top's
 wire in front of it took 110 ps, against about 25 ps in the lane's own run. Why the lane's timing view does
 not carry that difference into the tile's run has not been analysed, and the gap is open.
+
+``make signoff`` from a clean checkout of commit bbd6e17 rebuilt both levels with the same layouts, bit for
+bit (the DEF checksums match the stage-by-stage builds), and its whole runs read::
+
+    SIGNOFF OPEN btl_lane (not signed off): 27 passed; open: electrical
+    SIGNOFF OPEN btl_tile (not signed off): 28 passed; open: clocks, levels
+
+In the tile's run every recorded figure matched ``runs/signoff.csv``, the lanes were counted with their
+69.8 mW each (359.3 mW in all), and the IR drop read 1.30% (VDD) and 1.14% (VSS).
