@@ -202,3 +202,7 @@ bit (the DEF checksums match the stage-by-stage builds), and its whole runs read
 
 In the tile's run every recorded figure matched ``runs/signoff.csv``, the lanes were counted with their
 69.8 mW each (359.3 mW in all), and the IR drop read 1.30% (VDD) and 1.14% (VSS).
+
+It then ran the project's checks on those netlists. Scan shift through every chain of both levels, the
+four-state check and the target check passed, and flat timing failed (setup -39.4 ps at SS in ``func``),
+so ``make signoff`` ended with an error, as it should while a check misses.
