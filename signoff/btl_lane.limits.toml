@@ -36,3 +36,8 @@ top_supply_layer = "M5"
 [power]
 macro_mw.fakeram7_64x256 = 4.0
 macro_mw.fakeregfile_64x64 = 1.5
+
+# Outline at RTL freeze: the lane's cells and macros at 50% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 29500

@@ -93,6 +93,11 @@ top_supply_layer = "M9"
 [power]
 macro_mw.fakeregfile_128x64 = 1.5
 
+# Outline at RTL freeze: four lanes at 50% utilization, the top region and two channels, at 5:1
+[[goal]]
+figure = "die_area_um2"
+max = 161000
+
 [[goal]]
 figure = "bench_batch_cycles"
 max = 300
