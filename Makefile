@@ -10,6 +10,7 @@ include tools/tools.mk
 -include flow/tile/tile.mk
 -include tools/sim.mk
 -include scripts/checks.mk
+-include $(wildcard eco/*.mk)
 
 RTL := $(sort $(wildcard rtl/*.sv))
 LANE_RTL ?= rtl
