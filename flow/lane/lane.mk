@@ -1,6 +1,7 @@
 # Lane clock tree, routing, GDS and hand-off views, included by the top Makefile
 
-.PHONY: lane-cts lane-route lane-eco lane-gds lane-views lane-clock-report lane-signoff
+.PHONY: lane-cts lane-route lane-eco lane-gds lane-views lane-clock-report lane-signoff lane-route-image \
+  lane-congestion-image
 
 lane-cts: build/lane/cts.odb
 lane-route: build/lane/finished.odb
@@ -60,3 +61,28 @@ build/lane/final_views.stamp: build/lane/final.odb flow/lane/views.tcl
 
 lane-signoff: build/lane/final.gds build/lane/final_views.stamp
 	signoff run signoff/btl_lane.toml --out build/signoff/btl_lane
+
+# Pictures for the records
+# The full-size pictures stay in build/lane, and the committed copies in doc/images are cut to at most 1200
+# pixels and a few colours. Supply nets are left out, since the M4 and M5 straps would cover the signal wires.
+lane_routed_image = QT_QPA_PLATFORM=offscreen IN_DEF=build/lane/final.def IMAGE=$@ LAYERS="M4 M5" \
+  NETS="Signal Clock Reset {Tie off} Scan Analog" $(1) \
+  openroad -no_init -no_splash -threads 1 -exit -log $(@:.png=_image.log) flow/lane/image.tcl
+
+build/lane/final.png: build/lane/final.odb flow/lane/image.tcl
+	$(call lane_routed_image)
+
+# The top of the pointer column, where the pointer memories' wires turn from the east strip into the band
+build/lane/final_corner.png: build/lane/final.odb flow/lane/image.tcl
+	$(call lane_routed_image,AREA="110 80 140 115")
+
+# The map after the repair on global routes, four pixels a gcell, which the copy samples down to three
+build/lane/groute_congestion.png: build/lane/groute.odb flow/lane/congestion_map.py
+	python3 flow/lane/congestion_map.py build/lane/groute.repaired.congestion.csv build/lane/groute.def $@
+
+lane-route-image: build/lane/final.png build/lane/final_corner.png
+	convert build/lane/final.png -resize "1200x>" +dither -colors 8 doc/images/lane_routed.png
+	convert build/lane/final_corner.png -resize "1200x>" +dither -colors 8 doc/images/lane_corner.png
+
+lane-congestion-image: build/lane/groute_congestion.png
+	convert $< -sample 75% +dither -colors 16 doc/images/lane_congestion.png

@@ -1,4 +1,5 @@
-# Picture of the tile layout: IN_DEF, LANE_LEF and IMAGE in; LAYERS and AREA (x0 y0 x1 y1 in um) optional
+# Picture of the tile layout: IN_DEF, LANE_LEF and IMAGE in; LAYERS, NETS, AREA (x0 y0 x1 y1 in um) and
+# RESOLUTION optional
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -20,6 +21,15 @@ foreach layer [[ord::get_db_tech] getLayers] {
     lappend display -display_option [list Layers/[$layer getName] [expr {[$layer getName] in $shown}]]
   }
 }
+
+# Net types
+# On the routed tile the M6 and M7 straps cover the top's wires, so NETS can leave the supplies out.
+if {[info exists ::env(NETS)]} {
+  foreach type {Signal Power Ground Clock Reset {Tie off} Scan Analog} {
+    lappend display -display_option [list Nets/$type [expr {$type in $::env(NETS)}]]
+  }
+}
+
 set area {}
 set resolution 0.25
 if {[info exists ::env(AREA)]} {

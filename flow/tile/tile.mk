@@ -25,7 +25,7 @@ TILE_LANE_PREREQUISITES := $(TILE_LANE_SS) $(TILE_LANE_TT) $(TILE_LANE_FF)
 endif
 TILE_LANE_VIEWS := LANE_LEF=build/lane/btl_lane.lef LANE_LIB=$(TILE_LANE_SS) LANE_LIB_FF=$(TILE_LANE_FF)
 
-.PHONY: tile-lane-views tile-cts tile-clock-report tile-route tile-gds tile-signoff
+.PHONY: tile-lane-views tile-cts tile-clock-report tile-route tile-gds tile-signoff tile-route-image
 
 tile-lane-views: $(TILE_LANE_PREREQUISITES)
 tile-cts: build/tile/cts.odb
@@ -98,3 +98,14 @@ build/tile/final.gds: build/tile/final.odb flow/tile/gds.py
 
 tile-signoff: build/tile/final.gds
 	signoff run signoff/btl_tile.toml --out build/signoff/btl_tile
+
+# Picture of the routed tile for the records
+# Only the top's M6 and M7 wires are drawn, without the supply straps, over the cells, regfiles and lanes.
+build/tile/final.png: build/tile/final.odb flow/tile/image.tcl
+	QT_QPA_PLATFORM=offscreen IN_DEF=build/tile/final.def LANE_LEF=build/lane/btl_lane.lef IMAGE=$@ LAYERS="M6 M7" \
+	  NETS="Signal Clock Reset {Tie off} Scan Analog" \
+	  openroad -no_init -no_splash -threads 1 -exit -log build/tile/final_image.log flow/tile/image.tcl
+
+tile-route-image: build/tile/final.png
+	convert $< -resize "1200x>" +dither -colors 16 doc/images/tile_routed.png
+
