@@ -25,7 +25,7 @@ TILE_LANE_PREREQUISITES := $(TILE_LANE_SS) $(TILE_LANE_TT) $(TILE_LANE_FF)
 endif
 TILE_LANE_VIEWS := LANE_LEF=build/lane/btl_lane.lef LANE_LIB=$(TILE_LANE_SS) LANE_LIB_FF=$(TILE_LANE_FF)
 
-.PHONY: tile-lane-views tile-cts tile-clock-report tile-route tile-gds tile-signoff tile-route-image
+.PHONY: tile-lane-views tile-cts tile-clock-report tile-route tile-gds tile-signoff tile-route-image tile-cell-kinds
 
 tile-lane-views: $(TILE_LANE_PREREQUISITES)
 tile-cts: build/tile/cts.odb
@@ -109,3 +109,10 @@ build/tile/final.png: build/tile/final.odb flow/tile/image.tcl
 tile-route-image: build/tile/final.png
 	convert $< -resize "1200x>" +dither -colors 16 doc/images/tile_routed.png
 
+# Cells of the top by kind after each stage, with the source and loads of every inserted buffer
+tile-cell-kinds: build/tile/place_cells.txt build/tile/hold_cells.txt build/tile/cts_cells.txt \
+  build/tile/final_cells.txt
+
+build/tile/%_cells.txt: THREADS := 1
+build/tile/%_cells.txt: build/tile/%.odb flow/tile/cell_kinds.tcl
+	IN_DB=$< LANE_LEF=build/lane/btl_lane.lef REPORT=$@ $(call layout,$(@:.txt=.log),flow/tile/cell_kinds.tcl)
