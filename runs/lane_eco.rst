@@ -117,3 +117,32 @@ What is open
 
 Twelve pins over the slew limit in the stage's own timing (nine at SS in sign-off). They need a floorplan
 that gives the pointer column's wires a shorter way into the band, which this round did not find.
+
+Pictures
+--------
+
+The pictures below are of the lane that this record ends with (attempt 5). They were made from the build
+with ``make lane-route-image`` and ``make lane-congestion-image``, which write full-size pictures into the
+lane's build folder and cut copies for the repository.
+
+.. figure:: ../doc/images/lane_routed.png
+   :width: 600
+
+   Routed lane, signal wires on M4 (green) and M5 (red) over the cells, supply nets left out
+   (``make lane-route-image``).
+
+.. figure:: ../doc/images/lane_corner.png
+   :width: 600
+
+   The pointer column's north-east corner, x 110 to 140 um and y 80 to 115 um (``make lane-route-image``).
+   The top of ``u_node_ram_5`` is at y 94.2 um and its pin edge at x 126.1 um. The pin strip east of the
+   column is filled with M5, and the band's M4 wires meet it just above the column, where the pointer
+   memories' wires turn from the strip into the band.
+
+.. figure:: ../doc/images/lane_congestion.png
+   :width: 600
+
+   Global route congestion after the repair on global routes, each gcell coloured by the worse of its
+   horizontal and vertical use over capacity, blue below half, yellow at 80% and red at 100%. Macros are
+   grey (``make lane-congestion-image``). No gcell is over capacity, but in the corner window above 72% of
+   the gcells are at 80% or more, with a mean of 86%.
