@@ -206,3 +206,178 @@ In the tile's run every recorded figure matched ``runs/signoff.csv``, the lanes 
 It then ran the project's checks on those netlists. Scan shift through every chain of both levels, the
 four-state check and the target check passed, and flat timing failed (setup -39.4 ps at SS in ``func``),
 so ``make signoff`` ended with an error, as it should while a check misses.
+
+Cells of the top by kind
+------------------------
+
+The top is synthesized to 27,192 standard cells (with the ten regfiles and four lanes, 27,206 instances),
+and the routed tile of the last whole run holds 63,863. We counted them with ``make tile-cell-kinds``,
+which runs ``flow/tile/cell_kinds.tcl`` on the database of each stage (placement, hold repair, clock tree,
+routing) in the tile's build. A cell's kind comes from its master and from the name that its stage gave
+it (``hold`` for hold repair, ``rebuffer`` for timing-driven placement and setup repair, ``load_slew``,
+``max_length`` and ``wire`` for the electrical repair, ``input`` and ``output`` for the port buffers,
+``remap`` for logic that setup repair rebuilt, ``clkbuf`` for the tree builder). Buffers of any stage
+whose signal comes from ``scan_en`` count as its tree. A name of no known kind stops the script, so no
+cell is counted as logic by default (tried once with a buffer of a new name added to a copy of the
+routed database, which stopped it with an error). Fill, decap, taps and the blocks are counted apart.
+
+.. list-table:: standard cells of the top after each stage
+   :header-rows: 1
+
+   * - kind
+     - synthesis
+     - placed
+     - hold repair (FF)
+     - clock tree
+     - routed
+   * - logic from synthesis, flops and clock gates included
+     - 27,192
+     - 26,081
+     - 26,081
+     - 26,062
+     - 26,050
+   * - logic rebuilt by setup repair
+     -
+     - 1,404
+     - 1,404
+     - 1,434
+     - 1,452
+   * - tie cells
+     -
+     - 757
+     - 757
+     - 757
+     - 757
+   * - port buffers
+     -
+     - 921
+     - 921
+     - 921
+     - 896
+   * - timing repeaters
+     -
+     - 9,428
+     - 9,428
+     - 9,428
+     - 9,580
+   * - slew and length repeaters
+     -
+     - 2,229
+     - 2,229
+     - 2,544
+     - 6,897
+   * - hold buffers
+     -
+     -
+     - 441
+     - 9,997
+     - 16,657
+   * - clock tree buffers
+     -
+     -
+     -
+     - 938
+     - 938
+   * - scan port stages and the ties on their inputs
+     - (in logic)
+     - 47
+     - 47
+     - 47
+     - 47
+   * - scan enable tree
+     -
+     - 554
+     - 554
+     - 554
+     - 589
+   * - all
+     - 27,192
+     - 41,421
+     - 41,862
+     - 52,682
+     - 63,863
+
+Counted apart in the routed tile: 84,991 decap cells, 35,028 fill cells and 9,808 taps and end caps. The
+top has no lockup latches, since each chain stays in one clock domain. The 56,731 cells of the first route
+(run record "Tile clock tree and routing") were counted on an older tile, before the route stage's margins.
+
+The growth has three large parts, and the script finds the source and loads of every inserted buffer
+through the buffers around it, which shows what each part serves.
+
+Hold buffers (16,657, of which 6,660 came from the route stage's repair on global routes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - hold buffers
+     - what sets the need
+   * - scan paths between neighbouring flops of the top's chains
+     - 7,794
+     - hold at FF between flops on different leaves or behind different clock gates, with almost no wire
+       between them (5,882 in the step crossbar, 851 in the result buffer, 623 in the tracker)
+   * - AXI read data into the tracker's registers
+     - 2,032
+     - the input budget's minimum delay of 0 ps from the mean clock arrival, against registers clocked
+       later than the mean (``axi_rdata[323]``: mean 276.3 ps, register 313.6 ps at FF)
+   * - ``u_lane1`` and ``u_lane2`` outputs into the top
+     - 2,106
+     - the short crossings from the inner lanes, step data into the step crossbar (1,221) and result data
+       into the result buffer (783)
+   * - query data into the intake regfiles
+     - 1,381
+     - the regfiles' hold time of 50 ps, which is the same at every corner
+   * - the result buffer's write data and addresses into its regfiles
+     - 1,202
+     - the same hold time
+   * - the rest, inside the top
+     - 2,142
+     - among them 918 in front of the tracker's registers and 200 on the scan input stages
+
+Repeaters (9,580 from timing-driven placement and setup repair, 6,897 from the electrical repair):
+
+.. list-table::
+   :header-rows: 1
+
+   * - wires
+     - timing
+     - slew and length
+   * - fill bus from the fill register to all four lanes
+     - 3,332
+     - 2,239
+   * - other wires between the top and ``u_lane0`` or ``u_lane3``
+     - 3,475
+     - 3,790
+   * - wires between the top and ``u_lane1`` or ``u_lane2``
+     - 1,341
+     - 182
+   * - ports and the top's own logic
+     - 1,432
+     - 686
+
+The fill bus and the other wires to the outer lanes take 12,836 of the 16,477 repeaters. A wire to an
+outer lane crosses the inner lane on M6 and can take repeaters only in the top region and the channel
+beside the inner lane. Of the slew and length repeaters, 1,900 stand in the west channel and 1,493 in the
+east one. The route stage added 4,353 of them, because it repairs slew with 20% in hand on global routes
+(section "Whole run with the route stage's margins"). There the fill bus went from 107 to 2,239 repeaters
+of this kind, and the other wires to the outer lanes from 431 to 1,894.
+
+Clock tree buffers are 917 from the tree builder on ``clk`` and ``cfg_clk``, 20 copies of leaf buffers for
+the regfile clock pins and one driver at ``u_lane3/clk``. The scan enable tree is the electrical repair's
+buffering of ``scan_en`` to 10,942 scan flops and clock gates. Tie cells were copied by the placement
+stage so that no tie drives too many pins or too much wire (the synthesized netlist has two).
+
+The figures come from the databases in the build that this record's last runs used, and the script does
+no timing. The reasons in the third column were read from the constraints, from the worst hold paths in
+the route stage's report, and from the record "Tile clock tree and routing". They were not checked path
+by path.
+
+Picture
+-------
+
+.. figure:: ../doc/images/tile_routed.png
+   :width: 1000
+
+   The routed tile, with the top's signal wires on M6 (blue) and M7 (pink) over the cells, regfiles and
+   lanes, supply nets left out (``make tile-route-image``). The inner lanes are covered by the M6 wires to
+   the outer lanes.
