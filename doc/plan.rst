@@ -26,16 +26,19 @@ Levels and sizes
      - module
      - instances
      - own cells (estimate)
+     - own cells (synthesis, as built)
      - macros
    * - tile
      - ``btl_tile``
      - 1
      - 16,000
+     - 27,192
      - 10 x ``fakeregfile_128x64`` (intake 6, result 4)
    * - lane partition
      - ``btl_lane``
      - ``u_lane0`` to ``u_lane3``
      - 20,000
+     - 23,464
      - 6 x ``fakeram7_64x256``, 3 x ``fakeregfile_64x64``
 
 The lane is hardened once and placed four times. SRAMs are reached only
@@ -69,6 +72,17 @@ come to about 13,800 um2. At the required 50% utilization (cells and macros
 over the core) the core is about 27,700 um2, which is a square of about
 166 um.
 
+As built, with ``SEPARATORS_PER_PASS`` at 15, synthesis of the frozen RTL
+(``make synth-lane``) gives the lane 23,464 cells, 17% over the estimate,
+and 5,522 of them are registers. The
+scan swap turns these into ``SDFHx1`` and its stronger twins, which take
+2,014 um2. The other 17,942 cells are smaller than we assumed and average
+0.10 um2 (1,811 um2), so the cells still need about 3,830 um2. With the
+macros that is 13,860 um2, and at 50% a core of 27,730 um2, a square of
+166.5 um. Repair, the clock tree and hold buffers then bring the routed
+lane to 31,220 cells, and its outline was sized for them at
+172.4 x 170.6 um (29,412.9 um2, run record "Direct fill bus").
+
 The tile is as tall as a lane plus about 4.5 um above and below for the top's
 routing to its edge pins, which gives 175 um. The 5:1 outline then makes it
 875 um wide. Four lanes and two channels of at most 12 um take 688 um, and
@@ -76,6 +90,18 @@ after about 3.5 um at each end the top region between the inner lanes is
 about 180 um wide. Its own content (16,000 cells and ten regfiles of
 8.36 x 33.6 um) is about 5,800 um2, which uses under a fifth of the region.
 The rest carries the crossbars' wiring from four lanes.
+
+As built, synthesis of the frozen RTL (``make synth-tile``) gives the top
+27,192 cells, 70% over the estimate, and 10,927 of them are registers
+(6,240 in the step crossbar alone).
+After the scan swap of 10,884 of them the cells take about 5,610 um2, and
+with the regfiles about 8,420 um2. The lanes are 172.4 um wide and sit
+4.32 um further east for the scan strip, which makes the tile
+896.4 x 179.3 um and leaves the top region 174.5 um wide (31,290 um2), so
+the content uses about a quarter of it. The layout stages then more than
+double the top's cells, to 63,863, mostly with hold buffers and repeaters
+(run record "Tile sign-off: first whole run", section "Cells of the top by
+kind").
 
 Units
 -----
