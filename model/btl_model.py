@@ -109,9 +109,10 @@ def build_tree(pairs, leaf_sizes, fanouts, node_ids, pinned, base, rng=None):
 
     fanouts[level - 1] is the child count of the inner nodes of that level,
     and node_ids(level, index) names each node, level 0 being the leaves.
+    A key may repeat across leaves, so a separator can equal keys to its left.
     """
     keys = [key for key, _ in pairs]
-    assert keys == sorted(set(keys))
+    assert keys == sorted(keys)
 
     leaves = []
     start = 0
@@ -231,7 +232,12 @@ def leaf_mask(bits, low, high):
 
 
 def lookup(image, root, word, eco=False):
-    """Return the result word and the node ids on the query's path."""
+    """Return the result word and the node ids on the query's path.
+
+    eco selects the revision: False for the base, which ignores opcode bit 1,
+    and True for the ECO, in which bit 1 makes inner nodes compare with
+    greater-or-equal (lower-bound descent).
+    """
     query = decode_query(word)
     low = query["low"]
     high = query["high"] if query["range"] else low
@@ -351,6 +357,64 @@ def wide_tree(rng):
                       base=0x00_0000_0000, rng=rng)
 
 
+def repeated_example_tree():
+    # The worked example of the interface specification. Key 30 fills the end
+    # of leaf 3 and the start of leaf 4, and key 50 runs from leaf 5 through
+    # leaf 6 into leaf 7, so 50 is the separator of both the root and node 2.
+    # Each value is the leaf id followed by the slot.
+    leaves = [[10, 20, 30], [30, 30, 40], [45, 50, 50], [50, 50, 50],
+              [50, 60, 70]]
+    pairs = [(key, (3 + index) << 8 | slot)
+             for index, keys in enumerate(leaves)
+             for slot, key in enumerate(keys)]
+
+    def node_ids(level, index):
+        if level == 2:
+            return 0
+        if level == 1:
+            return 1 + index
+        return 3 + index
+
+    return build_tree(pairs, [3] * 5, [3, 2], node_ids, pinned=7,
+                      base=0x00_2000_0000)
+
+
+def repeated_tree(rng):
+    # 48 leaves under six inner nodes of eight. Leaves 0 to 15 are pinned and
+    # the rest are fetched on demand.
+    sizes = [rng.randint(4, 12) for _ in range(48)]
+    pairs = random_pairs(rng, sum(sizes), 1 << 20, 1 << 60)
+    keys = [key for key, _ in pairs]
+    starts = [sum(sizes[:index]) for index in range(len(sizes))]
+
+    def repeat(first, last):
+        for position in range(first + 1, last + 1):
+            keys[position] = keys[first]
+
+    for _ in range(40):
+        first = rng.randrange(len(keys) - 5)
+        repeat(first, first + rng.randint(1, 4))
+
+    # Across the root's second separator, over leaves 14, 15 and 16, so the
+    # key is a separator of the root and of node 2.
+    repeat(starts[15] - 2, starts[16] + 1)
+    # All of leaf 4, so node 1 holds two equal separators.
+    repeat(starts[4] - 1, starts[5] + 2)
+    # The last key of leaf 30 and the first two of leaf 31.
+    repeat(starts[31] - 1, starts[31] + 1)
+
+    def node_ids(level, index):
+        if level == 2:
+            return 0
+        if level == 1:
+            return 1 + index
+        return 7 + index if index < 16 else 40 + index
+
+    pairs = [(key, value) for key, (_, value) in zip(keys, pairs)]
+    return build_tree(pairs, sizes, [8, 16], node_ids, pinned=22,
+                      base=0x01_0000_0000, rng=rng)
+
+
 # Query lists of the test cases
 
 def stored_and_near(tree, rng, leaf_id):
@@ -451,6 +515,52 @@ def miss_queries(tree, rng):
     return words
 
 
+def repeated_example_queries():
+    keys = [0, 10, 29, 30, 31, 40, 44, 45, 46, 49, 50, 51, 60, 70, 71,
+            KEY_MASK]
+    words = []
+    for low in keys:
+        for high, range_query in [(0, False), (low, True),
+                                  (min(low + 20, KEY_MASK), True)]:
+            for lower_bound in (False, True):
+                words.append(query_word(len(words), low, high, range_query,
+                                        lower_bound))
+    words.append(query_word(len(words), 50, 0, False, True, reserved=0x3F))
+    words.append(query_word(len(words), 30, 7, False, False, reserved=0x15))
+    return words
+
+
+def inner_separators(tree):
+    separators = set()
+    for bits in tree.image.values():
+        if not node_is_leaf(bits):
+            separators.update(node_separator(bits, k)
+                              for k in range(node_count(bits)))
+    return separators
+
+
+def repeated_queries(tree, rng):
+    # Every separator and every repeated key, as point and range queries
+    # with opcode bit 1 set and clear, mixed in one batch.
+    keys = [key for leaf in tree.leaves for key in tree.leaf_keys(leaf)]
+    repeated = {key for key in keys if keys.count(key) > 1}
+    chosen = sorted(inner_separators(tree) | repeated)
+    assert 3 * len(chosen) <= 256
+    words = []
+    for key in chosen:
+        words.append(query_word(0, key, rng.getrandbits(64), False, True))
+        words.append(query_word(0, key, rng.getrandbits(64), False, False))
+        high = key + rng.choice([0, 0, 1, 1 << 40])
+        words.append(query_word(0, key, high, True, rng.random() < 0.5))
+    while len(words) < 256:
+        key = rng.choice(chosen)
+        low = (key + rng.choice([-1, 1])) & KEY_MASK
+        words.append(query_word(0, low, low + (1 << 36), rng.random() < 0.5,
+                                rng.random() < 0.5))
+    rng.shuffle(words)
+    return [word | tag << 128 for tag, word in enumerate(words)]
+
+
 def write_cases(directory):
     directory.mkdir(parents=True, exist_ok=True)
     rng = random.Random(0x42544C31)
@@ -477,6 +587,17 @@ def write_cases(directory):
     big = big_tree(rng)
     write_tree(directory, "big", big)
     write_queries(directory, "miss", big, miss_queries(big, rng))
+
+    # trees with repeated keys, for lower-bound descent
+    example = repeated_example_tree()
+    write_tree(directory, "repeated_example", example)
+    write_queries(directory, "repeated_example", example,
+                  repeated_example_queries())
+
+    repeated = repeated_tree(rng)
+    write_tree(directory, "repeated", repeated)
+    write_queries(directory, "repeated", repeated,
+                  repeated_queries(repeated, rng))
 
 
 def main():

@@ -1,6 +1,7 @@
 """Hand-checked cases of the reference model."""
 
 import pathlib
+import random
 import tempfile
 import unittest
 
@@ -79,6 +80,173 @@ class InnerDescent(unittest.TestCase):
         word = model.query_word(3, 70, 95, range_query=True)
         result, _ = model.lookup(self.tree.image, 0, word)
         self.assertEqual((result >> 9) & 1, 0)
+
+
+def fields(result):
+    return {
+        "leaf": result >> 96,
+        "found": (result >> 8) & 1,
+        "continues": (result >> 9) & 1,
+        "mask": (result >> 16) & 0x7FFF,
+        "value": (result >> 32) & 0xFFFFFFFF,
+        "cursor": (result >> 64) & 0xFFFFFFFF,
+    }
+
+
+class RepeatedKeyExample(unittest.TestCase):
+    """The worked example of the interface specification, row by row."""
+
+    # (low, high, range query): leaf, mask, value, continues for the base
+    # revision (either bit 1) and for the ECO revision with bit 1 set
+    TABLE = [
+        ((30, 0, False), (4, 0b011, 0x400, 0), (3, 0b100, 0x302, 0)),
+        ((45, 0, False), (5, 0b001, 0x500, 0), (4, 0b000, 0x000, 0)),
+        ((50, 0, False), (7, 0b001, 0x700, 0), (5, 0b110, 0x501, 0)),
+        ((30, 30, True), (4, 0b011, 0x400, 0), (3, 0b100, 0x302, 1)),
+        ((45, 45, True), (5, 0b001, 0x500, 0), (4, 0b000, 0x000, 1)),
+        ((50, 50, True), (7, 0b001, 0x700, 0), (5, 0b110, 0x501, 1)),
+        ((50, 60, True), (7, 0b011, 0x700, 0), (5, 0b110, 0x501, 1)),
+    ]
+
+    def setUp(self):
+        self.tree = model.repeated_example_tree()
+
+    def run_query(self, query, lower_bound, eco):
+        low, high, range_query = query
+        word = model.query_word(9, low, high, range_query, lower_bound)
+        result, path = model.lookup(self.tree.image, self.tree.root, word,
+                                    eco=eco)
+        return fields(result), path
+
+    def expect(self, got, row):
+        leaf, mask, value, continues = row
+        self.assertEqual((got["leaf"], got["mask"], got["value"],
+                          got["continues"], got["found"]),
+                         (leaf, mask, value, continues, int(mask != 0)))
+
+    def test_layout(self):
+        image = self.tree.image
+        self.assertEqual(self.tree.leaf_keys(3), [10, 20, 30])
+        self.assertEqual(self.tree.leaf_keys(7), [50, 60, 70])
+        self.assertEqual(model.node_separator(image[0], 0), 50)
+        self.assertEqual([model.node_separator(image[1], k) for k in (0, 1)],
+                         [30, 45])
+        self.assertEqual(model.node_separator(image[2], 0), 50)
+        self.assertEqual([model.node_slot(image[leaf], 15)
+                          for leaf in self.tree.leaves], [4, 5, 6, 7, 0])
+
+    def test_base_ignores_bit_1(self):
+        for query, base, _ in self.TABLE:
+            for lower_bound in (False, True):
+                got, _ = self.run_query(query, lower_bound, eco=False)
+                self.expect(got, base)
+
+    def test_eco_with_bit_1_clear_is_base(self):
+        for query, base, _ in self.TABLE:
+            got, _ = self.run_query(query, False, eco=True)
+            self.expect(got, base)
+
+    def test_eco_with_bit_1_set(self):
+        for query, _, eco in self.TABLE:
+            got, _ = self.run_query(query, True, eco=True)
+            self.expect(got, eco)
+
+    def test_paths(self):
+        _, path = self.run_query((50, 0, False), False, eco=True)
+        self.assertEqual(path, [0, 2, 7])
+        _, path = self.run_query((50, 0, False), True, eco=True)
+        self.assertEqual(path, [0, 1, 5])
+        _, path = self.run_query((30, 0, False), True, eco=True)
+        self.assertEqual(path, [0, 1, 3])
+
+
+class LowerBound(unittest.TestCase):
+    """Lower-bound descent on the repeated-key tree of the test cases."""
+
+    @classmethod
+    def setUpClass(cls):
+        cls.tree = model.repeated_tree(random.Random(5))
+        cls.keys = [(key, leaf) for leaf in cls.tree.leaves
+                    for key in cls.tree.leaf_keys(leaf)]
+
+    def descend(self, low, lower_bound, eco=True):
+        word = model.query_word(0, low, lower_bound=lower_bound)
+        result, _ = model.lookup(self.tree.image, self.tree.root, word,
+                                 eco=eco)
+        return fields(result)
+
+    def test_tree_shape(self):
+        # a key over three leaves that is a root separator, and a node with
+        # two equal separators
+        root = self.tree.image[self.tree.root]
+        root_keys = [model.node_separator(root, k)
+                     for k in range(model.node_count(root))]
+        spans = [len({leaf for key, leaf in self.keys if key == separator})
+                 for separator in root_keys]
+        self.assertGreaterEqual(max(spans), 3)
+        equal = 0
+        for bits in self.tree.image.values():
+            if not model.node_is_leaf(bits):
+                separators = [model.node_separator(bits, k)
+                              for k in range(model.node_count(bits))]
+                equal += sum(a == b for a, b in zip(separators,
+                                                    separators[1:]))
+        self.assertGreater(equal, 0)
+
+    def test_first_occurrence(self):
+        # A key whose first copy opens a leaf lands in the leaf before, not
+        # found, with that leaf's cursor naming the first copy's leaf.
+        leaves = self.tree.leaves
+        for position, (key, leaf) in enumerate(self.keys):
+            if position and self.keys[position - 1][0] == key:
+                continue
+            got = self.descend(key, True)
+            slot = self.tree.leaf_keys(leaf).index(key)
+            if slot == 0 and leaf != leaves[0]:
+                self.assertEqual(got["leaf"], leaves[leaves.index(leaf) - 1])
+                self.assertEqual((got["found"], got["cursor"]), (0, leaf))
+            else:
+                self.assertEqual(got["leaf"], leaf)
+                self.assertEqual(got["mask"] & -got["mask"], 1 << slot)
+
+    def test_last_leaf_without_bit_1(self):
+        for position, (key, leaf) in enumerate(self.keys):
+            after = self.keys[position + 1:position + 2]
+            if after and after[0][0] == key:
+                continue
+            for lower_bound, eco in ((False, True), (True, False)):
+                got = self.descend(key, lower_bound, eco)
+                self.assertEqual(got["leaf"], leaf)
+                self.assertTrue(got["found"])
+
+    def test_lower_bound_is_in_leaf_or_next(self):
+        rng = random.Random(6)
+        keys = [key for key, _ in self.keys]
+        for _ in range(2000):
+            low = rng.choice(keys) + rng.choice([-1, 0, 0, 1])
+            got = self.descend(low, True)
+            index = self.tree.leaves.index(got["leaf"])
+            before = [key for leaf in self.tree.leaves[:index]
+                      for key in self.tree.leaf_keys(leaf)]
+            self.assertTrue(all(key < low for key in before))
+            bound = min(key for key in keys if key >= low)
+            reached = self.tree.leaf_keys(got["leaf"])
+            if bound not in reached:
+                self.assertEqual(self.tree.leaf_keys(got["cursor"])[0], bound)
+            if got["found"]:
+                first = (got["mask"] & -got["mask"]).bit_length() - 1
+                self.assertEqual(reached[first], low)
+                self.assertEqual(reached.index(low), first)
+
+    def test_case_file_mixes_both_kinds(self):
+        words = model.repeated_queries(self.tree, random.Random(7))
+        kinds = {(model.decode_query(word)["range"],
+                  model.decode_query(word)["lower_bound"]) for word in words}
+        self.assertEqual(len(kinds), 4)
+        differ = [word for word in words
+                  if model.lookup(self.tree.image, 0, word)[0]
+                  != model.lookup(self.tree.image, 0, word, eco=True)[0]]
+        self.assertGreater(len(differ), 20)
 
 
 class Words(unittest.TestCase):
