@@ -224,12 +224,15 @@ the AXI burst carries node bits ``512b + 511`` to ``512b``.
    * - 1535:1477
      - reserved, ignored
 
-An inner node with key count n has children in slots 0 to n. A separator is
-the smallest key of the child to its right. Separators 0 to n-1 must be in
-strictly ascending order; the child taken from a node that breaks this is
-undefined. A leaf holds the value of key k
-in slot k and the next-leaf cursor in slot 15, where 0 means none. A node id
-reached through a cursor is never 0.
+An inner node with key count n has children in slots 0 to n. Separator k is
+the smallest key under child k+1, so every key under child j lies between
+separators j-1 and j, both included. Separators 0 to n-1 must be in ascending
+order. Two neighbours are equal only when one key fills a whole child, which
+can happen in a tree with repeated keys. The child taken from a node whose
+separators fall is undefined. Keys in a leaf are in ascending order too, and
+a repeated key takes adjacent slots. A leaf holds the value of key k in slot k
+and the next-leaf cursor in slot 15, where 0 means none. A node id reached
+through a cursor is never 0.
 
 Lookup semantics
 ----------------
@@ -242,9 +245,10 @@ Each compare of separator s against a key is the carry out of
   the low key. An equal key therefore descends right.
 - At a leaf the low key's carry-in is 1 and the high key's is 0. Mask bit k
   is set when k < n and ``low <= s_k <= high``.
-- In the base revision the opcode's lower-bound bit changes nothing. In the
-  ECO revision it makes the inner-node carry-in 1, so an equal key descends
-  left (lower-bound descent for trees with repeated keys).
+- In the base revision opcode bit 1 changes nothing. In the ECO revision it
+  makes the inner-node carry-in 1, so j is the number of separators below
+  the low key and an equal key descends left (lower-bound descent, section
+  "Repeated keys").
 - Only the low key steers the descent. A range query returns the single leaf
   in which its low key lands, and the host follows the cursor for the rest.
 
@@ -312,6 +316,213 @@ again right after a fetch of it has ended. A miss that sees the tags in the
 cycles before a fetch of the same node completes starts a second fetch; its
 beats are dropped when the node is found already present, and its queries use
 the present copy.
+
+Repeated keys
+-------------
+
+A non-unique index stores a key as often as it occurs, in adjacent slots and,
+for a long run of copies, across several leaves. The separator above a leaf
+boundary inside such a run equals the repeated key, so it marks the leaf in
+which the run goes on and not the one in which it starts. Greater-than descent
+(the base revision, or bit 1 clear) counts the separators at most the low key.
+It passes every separator equal to the key and ends in the last leaf that
+starts at or below it, which holds only the last copies.
+
+Lower-bound descent counts only the separators below the low key. Say it
+takes child j. Separator j-1 is below the low key, and every key under
+children 0 to j-1 is at most separator j-1, so no key left of child j reaches
+the low key. The first key at or above the low key (its lower bound) is
+therefore under child j, or it is separator j, the first key of the child to
+the right. The same holds at every level, so the leaf reached either holds the
+lower bound, or holds no key at or above the low key while its cursor names
+the leaf that starts with the lower bound. Where the low key is stored, its
+lower bound is its first copy, and the lowest bit of the match mask marks it.
+The second case arises when the first copy of a key opens a leaf, as it does
+for every key stored only once that is a separator. A lower-bound range query
+covers both cases, because its range-continues bit is set whenever the leaf's
+last key is at most the high key. The host then follows the cursor as for any
+other range.
+
+The base revision ignores bit 1, so a query with bit 1 set returns the same
+word as with bit 1 clear. In the ECO revision a query with bit 1 clear also
+returns the base revision's word.
+
+Example
+~~~~~~~
+
+The tree below has three levels. Key 30 has copies in leaves 3 and 4 and is
+separator 0 of node 1. Key 50 has copies in leaves 5, 6 and 7 and is the
+separator of both the root and node 2. Key 45 is stored once and is
+separator 1 of node 1. The value of each key is the leaf id times 0x100 plus
+the slot (0x501 is slot 1 of leaf 5).
+
+.. list-table:: tree
+   :header-rows: 1
+
+   * - node
+     - kind
+     - separators or keys
+     - slots 0 to n, or cursor
+   * - 0 (root)
+     - inner
+     - 50
+     - 1, 2
+   * - 1
+     - inner
+     - 30, 45
+     - 3, 4, 5
+   * - 2
+     - inner
+     - 50
+     - 6, 7
+   * - 3
+     - leaf
+     - 10, 20, 30
+     - cursor 4
+   * - 4
+     - leaf
+     - 30, 30, 40
+     - cursor 5
+   * - 5
+     - leaf
+     - 45, 50, 50
+     - cursor 6
+   * - 6
+     - leaf
+     - 50, 50, 50
+     - cursor 7
+   * - 7
+     - leaf
+     - 50, 60, 70
+     - cursor 0
+
+Take a point query on 50. Greater-than descent finds the root's separator at
+most 50 and takes slot 1 (node 2), then node 2's separator at most 50 and
+takes slot 1 (leaf 7). Leaf 7 holds only the sixth copy. With bit 1 set the
+ECO revision finds no separator of the root below 50 and takes slot 0
+(node 1). Both of node 1's separators are below 50, so it takes slot 2
+(leaf 5), whose slots 1 and 2 hold the first two copies.
+
+In the table, "base" stands for the base revision with bit 1 set or clear and
+for the ECO revision with bit 1 clear, and "lower bound" for the ECO revision
+with bit 1 set. The mask is written with key 2 of the leaf on the left. The
+found bit is 1 exactly when the mask is not zero.
+
+.. list-table:: results
+   :header-rows: 1
+
+   * - query
+     - descent
+     - path
+     - mask
+     - value
+     - range continues
+     - cursor
+   * - point 30
+     - base
+     - 0, 1, 4
+     - 011
+     - 0x400
+     - 0
+     - 5
+   * - point 30
+     - lower bound
+     - 0, 1, 3
+     - 100
+     - 0x302
+     - 0
+     - 4
+   * - point 45
+     - base
+     - 0, 1, 5
+     - 001
+     - 0x500
+     - 0
+     - 6
+   * - point 45
+     - lower bound
+     - 0, 1, 4
+     - 000
+     - 0
+     - 0
+     - 5
+   * - point 50
+     - base
+     - 0, 2, 7
+     - 001
+     - 0x700
+     - 0
+     - 0
+   * - point 50
+     - lower bound
+     - 0, 1, 5
+     - 110
+     - 0x501
+     - 0
+     - 6
+   * - range 30 to 30
+     - base
+     - 0, 1, 4
+     - 011
+     - 0x400
+     - 0
+     - 5
+   * - range 30 to 30
+     - lower bound
+     - 0, 1, 3
+     - 100
+     - 0x302
+     - 1
+     - 4
+   * - range 45 to 45
+     - base
+     - 0, 1, 5
+     - 001
+     - 0x500
+     - 0
+     - 6
+   * - range 45 to 45
+     - lower bound
+     - 0, 1, 4
+     - 000
+     - 0
+     - 1
+     - 5
+   * - range 50 to 50
+     - base
+     - 0, 2, 7
+     - 001
+     - 0x700
+     - 0
+     - 0
+   * - range 50 to 50
+     - lower bound
+     - 0, 1, 5
+     - 110
+     - 0x501
+     - 1
+     - 6
+   * - range 50 to 60
+     - base
+     - 0, 2, 7
+     - 011
+     - 0x700
+     - 0
+     - 0
+   * - range 50 to 60
+     - lower bound
+     - 0, 1, 5
+     - 110
+     - 0x501
+     - 1
+     - 6
+
+The lower-bound point query on 45 lands in leaf 4, whose keys are all below
+45, and comes back not found with cursor 5. The range query on 45 to 45 sets
+range continues instead, and leaf 5 starts with 45. Likewise the lower-bound
+range queries on 30 and on 50 set range continues, since their copies go on
+in the next leaf, while greater-than descent misses the copies in leaves 3, 5
+and 6 without a sign.
 
 Registers
 ---------

@@ -96,68 +96,101 @@ def fields(result):
 class RepeatedKeyExample(unittest.TestCase):
     """The worked example of the interface specification, row by row."""
 
-    # (low, high, range query): leaf, mask, value, continues for the base
-    # revision (either bit 1) and for the ECO revision with bit 1 set
+    # (low, high, range query): path, mask, value, continues and cursor for
+    # the base revision (either bit 1) and for the ECO revision with bit 1 set
     TABLE = [
-        ((30, 0, False), (4, 0b011, 0x400, 0), (3, 0b100, 0x302, 0)),
-        ((45, 0, False), (5, 0b001, 0x500, 0), (4, 0b000, 0x000, 0)),
-        ((50, 0, False), (7, 0b001, 0x700, 0), (5, 0b110, 0x501, 0)),
-        ((30, 30, True), (4, 0b011, 0x400, 0), (3, 0b100, 0x302, 1)),
-        ((45, 45, True), (5, 0b001, 0x500, 0), (4, 0b000, 0x000, 1)),
-        ((50, 50, True), (7, 0b001, 0x700, 0), (5, 0b110, 0x501, 1)),
-        ((50, 60, True), (7, 0b011, 0x700, 0), (5, 0b110, 0x501, 1)),
+        ((30, 0, False), ([0, 1, 4], 0b011, 0x400, 0, 5),
+                         ([0, 1, 3], 0b100, 0x302, 0, 4)),
+        ((45, 0, False), ([0, 1, 5], 0b001, 0x500, 0, 6),
+                         ([0, 1, 4], 0b000, 0x000, 0, 5)),
+        ((50, 0, False), ([0, 2, 7], 0b001, 0x700, 0, 0),
+                         ([0, 1, 5], 0b110, 0x501, 0, 6)),
+        ((30, 30, True), ([0, 1, 4], 0b011, 0x400, 0, 5),
+                         ([0, 1, 3], 0b100, 0x302, 1, 4)),
+        ((45, 45, True), ([0, 1, 5], 0b001, 0x500, 0, 6),
+                         ([0, 1, 4], 0b000, 0x000, 1, 5)),
+        ((50, 50, True), ([0, 2, 7], 0b001, 0x700, 0, 0),
+                         ([0, 1, 5], 0b110, 0x501, 1, 6)),
+        ((50, 60, True), ([0, 2, 7], 0b011, 0x700, 0, 0),
+                         ([0, 1, 5], 0b110, 0x501, 1, 6)),
     ]
 
     def setUp(self):
         self.tree = model.repeated_example_tree()
 
-    def run_query(self, query, lower_bound, eco):
+    def check_row(self, query, lower_bound, eco, row):
         low, high, range_query = query
         word = model.query_word(9, low, high, range_query, lower_bound)
         result, path = model.lookup(self.tree.image, self.tree.root, word,
                                     eco=eco)
-        return fields(result), path
-
-    def expect(self, got, row):
-        leaf, mask, value, continues = row
+        got = fields(result)
+        route, mask, value, continues, cursor = row
+        self.assertEqual(path, route)
         self.assertEqual((got["leaf"], got["mask"], got["value"],
-                          got["continues"], got["found"]),
-                         (leaf, mask, value, continues, int(mask != 0)))
+                          got["continues"], got["cursor"], got["found"]),
+                         (route[-1], mask, value, continues, cursor,
+                          int(mask != 0)))
+        self.assertEqual(result & 0xFF, 9)
 
     def test_layout(self):
         image = self.tree.image
-        self.assertEqual(self.tree.leaf_keys(3), [10, 20, 30])
-        self.assertEqual(self.tree.leaf_keys(7), [50, 60, 70])
+        self.assertEqual([self.tree.leaf_keys(leaf)
+                          for leaf in self.tree.leaves],
+                         [[10, 20, 30], [30, 30, 40], [45, 50, 50],
+                          [50, 50, 50], [50, 60, 70]])
         self.assertEqual(model.node_separator(image[0], 0), 50)
         self.assertEqual([model.node_separator(image[1], k) for k in (0, 1)],
                          [30, 45])
         self.assertEqual(model.node_separator(image[2], 0), 50)
+        self.assertEqual([model.node_slot(image[0], s) for s in (0, 1)],
+                         [1, 2])
+        self.assertEqual([model.node_slot(image[1], s) for s in (0, 1, 2)],
+                         [3, 4, 5])
+        self.assertEqual([model.node_slot(image[2], s) for s in (0, 1)],
+                         [6, 7])
         self.assertEqual([model.node_slot(image[leaf], 15)
                           for leaf in self.tree.leaves], [4, 5, 6, 7, 0])
+        self.assertEqual(model.node_slot(image[5], 2), 0x502)
 
     def test_base_ignores_bit_1(self):
         for query, base, _ in self.TABLE:
             for lower_bound in (False, True):
-                got, _ = self.run_query(query, lower_bound, eco=False)
-                self.expect(got, base)
+                self.check_row(query, lower_bound, False, base)
 
     def test_eco_with_bit_1_clear_is_base(self):
         for query, base, _ in self.TABLE:
-            got, _ = self.run_query(query, False, eco=True)
-            self.expect(got, base)
+            self.check_row(query, False, True, base)
 
     def test_eco_with_bit_1_set(self):
         for query, _, eco in self.TABLE:
-            got, _ = self.run_query(query, True, eco=True)
-            self.expect(got, eco)
+            self.check_row(query, True, True, eco)
 
-    def test_paths(self):
-        _, path = self.run_query((50, 0, False), False, eco=True)
-        self.assertEqual(path, [0, 2, 7])
-        _, path = self.run_query((50, 0, False), True, eco=True)
-        self.assertEqual(path, [0, 1, 5])
-        _, path = self.run_query((30, 0, False), True, eco=True)
-        self.assertEqual(path, [0, 1, 3])
+    def test_interface_table(self):
+        # The results table of the interface specification's example, read
+        # from the document itself, against the model.
+        text = pathlib.Path(__file__).parent.parent / "doc" / "interface.rst"
+        table = text.read_text().split(".. list-table:: results")[1]
+        table = table.split("\n\n")[1]
+        cells = [line.strip().lstrip("* ").removeprefix("- ")
+                 for line in table.splitlines()
+                 if line.strip().startswith(("* -", "- "))]
+        rows = [cells[i:i + 7] for i in range(0, len(cells), 7)][1:]
+        self.assertEqual(len(rows), 14)
+        for query, descent, path, mask, value, continues, cursor in rows:
+            words = query.split()
+            low = int(words[1])
+            high = int(words[3]) if words[0] == "range" else 0
+            if descent == "base":
+                cases = [(False, False), (True, False), (False, True)]
+            else:
+                self.assertEqual(descent, "lower bound")
+                cases = [(True, True)]
+            row = ([int(node) for node in path.split(", ")], int(mask, 2),
+                   int(value, 16) if value != "0" else 0, int(continues),
+                   int(cursor))
+            for lower_bound, eco in cases:
+                self.check_row((low, high, words[0] == "range"), lower_bound,
+                               eco, row)
 
 
 class LowerBound(unittest.TestCase):
