@@ -213,13 +213,18 @@ early-tile: build/tile/synth.v
 # Continuous integration
 # Two streams run side by side under make -j2: the sign-off command's checks of sources, bench, coverage and
 # mutants at both levels, and the lane's flow through placement with its checks, equivalence and the early constraint checks.
+# The function stream also runs the model's tests and the ECO revision's bench on the patched copies.
 # The tile's early check reads the lane's views, which come from the placed lane.
 ci: ci-function ci-flow
 
 ci-function:
 	python3 tb/make_tile_shell.py --check
+	python3 -m unittest
 	signoff run signoff/btl_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/btl_lane.ci
 	signoff run signoff/btl_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/btl_tile.ci
+	$(MAKE) eco-rtl eco-tb
+	signoff run signoff/btl_lane_eco.toml --only lock,design,bench --out build/signoff/btl_lane_eco.ci
+	signoff run signoff/btl_tile_eco.toml --only lock,design,bench --out build/signoff/btl_tile_eco.ci
 
 ci-flow:
 	$(MAKE) lane-check
