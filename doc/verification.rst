@@ -18,7 +18,12 @@ lower-bound bit of the ECO revision behind a flag), and forms result words.
 It writes the memory images and query lists with their expected results into
 ``tests/cases/``, each file headed by the command that made it. Its own unit
 tests run with ``python3 -m unittest`` from the top of the repository and
-include the leaf compare of finding DR-1 in "Design review".
+include the leaf compare of finding DR-1 in "Design review". They also
+build the worked example of "Interface of the B+tree lookup tile", section
+"Repeated keys", read its results table from the document and check every row
+in both revisions, and check on a larger tree with repeated keys that
+lower-bound descent reaches the first copy of every stored key, or the leaf
+before it when that copy opens a leaf.
 
 Testbench
 ---------
@@ -81,6 +86,61 @@ failure and stops.
        memory latency, from a seed
 
 The RTL's assertions are live in all runs.
+
+ECO revision
+------------
+
+The ECO revision's testbench is the frozen one with a patch,
+``eco/lower_bound_tb.patch``, which ``make eco-tb`` applies to a copy in
+``build/eco/tb``, beside the patched RTL that ``make eco-rtl`` writes to
+``build/eco/rtl``. Its runs are the twelve base runs, each with ``+eco``, which
+makes the scoreboard and the lane monitors expect the ECO revision's words. A
+query with bit 1 clear expects the same word in both revisions, so every base
+run also shows that the ECO leaves such queries alone. The sign-off command
+allows twelve runs, so on the ECO revision the step run goes on with
+lower-bound descent after its own checks. That part also runs alone as
+``+test=lower_bound`` on either revision.
+
+.. list-table:: lower-bound part of the ECO step run
+   :header-rows: 1
+
+   * - phase
+     - what it checks
+   * - worked example
+     - the tree of the worked example in "Interface of the B+tree lookup
+       tile", section "Repeated keys", with 98 point and range queries on
+       every stored key and its neighbours, bit 1 set and clear
+   * - repeated keys
+     - a three-level tree of 48 leaves in which one key runs over three
+       leaves and is a separator of the root and of an inner node, one key
+       fills a whole leaf so that a node holds two equal separators, and
+       short runs lie at random. 256 point and range queries on every
+       separator and repeated key, with bit 1 set and clear, are all taken
+       while ``result_ready`` is 0, so the contexts hold every kind at once.
+       Leaves above node 22 are fetched on demand. At least 60 of the queries
+       must have different words in the two revisions.
+   * - separators
+     - after a new preload, every separator of every inner node as a point
+       query with bit 1 set and clear and as a range query, then 400 random
+       queries with misses, and SLVERR or DECERR on one beat of one fetch in
+       ten
+   * - goals
+     - the node step with bit 1 set (``FIGURE lower_bound_step_cycles``, at
+       most 11) and a batch of 256 lower-bound queries on the resident
+       two-level tree, half of them on separators
+       (``FIGURE lower_bound_batch_cycles``, at most 300)
+
+``make eco-bench-cross`` runs the ECO bench at the tile level on both RTL
+copies in the simulator. Every run must pass on the patched RTL. On the base
+RTL every run that sets bit 1 must fail, and workload and hotleaf, which never
+set it, must pass. This shows that the ECO runs tell the two revisions apart.
+
+The sign-off command draws mutants over every module of a design, so the ECO
+lane's own configuration puts few of them in the comparator array. For the
+array alone, ``eco/compare_mutants.toml`` names a design whose top is
+``btl_compare_array`` at the ECO revision, tested through the lane's ECO
+bench, so that every mutant of its draw lies in the changed module. The
+results are in "ECO revision: bench and mutants".
 
 Assertions
 ----------
@@ -153,6 +213,12 @@ Where checks run
    * - ``signoff`` lock, design and bench, then mutants and coverage
      - yes
      - yes
+   * - the model's unit tests
+     - yes
+     - no
+   * - ``signoff`` lock, design and bench of the ECO revision at both levels
+     - yes
+     - not yet
    * - lane flow through global placement, failing on an unconstrained
        endpoint, a constraint that matches nothing, an illegal macro or an
        unconnected supply
