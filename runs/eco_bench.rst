@@ -4,8 +4,9 @@ ECO revision: bench and mutants
 The ECO revision's bench is the frozen bench with ``eco/lower_bound_tb.patch`` applied to a copy
 (``make eco-tb``), run on the patched RTL (``make eco-rtl``). All its runs carry ``+eco``, and on this
 revision the step run goes on with lower-bound descent on the trees with repeated keys of
-``tests/cases/repeated*`` (see "Verification plan", section "ECO revision"). Bench and mutant runs were
-made at commit 08cf089, with the RTL patch of commit dd680b3.
+``tests/cases/repeated*`` (see "Verification plan", section "ECO revision"). The mutant runs were made at
+commit 08cf089 and the bench runs at commit 3e7d5c1, which holds the same bench and RTL. The RTL patch is
+that of commit dd680b3.
 
 Bench
 -----
@@ -13,7 +14,7 @@ Bench
 ``signoff run signoff/btl_lane_eco.toml --only lock,design,bench --out build/signoff/lane_eco_bench`` and
 the tile's likewise (``build/signoff/tile_eco_bench``)::
 
-    PASS  bench        15 of 15 items passed, 129 s
+    PASS  bench        15 of 15 items passed, 126 s
     figures: bench_batch_cycles=288 bench_step_cycles=11 bench_lower_bound_step_cycles=11
              bench_lower_bound_batch_cycles=288 bench_hotleaf_cycles=286
 
@@ -50,8 +51,8 @@ the tile's likewise (``build/signoff/tile_eco_bench``)::
      - 286
    * - simulation time of the twelve runs
      - 40 s
-     - 6.5 s
-     - 6.0 s
+     - 4.9 s
+     - 5.4 s
 
 The step run's lower-bound part at the lane level, where the four lane monitors also check every bank
 reply by the ECO's rule::
