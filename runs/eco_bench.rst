@@ -184,10 +184,31 @@ hit ``lower_bound_q`` itself, which is why the two stuck copies above were run b
 command proved that it changes no output. We did not work out why. No survivor was left, so no test was
 added.
 
+Coverage
+--------
+
+``signoff run signoff/btl_lane_eco.toml --only coverage -j 4 --out build/signoff/lane_eco_coverage`` and the
+tile's likewise (``build/signoff/tile_eco_coverage``), at commit b35116f:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+   * - lane
+     - 99.6% (465 of 467)
+     - 98.1% (155 of 158)
+   * - tile
+     - 99.6% (940 of 944)
+     - 98.6% (362 of 367)
+
+Every line and branch of ``btl_compare_array`` is reached. The points left out lie in the context store
+and the register port, which the ECO does not change.
+
 Not checked
 -----------
 
-- Coverage was not run on the ECO configurations.
 - The ECO bench was not run on netlists, which comes with the ECO's whole sign-off run.
 - The survivors of the whole lane's draw were not given better tests here. They are the base revision's
   survivors, in modules that the ECO does not touch.
