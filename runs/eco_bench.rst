@@ -131,6 +131,8 @@ with greater-or-equal) was run the same way by hand. Failures are the bench's ``
 
 Workload and hotleaf never set bit 1, so the base RTL passes them, as the target requires. Every other run
 sets bit 1 on keys equal to a separator and fails on the base RTL, which is the ECO's own function lost.
+The lower-bound part alone (``+test=lower_bound``, at commit 794c90e) passes on the base RTL without
+``+eco``, so the case files' base words hold there too, and fails on it with ``+eco``.
 
 Mutants
 -------
