@@ -12,12 +12,11 @@ that of commit dd680b3.
 Bench
 -----
 
-``signoff run signoff/btl_lane_eco.toml --only lock,design,bench --out build/signoff/lane_eco_bench`` and
-the tile's likewise (``build/signoff/tile_eco_bench``)::
+``signoff run signoff/btl_lane_eco.toml --only lock,design,bench -j 2 --out build/signoff/lane_eco_bench``
+and the tile's likewise (``build/signoff/tile_eco_bench``). The lane's lines::
 
     PASS  bench        15 of 15 items passed, 126 s
-    figures: bench_batch_cycles=288 bench_step_cycles=11 bench_lower_bound_step_cycles=11
-             bench_lower_bound_batch_cycles=288 bench_hotleaf_cycles=286
+    figures: bench_batch_cycles=288 bench_step_cycles=11 bench_lower_bound_step_cycles=11 bench_lower_bound_batch_cycles=288 bench_hotleaf_cycles=286
 
 .. list-table::
    :header-rows: 1
