@@ -4,10 +4,9 @@ ECO revision: bench and mutants
 The ECO revision's bench is the frozen bench with ``eco/lower_bound_tb.patch`` applied to a copy
 (``make eco-tb``), run on the patched RTL (``make eco-rtl``). All its runs carry ``+eco``, and on this
 revision the step run goes on with lower-bound descent on the trees with repeated keys of
-``tests/cases/repeated*`` (see "Verification plan", section "ECO revision"). The runs of both RTL copies were
-made at commit ddbde18, the mutant runs at commit 08cf089 and the bench runs at commit c58cab9, and all
-three hold the same bench and RTL. The RTL patch is
-that of commit dd680b3.
+``tests/cases/repeated*`` (see "Verification plan", section "ECO revision"). The runs of both RTL copies
+were made at commit ddbde18, the mutant runs at commit 08cf089 and the bench runs at commit c58cab9, and
+all three hold the same bench and RTL. The RTL patch is that of commit dd680b3.
 
 Bench
 -----
