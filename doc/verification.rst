@@ -142,6 +142,10 @@ array alone, ``eco/compare_mutants.toml`` names a design whose top is
 bench, so that every mutant of its draw lies in the changed module. The
 results are in "ECO revision: bench and mutants".
 
+CI builds the patched copies afresh and runs the ECO bench at both levels
+after the base checks, which adds about three minutes (194 s for both levels
+on four cores, measured at commit bd26ddc).
+
 Assertions
 ----------
 
