@@ -1,5 +1,5 @@
 ECO revision: bench and mutants
-==============================
+===============================
 
 The ECO revision's bench is the frozen bench with ``eco/lower_bound_tb.patch`` applied to a copy
 (``make eco-tb``), run on the patched RTL (``make eco-rtl``). All its runs carry ``+eco``, and on this
