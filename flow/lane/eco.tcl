@@ -84,7 +84,7 @@ proc output_slack {inst min_max} {
 # Cells that drive a path to its end, latest first; for setup the capturing register comes first.
 proc path_cells {path_end with_end} {
   set names {}
-  if {$with_end} {
+  if {$with_end && ![get_property [$path_end pin] is_port]} {
     if {![catch {get_property [$path_end pin] instance} end_inst] && $end_inst ne ""} {
       lappend names [get_full_name $end_inst]
     }
@@ -98,7 +98,7 @@ proc path_cells {path_end with_end} {
 }
 
 # One cell a path and round changes flavour: the latest one that can, and whose outputs keep the guard
-# on the other check. Clock gates, macros and clock tree cells stay.
+# on the other check. Clock gates, macros, clock tree cells and cells kept out of repairs stay.
 proc mend_by_flavour {check margin step other guard} {
   for {set round 1} {$round <= 6} {incr round} {
     set ends [find_timing_paths -path_delay $check -slack_max $margin -group_path_count 500 -endpoint_path_count 1]
@@ -111,7 +111,7 @@ proc mend_by_flavour {check margin step other guard} {
       foreach name [path_cells $path_end [expr {$check eq "max"}]] {
         set inst [$::block findInst $name]
         set master [[$inst getMaster] getName]
-        if {[$inst isBlock] || [string match ICG* $master] || [string match clkbuf* $name]} {
+        if {[$inst isBlock] || [$inst isDoNotTouch] || [string match ICG* $master] || [string match clkbuf* $name]} {
           continue
         }
         set next [$step $master]
@@ -150,7 +150,7 @@ foreach pin [slew_violators] {
   foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -quiet $pin]] -filter "direction == output"] {
     set name [get_full_name [get_property $driver instance]]
     set master [[[$block findInst $name] getMaster] getName]
-    if {[regsub {_ASAP7_75t_(R|L)$} $master _ASAP7_75t_SL fastest]} {
+    if {![[$block findInst $name] isDoNotTouch] && [regsub {_ASAP7_75t_(R|L)$} $master _ASAP7_75t_SL fastest]} {
       puts "  slew: $name $master -> $fastest"
       replace_cell $name $fastest
     }
