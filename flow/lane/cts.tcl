@@ -173,6 +173,52 @@ proc clock_leaves {root} {
   return $leaves
 }
 
+# Wire length from a leaf to a memory clock pin
+# A wire crosses neither a memory nor the closed gap of a memory stack below M5, so where no L-shaped path
+# between the two is free of them, it climbs over them into the band. Measured straight, the nearest leaf
+# of the key memories once stood in the east strip, and their clock wire ran round the pointer column
+# (290 ps late). A pin lies just inside its memory's edge, so each box is taken 0.1 um smaller.
+proc crosses_block {x_low y_low x_high y_high} {
+  set block [ord::get_db_block]
+  set margin [expr {[$block getDbUnitsPerMicron] / 10}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock]} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  foreach obstruction [$block getObstructions] {
+    lappend boxes [$obstruction getBBox]
+  }
+  set found {}
+  foreach box $boxes {
+    if {[$box xMin] + $margin < $x_high && $x_low < [$box xMax] - $margin
+        && [$box yMin] + $margin < $y_high && $y_low < [$box yMax] - $margin} {
+      lappend found $box
+    }
+  }
+  return $found
+}
+proc wire_distance {x y pin_x pin_y} {
+  set x_low [expr {min($x, $pin_x)}]
+  set x_high [expr {max($x, $pin_x)}]
+  set y_low [expr {min($y, $pin_y)}]
+  set y_high [expr {max($y, $pin_y)}]
+  set distance [expr {$x_high - $x_low + $y_high - $y_low}]
+  set across_first [concat [crosses_block $x_low $pin_y $x_high [expr {$pin_y + 1}]] \
+    [crosses_block $x $y_low [expr {$x + 1}] $y_high]]
+  set along_first [concat [crosses_block $pin_x $y_low [expr {$pin_x + 1}] $y_high] \
+    [crosses_block $x_low $y $x_high [expr {$y + 1}]]]
+  if {![llength $across_first] || ![llength $along_first]} {
+    return $distance
+  }
+  set top 0
+  foreach box [concat $across_first $along_first] {
+    set top [expr {max($top, [$box yMax])}]
+  }
+  return [expr {$x_high - $x_low + abs($top - $y) + abs($top - $pin_y)}]
+}
+
 set twin_count 0
 foreach entry $macro_clocks {
   lassign $entry iterm old_net
@@ -184,7 +230,7 @@ foreach entry $macro_clocks {
   set best ""
   foreach leaf $leaves {
     lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    set distance [wire_distance $x $y $pin_x $pin_y]
     if {$best eq "" || $distance < $best_distance} {
       set best $leaf
       set best_distance $distance
@@ -215,6 +261,15 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 report_clock_skew -digits 1
+
+# Buffers of the key memories
+# The placement stage kept these out of its repairs, so that they stay beside their port flops. Their wires
+# run about 250 um to the compare channel, and from here on the repairs may buffer them.
+foreach inst [$block getInsts] {
+  if {[string match key_memories* [$inst getName]]} {
+    unset_dont_touch [$inst getName]
+  }
+}
 
 # Setup repair
 repair_design

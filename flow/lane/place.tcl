@@ -11,13 +11,115 @@ read_db $::env(IN_DB)
 read_sdc $::env(SDC)
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
+# Memory inputs shared across the pointer column
+# Each fill bit drives a pointer memory in the east strip and two key memories in the compare channel. As one
+# net its shortest tree splits at the top of the pointer column, where the placer and the repairs put the
+# buffer that drives all three, and every fill bit turned there (run record "Lane slew at the pointer
+# column's corner"). The key memories and each pointer memory get a buffer of their own instead. The key
+# memories' buffer and the bit's driver are held with the bit's port flop below, so that their wire leaves
+# westward through the band from the pin strip. The buffers are kept out of the repairs, which would take
+# them out again. The clock tree stage releases the key memories' buffers.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set port_followers {}
+set pointer_buffers {}
+set split_cells {}
+set split_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver ""
+  set pointer_pins {}
+  set key_pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[$inst isBlock] && [regexp {u_node_ram_([0-9]+)} [$inst getName] -> index]} {
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      if {$index in {4 5}} {
+        dict lappend pointer_pins $inst $pin
+      } else {
+        lappend key_pins $pin
+      }
+    }
+  }
+  if {$driver eq "" || ![dict size $pointer_pins] || ![llength $key_pins]} {
+    continue
+  }
+  set key_buffer [insert_buffer -buffer_cell BUFx8_ASAP7_75t_R -load_pins $key_pins \
+    -buffer_name key_memories -net_name key_memories]
+  set_dont_touch $key_buffer
+  dict for {memory pins} $pointer_pins {
+    set pointer_buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pins \
+      -buffer_name pointer_memories -net_name pointer_memories]
+    set_dont_touch $pointer_buffer
+    dict lappend pointer_buffers $memory [$block findInst [get_full_name $pointer_buffer]]
+  }
+  incr split_nets
+
+  # The driver is the port flop itself or an inverter behind it.
+  set flop $driver
+  if {![string match {SDF*} [[$driver getMaster] getName]]} {
+    set input_net ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input_net [$iterm getNet]
+      }
+    }
+    set flop ""
+    if {$input_net ne "" && $input_net ne "NULL"} {
+      foreach iterm [$input_net getITerms] {
+        if {[$iterm isOutputSignal] && [string match {SDF*} [[[$iterm getInst] getMaster] getName]]} {
+          set flop [$iterm getInst]
+        }
+      }
+    }
+  }
+  if {$flop ne ""} {
+    set followers [list [$block findInst [get_full_name $key_buffer]]]
+    if {$flop ne $driver} {
+      lappend followers $driver
+    }
+    dict lappend port_followers $flop {*}$followers
+    foreach cell $followers {
+      dict set split_cells $cell 1
+    }
+  }
+}
+puts "memory inputs split between the pointer and key memories: $split_nets, [dict size $port_followers] behind port flops"
+
+# The pointer memories' buffers are held just beyond the hold strip in front of their memory. The hold repair
+# puts its delay cells at the driver of a net with one load, and without these buffers such a cell at the
+# pin strip was left driving 105 um down to the memory.
+dict for {memory buffers} $pointer_buffers {
+  set box [$memory getBBox]
+  set x_low [$box xMax]
+  foreach blockage [$block getBlockages] {
+    set strip [$blockage getBBox]
+    if {[$blockage isSoft] && [$strip xMin] == [$box xMax] && [$strip yMin] < [$box yMax] && [$box yMin] < [$strip yMax]} {
+      set x_low [expr {max($x_low, [$strip xMax])}]
+    }
+  }
+  if {$x_low == [$box xMax]} {
+    error "no hold strip in front of [$memory getName]"
+  }
+  set region [odb::dbRegion_create $block "pointer_buffers_[$memory getName]"]
+  odb::dbBox_create $region $x_low [$box yMin] [expr {$x_low + round(4.0 * $units)}] [$box yMax]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region "pointer_buffers_[$memory getName]"]
+  foreach buffer $buffers {
+    $group addInst $buffer
+  }
+}
+
 # Port flops
 # Every port has its own flop, and the 200 ps left to it inside the lane hold only if the flop sits at its
 # pin. A flop that also feeds logic deep in the lane would otherwise be drawn away from its pin. The pins of
 # each 10.8 um stretch of the pin edge therefore get a region beside them, as deep as their flops need at 60%
-# density, which holds the flops.
-set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
+# density, which holds the flops. A split memory input draws its hold cells to the split, about as much area
+# again as its inverter and buffer, so those two count twice.
 set die [$block getDieArea]
 set stretch [expr {round(10.8 * $units)}]
 set cell_keys {}
@@ -64,6 +166,11 @@ foreach bterm [$block getBTerms] {
   if {![llength $cells] || ![string match {SDF*} [[[lindex $cells end] getMaster] getName]]} {
     continue
   }
+  foreach cell $cells {
+    if {[dict exists $port_followers $cell]} {
+      lappend cells {*}[dict get $port_followers $cell]
+    }
+  }
 
   set pin_box [$bterm getBBox]
   set index [expr {[$pin_box yCenter] / $stretch}]
@@ -87,7 +194,11 @@ dict for {index cells} $groups {
   set area 0
   foreach cell $cells {
     set master [$cell getMaster]
-    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    set cell_area [expr {double([$master getWidth]) * [$master getHeight]}]
+    if {[dict exists $split_cells $cell]} {
+      set cell_area [expr {2 * $cell_area}]
+    }
+    set area [expr {$area + $cell_area}]
   }
   set low [expr {max([$die yMin], [tcl::mathfunc::min {*}[dict get $spans $index]] - $row_height)}]
   set high [expr {min([$die yMax], [tcl::mathfunc::max {*}[dict get $spans $index]] + $row_height)}]
