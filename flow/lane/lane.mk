@@ -1,6 +1,6 @@
 # Lane clock tree, routing, GDS and hand-off views, included by the top Makefile
 
-.PHONY: lane-cts lane-route lane-eco lane-gds lane-views lane-clock-report lane-signoff
+.PHONY: lane-cts lane-route lane-eco lane-gds lane-views lane-clock-report lane-signoff lane-corner
 
 lane-cts: build/lane/cts.odb
 lane-route: build/lane/finished.odb
@@ -60,3 +60,12 @@ build/lane/final_views.stamp: build/lane/final.odb flow/lane/views.tcl
 
 lane-signoff: build/lane/final.gds build/lane/final_views.stamp
 	signoff run signoff/btl_lane.toml --out build/signoff/btl_lane
+
+# Wires through the top of the pointer column, at global route and on the final wires
+lane-corner: build/lane/groute.odb build/lane/final.odb flow/lane/corner_report.tcl flow/lane/corner_cuts.py
+	ROUTE=global IN_DB=build/lane/groute.odb REPORT=build/lane/groute.corner.csv \
+	  $(call layout,build/lane/groute.corner.log,flow/lane/corner_report.tcl) > /dev/null
+	IN_DB=build/lane/final.odb REPORT=build/lane/final.corner.csv \
+	  $(call layout,build/lane/final.corner.log,flow/lane/corner_report.tcl) > /dev/null
+	grep -hE '^(corner at|nets through|half-perimeter|layer use)' build/lane/groute.corner.log build/lane/final.corner.log
+	python3 flow/lane/corner_cuts.py build/lane/final.def
