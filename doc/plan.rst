@@ -359,6 +359,14 @@ in macro 5, two columns away from the comparator channel. They should
 therefore select between precomputed compares rather than feed the carry
 chain.
 
+Each fill bit feeds one memory in each column: a pointer memory in the strip
+and two key memories in the channel. As one net, the shortest tree of every
+bit splits at the top of the pointer column, and all 512 bits then turn
+there. The lane therefore splits each bit at its port flop. One buffer beside
+the flop drives the key memories through the band at the height of the bit's
+pin, and one in front of the pointer memory drives that memory from the
+strip.
+
 The lane's signal pins are on M4 at its inner edge, 1,550 of them on about
 3,460 tracks, spread evenly along the whole edge. From the south they carry
 misses, wakes, configuration and scan, then steps, bank words and replies,

@@ -81,3 +81,18 @@ lane with a soft blockage at the pointer column's corner,btl_lane,eco,,-0.083,,-
 lane whole sign-off after the timing ECO,btl_lane,sign-off,31220,0.008,,0.007,,0,,runs/lane_signoff.rst
 tile on the new power grid,btl_tile,detailed route,,0.009,0.000,0.009,,0,,runs/tile_signoff.rst
 tile whole sign-off on the new power grid,btl_tile,sign-off,63863,0.014,,0.008,,0,,runs/tile_signoff.rst
+lane corner G1: pointer memories turned 180 degrees,btl_lane,global route,,,,,0,,,runs/lane_corner.rst
+lane corner G2: key memories split behind the placed driver,btl_lane,global route,,0.010,0.000,0.042,0,,,runs/lane_corner.rst
+lane corner G3: as G2 with the buffers before the split taken out,btl_lane,global route,,-0.046,-0.046,0.042,0,,,runs/lane_corner.rst
+lane corner G4: fill bits split at the port flops (BUFx4),btl_lane,global route,,0.042,0.000,0.041,0,,,runs/lane_corner.rst
+lane corner G5: as G4 with BUFx8,btl_lane,global route,,0.027,0.000,0.042,0,,,runs/lane_corner.rst
+lane corner G6: as G4 with the buffers left to the repairs,btl_lane,global route,,0.001,0.000,0.045,0,,,runs/lane_corner.rst
+lane corner G7: as G5 with port regions sized for the split,btl_lane,global route,,0.041,0.000,0.042,0,,,runs/lane_corner.rst
+lane corner G8: as G7 with the key buffers released after placement,btl_lane,global route,,0.006,0.000,0.044,0,,,runs/lane_corner.rst
+lane corner G9: as G7 with buffers in front of the pointer memories,btl_lane,global route,,0.044,0.000,0.043,0,,,runs/lane_corner.rst
+lane corner R1: route of G5,btl_lane,detailed route,,,,,,2008,,runs/lane_corner.rst
+lane corner R2: route of G7,btl_lane,detailed route,,-0.088,-2.463,-0.014,,0,,runs/lane_corner.rst
+lane corner R3: R2 with the clock leaf fix and released key buffers,btl_lane,eco,,0.008,0.000,0.006,,0,,runs/lane_corner.rst
+lane corner R4: R3 with a second repair after the route stage's hold repair,btl_lane,eco,,0.008,0.000,0.011,,0,,runs/lane_corner.rst
+lane corner R5: route of G9 with the clock leaf fix,btl_lane,eco,,0.008,0.000,0.009,,0,,runs/lane_corner.rst
+lane whole sign-off of R5,btl_lane,sign-off,32192,0.009,,0.008,,0,,runs/lane_corner.rst
