@@ -86,9 +86,10 @@ others, gets two buffers:
 - a ``BUFx4`` for each pointer memory, which is held in a region just beyond the hold strip in front of that
   memory. The wire from the inverter runs down the strip on its own.
 
-Both kinds of buffer are kept out of the repairs, which would otherwise take them out again. They did so in
-every run without that protection: none of 518 key buffers survived the placement stage. The key buffers
-are released at the clock tree stage, so that the repairs can buffer their 250 um wires to the channel.
+Both kinds of buffer are kept out of the repairs, which would otherwise take them out again. Without that
+protection none of the 518 key buffers survived the placement stage (G6), and released after placement,
+145 of them went in the next stage's repair (G8). The key buffers are released at the clock tree stage, so
+that the repairs can buffer their 250 um wires to the channel; 19 went there in R5.
 The pointer buffers drive a few micrometres and stay out of the repairs. The port regions count the
 inverter and key buffer twice when they are sized, because the hold cells of the split come to the same
 place.
@@ -97,7 +98,7 @@ Two faults of the flow showed up on the new placement and were mended too.
 
 - The clock tree stage hangs each memory clock pin on a copy of the nearest leaf buffer. Nearest was
   measured straight, through the memories. With the new placement that picked a leaf in the east strip for
-  memories 0 to 3, whose clock wire then ran round the pointer column: ``u_node_ram_2`` was clocked at
+  memories 0 and 2, whose clock wire then ran round the pointer column: ``u_node_ram_2`` was clocked at
   595.7 ps against about 302 ps at the registers, and setup at SS read -88.1 ps. The distance now goes over
   the memories (and the closed gaps of their stacks) where no L-shaped path is free, which picks a leaf in
   the band again.
