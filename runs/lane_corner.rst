@@ -89,7 +89,7 @@ others, gets two buffers:
 Both kinds of buffer are kept out of the repairs, which would otherwise take them out again. Without that
 protection none of the 518 key buffers survived the placement stage (G6), and released after placement,
 145 of them went in the next stage's repair (G8). The key buffers are released at the clock tree stage, so
-that the repairs can buffer their 250 um wires to the channel; 19 went there in R5.
+that the repairs can buffer their 250 um wires to the channel. In R5 the later repairs took out 19 of them.
 The pointer buffers drive a few micrometres and stay out of the repairs. The port regions count the
 inverter and key buffer twice when they are sized, because the hold cells of the split come to the same
 place.
