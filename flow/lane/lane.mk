@@ -1,7 +1,7 @@
 # Lane clock tree, routing, GDS and hand-off views, included by the top Makefile
 
 .PHONY: lane-cts lane-route lane-eco lane-gds lane-views lane-clock-report lane-signoff lane-route-image \
-  lane-congestion-image
+  lane-congestion-image lane-corner
 
 lane-cts: build/lane/cts.odb
 lane-route: build/lane/finished.odb
@@ -86,3 +86,12 @@ lane-route-image: build/lane/final.png build/lane/final_corner.png
 
 lane-congestion-image: build/lane/groute_congestion.png
 	convert $< -sample 75% +dither -colors 16 doc/images/lane_congestion.png
+
+# Wires through the top of the pointer column, at global route and on the final wires
+lane-corner: build/lane/groute.odb build/lane/final.odb flow/lane/corner_report.tcl flow/lane/corner_cuts.py
+	ROUTE=global IN_DB=build/lane/groute.odb REPORT=build/lane/groute.corner.csv \
+	  $(call layout,build/lane/groute.corner.log,flow/lane/corner_report.tcl) > /dev/null
+	IN_DB=build/lane/final.odb REPORT=build/lane/final.corner.csv \
+	  $(call layout,build/lane/final.corner.log,flow/lane/corner_report.tcl) > /dev/null
+	grep -hE '^(corner at|nets through|half-perimeter|layer use)' build/lane/groute.corner.log build/lane/final.corner.log
+	python3 flow/lane/corner_cuts.py build/lane/final.def
