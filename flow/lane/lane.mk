@@ -50,7 +50,8 @@ build/lane/final.gds: build/lane/final.odb flow/lane/gds.py
 # One session a corner, each with its own parasitics. The slow session also writes the abstract and the
 # netlist. The tile reads btl_lane.lib for SS.
 lane_views = CORNER=$(1) SDC=$(LANE_SDC) IN_DB=build/lane/final.odb OUT_LIB=build/lane/$(2).lib \
-  OUT_SPEF=build/lane/final_$(1).spef $(3) $(call layout,build/lane/$(2).log,flow/lane/views.tcl)
+  OUT_SPEF=build/lane/final_$(1).spef OUT_INSERTION=build/lane/$(2).insertion $(3) \
+  $(call layout,build/lane/$(2).log,flow/lane/views.tcl)
 
 build/lane/final_views.stamp: build/lane/final.odb flow/lane/views.tcl
 	$(call lane_views,SS,btl_lane,OUT_LEF=build/lane/btl_lane.lef OUT_NETLIST=build/lane/final.v)
