@@ -109,9 +109,8 @@ proc arrival_summary {pins} {
     [llength $times]]
 }
 
-# Insertion delay (ps) that a block's Liberty view gives for its clock pin, the largest of its
-# max_clock_tree_path values, or 0 if the view has none
-proc view_insertion_delay {lib_file clock_pin} {
+# Text of the clock pin's section in a Liberty view, and the whole file
+proc view_clock_section {lib_file clock_pin} {
   set file [open $lib_file]
   set text [read $file]
   close $file
@@ -123,12 +122,134 @@ proc view_insertion_delay {lib_file clock_pin} {
   if {$end < 0} {
     set end [string length $text]
   }
+  return [list $text $start $end]
+}
+
+# Latest clock tree path (ps) of a block's view at the given slew on its clock pin, interpolated in the
+# rising table of max_clock_tree_path
+proc view_tree_path {lib_file clock_pin slew} {
+  lassign [view_clock_section $lib_file $clock_pin] text start end
   set section [string range $text $start $end]
-  set insertion 0.0
-  foreach {match body} [regexp -all -inline {max_clock_tree_path;([^\}]*\}[^\}]*\})} $section] {
-    foreach value [regexp -all -inline {[0-9]+\.?[0-9]*} [join [regexp -all -inline {values\([^)]*\)} $body]]] {
-      set insertion [expr {max($insertion, $value)}]
+  if {![regexp {max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $section -> template values]} {
+    error "$lib_file: no max_clock_tree_path table on $clock_pin"
+  }
+  set values [split [string map {" " ""} $values] ,]
+  if {[llength $values] == 1} {
+    return [lindex $values 0]
+  }
+  set pattern [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]*)"\)} $template]
+  if {![regexp $pattern $text -> index]} {
+    error "$lib_file: template $template has no index"
+  }
+  set index [split [string map {" " ""} $index] ,]
+  if {$slew <= [lindex $index 0]} {
+    return [lindex $values 0]
+  }
+  for {set i 1} {$i < [llength $index]} {incr i} {
+    set low [lindex $index [expr {$i - 1}]]
+    set high [lindex $index $i]
+    if {$slew <= $high || $i == [llength $index] - 1} {
+      set low_value [lindex $values [expr {$i - 1}]]
+      set high_value [lindex $values $i]
+      return [expr {$low_value + ($high_value - $low_value) * ($slew - $low) / ($high - $low)}]
     }
   }
-  return $insertion
+}
+
+# Copy of a block's view with its clock tree paths moved so that the latest one, at zero slew, is the
+# given insertion delay. Nothing else in the copy changes.
+proc write_tree_view {in_lib out_lib clock_pin insertion} {
+  lassign [view_clock_section $in_lib $clock_pin] text start end
+  set offset [expr {$insertion - [view_tree_path $in_lib $clock_pin 0]}]
+  set position $start
+  set edited 0
+  while {[regexp -indices -start $position {(min|max)_clock_tree_path;} $text match] && [lindex $match 0] < $end} {
+    set position [lindex $match 1]
+    foreach table {rise fall} {
+      if {![regexp -indices -start $position {values\("([^"]*)"\)} $text -> numbers]} {
+        error "$in_lib: clock tree path without values"
+      }
+      lassign $numbers first last
+      set shifted [lmap value [split [string range $text $first $last] ,] {
+        format %.2f [expr {[string trim $value] + $offset}]
+      }]
+      set text [string replace $text $first $last [join $shifted ,]]
+      set position [expr {$first + [string length [join $shifted ,]]}]
+      set end [expr {$end + [string length [join $shifted ,]] - ($last - $first + 1)}]
+    }
+    incr edited
+  }
+  if {$edited != 2} {
+    error "$in_lib: expected a min and a max clock tree path on $clock_pin, found $edited"
+  }
+  set file [open $out_lib w]
+  puts -nonewline $file $text
+  close $file
+  return $offset
+}
+
+# Mean insertion delay (ps) of a block's flops, from the file that its views stage writes beside each view
+proc read_insertion {file_name} {
+  set file [open $file_name]
+  set line [gets $file]
+  close $file
+  if {![regexp {mean ([0-9.]+)} $line -> mean]} {
+    error "$file_name: no mean insertion delay"
+  }
+  return $mean
+}
+
+# Names of the scan port stages, one input and one output stage a chain on clk
+set scan_stage_pattern {^scan_(in|out)_q\\?\[[0-9]+\\?\]}
+
+# Clock pins of the flops on the given clock that a port with a budget starts or ends at, the scan port
+# stages left out. Their mean arrival is the reference of the port budgets and of the port skew limit.
+# scan_en reaches every scan flop and the resets have no budget, so those inputs are left out too.
+proc port_register_pins {clock} {
+  set registers [dict create]
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match *_ASAP7_* [get_property $cell ref_name]]} {
+      dict set registers [string map {\\ {}} [get_full_name $cell]] $pin
+    }
+  }
+  set data_inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![string match *rst_n [get_full_name $port]] && [get_full_name $port] ne "scan_en"} {
+      lappend data_inputs $port
+    }
+  }
+  set ends {}
+  foreach path [find_timing_paths -from $data_inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    lappend ends [$path pin]
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    lappend ends [[[$path path] start_path] pin]
+  }
+  set found [dict create]
+  foreach pin $ends {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq ""} {
+      continue
+    }
+    set name [string map {\\ {}} [get_full_name $cell]]
+    if {[dict exists $registers $name] && ![regexp $::scan_stage_pattern $name]} {
+      dict set found $name [dict get $registers $name]
+    }
+  }
+  if {![dict size $found]} {
+    error "no port register found on $clock"
+  }
+  return [dict values $found]
+}
+
+# Clock pins of the scan port stages on clk
+proc scan_stage_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    if {[regexp $::scan_stage_pattern [get_full_name [get_cells -of_objects $pin]]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
 }

@@ -18,9 +18,15 @@ if {[info exists ::env(SPEF)]} {
 }
 
 # Register, regfile and lane clock pins
-# A lane's flops are clocked its insertion delay after its pin, so that delay is added to the pin's arrival
-# to compare the lanes with the top's flops.
-set lane_insertion [view_insertion_delay $::env(LANE_LIB) clk]
+# A lane's flops are clocked their mean insertion delay after its clock pin, with what the view's clock tree
+# path gains from the pin's slew, so that is added to the pin's arrival to compare the lanes with the top's
+# flops. Views of the placed lane carry the mean in their path.
+set insertion_file [file rootname $::env(LANE_LIB)].insertion
+if {[file exists $insertion_file]} {
+  set lane_mean [read_insertion $insertion_file]
+} else {
+  set lane_mean [view_tree_path $::env(LANE_LIB) clk 0]
+}
 foreach clock {clk cfg_clk} {
   set flops {}
   set regfiles {}
@@ -48,10 +54,23 @@ foreach clock {clk cfg_clk} {
   puts [format "clk regfiles: %d clock pins, insertion delay %.1f to %.1f ps, mean %.1f ps" \
     $regfile_count $regfile_low $regfile_high $regfile_mean]
   foreach index {0 1 2 3} {
-    set arrival [get_property [get_pins u_lane$index/clk] arrival_max_rise]
-    puts [format "u_lane%d/clk: %.1f ps at the pin, %.1f ps at its flops, %+.1f ps from the top's mean" \
-      $index $arrival [expr {$arrival + $lane_insertion}] [expr {$arrival + $lane_insertion - $mean}]]
+    set pin [get_pins u_lane$index/clk]
+    set arrival [get_property $pin arrival_max_rise]
+    set slew [get_property $pin slew_max]
+    set insertion [expr {$lane_mean + [view_tree_path $::env(LANE_LIB) clk $slew] \
+      - [view_tree_path $::env(LANE_LIB) clk 0]}]
+    puts [format "u_lane%d/clk: %.1f ps at the pin (slew %.1f ps), %.1f ps at its flops, %+.1f ps from the top's mean" \
+      $index $arrival $slew [expr {$arrival + $insertion}] [expr {$arrival + $insertion - $mean}]]
   }
+
+  # Port registers and scan port stages
+  lassign [arrival_summary [port_register_pins clk]] port_mean port_low port_high port_count
+  lassign [arrival_summary [scan_stage_pins]] stage_mean stage_low stage_high stage_count
+  puts [format "clk port registers: %d clock pins, %.1f to %.1f ps, mean %.1f ps" \
+    $port_count $port_low $port_high $port_mean]
+  puts [format "clk scan port stages: %d clock pins, %.1f to %.1f ps, mean %.1f ps, %+.1f to %+.1f ps from the \
+port registers' mean" $stage_count $stage_low $stage_high $stage_mean [expr {$stage_low - $port_mean}] \
+    [expr {$stage_high - $port_mean}]]
 }
 
 # Clock slew at the register and macro clock pins

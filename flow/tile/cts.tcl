@@ -9,9 +9,31 @@ source $flow_dir/common/repair.tcl
 source $flow_dir/common/clock.tcl
 set_thread_count 8
 
+# Lane views for the tree builder
+# The routed lane's view runs its clock tree path to the latest clock pin, a memory's, about 100 ps after the
+# lane's flops at SS. The builder balances the lanes by that path, so it gets a copy of each view whose path
+# is the flops' mean insertion delay, written beside the view, plus a margin. The copies differ in that path
+# alone, which no timing arc reads. The margin lets the builder err early, because an early lane pin is
+# mended below by a buffer in front of it and a late one hardly at all. Views of the placed lane carry the
+# mean in their path already.
+set work_dir [file dirname $::env(OUT_DB)]
+set lane_margin 50.0
+foreach {corner lib} [list SS $::env(LANE_LIB) FF $::env(LANE_LIB_FF)] {
+  set insertion_file [file rootname $lib].insertion
+  if {[file exists $insertion_file]} {
+    set lane_mean($corner) [read_insertion $insertion_file]
+    set lane_view($corner) $work_dir/lane_tree_[string tolower $corner].lib
+    write_tree_view $lib $lane_view($corner) clk [expr {$lane_mean($corner) + $lane_margin}]
+  } else {
+    set lane_mean($corner) [view_tree_path $lib clk 0]
+    set lane_view($corner) $lib
+  }
+  puts [format "lane flops' insertion delay at %s: %.1f ps (%s)" $corner $lane_mean($corner) $lane_view($corner)]
+}
+
 read_lef $::env(LANE_LEF)
-read_liberty -corner SS $::env(LANE_LIB)
-read_liberty -corner FF $::env(LANE_LIB_FF)
+read_liberty -corner SS $lane_view(SS)
+read_liberty -corner FF $lane_view(FF)
 read_db $::env(IN_DB)
 read_sdc $::env(SDC)
 set_routing_layers -signal M2-M7 -clock M2-M7
@@ -26,8 +48,6 @@ puts "regfile clock pins taken off the tree: [llength $regfile_clocks]"
 # Clock tree
 # The lanes stay on the clock net as sinks, and the builder reads their insertion delay from the view's
 # clock tree path. The slew aim at SS leaves room for the 60 ps limit at TT.
-set lane_insertion [view_insertion_delay $::env(LANE_LIB) clk]
-puts [format "lane insertion delay in the SS view: %.1f ps" $lane_insertion]
 set_max_transition 55 -clock_path [all_clocks]
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
   -root_buf BUFx12f_ASAP7_75t_R -apply_ndr none -balance_levels
@@ -49,9 +69,16 @@ set_propagated_clock [all_clocks]
 
 # Lane balance
 # A lane's flops are clocked its insertion delay after its clock pin, so the pin must see the clock that
-# much before the top's flops. The builder gets within about 40 ps of that. A pin that is late is moved
-# up its branch past buffers that drive it alone, and a pin that is early gets buffers in front of it,
-# one at a time, until it is within the tolerance.
+# much before the top's flops. That delay is the flops' mean at zero slew plus what the view's clock tree
+# path gains with the slew at the pin. The builder gets within about 40 ps of it. A pin that is late is
+# moved up its branch past buffers that drive it alone, and a pin that is early gets buffers in front of
+# it, one at a time, until it is within the tolerance.
+proc lane_pin_target {pin flop_mean lane_mean} {
+  set slew [get_property $pin slew_max]
+  set insertion [expr {$lane_mean + [view_tree_path $::env(LANE_LIB) clk $slew] \
+    - [view_tree_path $::env(LANE_LIB) clk 0]}]
+  return [expr {$flop_mean - $insertion}]
+}
 set flop_pins {}
 foreach pin [all_registers -clock clk -clock_pins] {
   if {![get_property [get_cells -of_objects $pin] is_macro]} {
@@ -59,9 +86,8 @@ foreach pin [all_registers -clock clk -clock_pins] {
   }
 }
 lassign [arrival_summary $flop_pins] flop_mean flop_low flop_high flop_count
-set lane_target [expr {$flop_mean - $lane_insertion}]
-puts [format "top flops on clk: %d, arrival %.1f to %.1f ps, mean %.1f ps, lane pin target %.1f ps" \
-  $flop_count $flop_low $flop_high $flop_mean $lane_target]
+puts [format "top flops on clk: %d, arrival %.1f to %.1f ps, mean %.1f ps" \
+  $flop_count $flop_low $flop_high $flop_mean]
 set tolerance 10.0
 set units [$block getDbUnitsPerMicron]
 set delay_buffer BUFx12f_ASAP7_75t_R
@@ -71,6 +97,7 @@ foreach index {0 1 2 3} {
   set arrival [get_property $pin arrival_max_rise]
   set iterm [[$block findInst u_lane$index] findITerm clk]
   set bypassed 0
+  set lane_target [lane_pin_target $pin $flop_mean $lane_mean(SS)]
   while {$arrival > $lane_target + $tolerance} {
     set net [$iterm getNet]
     set driver ""
@@ -90,6 +117,7 @@ foreach index {0 1 2 3} {
     incr bypassed
     estimate_parasitics -placement
     set arrival [get_property $pin arrival_max_rise]
+    set lane_target [lane_pin_target $pin $flop_mean $lane_mean(SS)]
     # A bypass lengthens the wire into the pin. After four on the way to u_lane3, its clock pin read
     # 725 ps of slew here and 331 ps at SS once routed (limit 320 ps), so a bypass that takes the slew past
     # half the limit is undone by a buffer at the pin.
@@ -113,9 +141,10 @@ foreach index {0 1 2 3} {
     incr added
     estimate_parasitics -placement
     set arrival [get_property $pin arrival_max_rise]
+    set lane_target [lane_pin_target $pin $flop_mean $lane_mean(SS)]
   }
-  puts [format "u_lane%d/clk: arrival %.1f ps, %d buffers bypassed, %d delay buffers added" \
-    $index $arrival $bypassed $added]
+  puts [format "u_lane%d/clk: arrival %.1f ps against %.1f ps (slew %.1f ps), %d buffers bypassed, %d delay buffers added" \
+    $index $arrival $lane_target [get_property $pin slew_max] $bypassed $added]
 }
 detailed_placement
 report_clock_skew -digits 1
