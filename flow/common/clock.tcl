@@ -199,6 +199,54 @@ proc read_insertion {file_name} {
   return $mean
 }
 
+# Buffer of the given name placed at (x, y) in um, driven from input_net, and driving a new clock net named
+# after it. The net gets a suffix, since a netlist cannot hold a wire and a cell of one name.
+proc place_clock_buffer {master name x y input_net} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  [$inst findITerm A] connect $input_net
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+# Removes the buffers that drive a net without loads, and so on up the tree until a net still has one
+proc remove_unloaded_buffers {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads || [llength [$net getBTerms]] || $driver eq "" \
+        || ![string match BUF* [[$driver getMaster] getName]]} {
+      return
+    }
+    set upstream [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+}
+
+# Output terminal that drives a net, or "" if none
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
 # Names of the scan port stages, one input and one output stage a chain on clk
 set scan_stage_pattern {^scan_(in|out)_q\\?\[[0-9]+\\?\]}
 

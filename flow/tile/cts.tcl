@@ -67,6 +67,10 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# Scan port stages
+# Built ahead of the lane balance, which then makes up for the load that the branch adds in the channel.
+source $flow_dir/tile/scan_clock.tcl
+
 # Lane balance
 # A lane's flops are clocked its insertion delay after its clock pin, so the pin must see the clock that
 # much before the top's flops. That delay is the flops' mean at zero slew plus what the view's clock tree
