@@ -81,3 +81,10 @@ lane with a soft blockage at the pointer column's corner,btl_lane,eco,,-0.083,,-
 lane whole sign-off after the timing ECO,btl_lane,sign-off,31220,0.008,,0.007,,0,,runs/lane_signoff.rst
 tile on the new power grid,btl_tile,detailed route,,0.009,0.000,0.009,,0,,runs/tile_signoff.rst
 tile whole sign-off on the new power grid,btl_tile,sign-off,63863,0.014,,0.008,,0,,runs/tile_signoff.rst
+flat timing of the tile of commit ba3c16a (func at SS) traced again,btl_tile,flat timing,,-0.0394,-1.377,,,,,runs/tile_flat_timing.rst
+tile on the corrected lane views with the scan stage branch at +3 ps (nets named as their buffers),btl_tile,detailed route,,-0.0028,,0.0077,,0,130017,runs/tile_port_skew.rst
+tile with the scan stage branch aimed at +21 ps,btl_tile,detailed route,,-0.0356,,0.0071,,0,130301,runs/tile_port_skew.rst
+tile with the scan stage branch aimed at -10 ps,btl_tile,detailed route,,-0.0369,,-0.0194,,0,,runs/tile_port_skew.rst
+tile without the scan stage branch,btl_tile,detailed route,,-0.1603,,0.0085,,0,130415,runs/tile_port_skew.rst
+tile with the scan stage branch aimed at 0 (commit 1ab846c),btl_tile,detailed route,60665,-0.0028,,0.0077,,0,130017,runs/tile_flat_timing.rst
+flat timing of the tile of commit 1ab846c on both levels' sign-off parasitics,btl_tile,flat timing,,0.0224,0.000,0.0068,,,,runs/tile_flat_timing.rst

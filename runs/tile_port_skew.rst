@@ -1,0 +1,126 @@
+Tile port skew and the scan port stages' clock
+==============================================
+
+The tile's whole sign-off on the tree of commit ba3c16a failed ``btl_tile:clocks`` on port skew::
+
+    FAIL  clocks       port_skew/func/SS/clk: 0.074492 ns (at most 0.05), u_result.stored_count[5]$_DFF_P_/CLK
+                       at 0.6136, mean 0.5391; 43 of 1072 port registers over
+
+At TT and FF the worst pins were scan port stages (``scan_out_q[7]`` at +70.9 ps and +68.8 ps). The 40
+stages on clk stand in the strip at the west end, beyond ``u_lane0`` and ``u_lane1``, and the builder's
+leaves there (``clkbuf_leaf_7`` to ``_10``) clocked them 60 to 75 ps after the port registers' mean.
+
+Branch for the stages
+---------------------
+
+The tree stage gives the stages a branch of their own (``flow/tile/scan_clock.tcl``), built once the
+builder's tree stands and before the lanes are balanced. The script finds the stages by name among the
+registers on clk, takes them off their leaves and removes the leaves left without a load. The port
+registers are found by timing paths from every input with a budget and to every output (1,028 of them, the
+stages aside). No cell can stand over a lane, so the only places for the branch are the channel between
+``u_lane0`` and ``u_lane1`` and the strip itself:
+
+* a tap buffer (BUFx16f) in the channel, on a net of the ungated tree that reaches the channel and drives no
+  flop, clock gate or lane pin (it comes out on the builder's feed of ``u_lane0``),
+* a driver (BUFx16f) in the strip, across the 172 um of ``u_lane0``,
+* leaf buffers (BUFx8) along the strip, at most ten stages each, for the 32 stages of the lanes' chains,
+  which stand within 6 um of each other, and the 8 of the top's chains further north,
+* delay buffers between the tap and the tap buffer, the last sized among five for the nearest mean.
+
+The stages then spread over 9 ps at most at every corner, with a clock slew of 53.5 ps at TT.
+
+Corners and the input stages
+----------------------------
+
+The stages' clock crosses ``u_lane1`` on the builder's feed and then ``u_lane0`` on the branch, so much of
+its delay is wire, which does not shrink at FF as the cells do. Once routed, the stages moved 75 ps later
+against the port registers' mean from SS to FF, so no tuning meets the mean at every corner. The branch is
+tuned to the mean of the SS and FF differences instead. The input stages bound that choice: their data
+come from the ``scan_in`` ports with a budget of 0 to 500 ps from the mean, hold at FF needs delay in front
+of them, and that delay costs about twice as much at SS, where their setup then runs out. Four tunings were
+routed, each compared on the flow's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stages' clock
+     - stages against the mean at SS, TT, FF (routed)
+     - worst setup slack at SS
+     - worst hold slack (SS, FF)
+   * - builder's leaves, on the corrected lane views
+     - about +100 ps at FF (435 ps at ``scan_in_q[11]``)
+     - -160.3 ps, ``scan_in[11]`` to ``scan_in_q[11]``
+     - +9.6 ps, +8.5 ps
+   * - branch aimed at +21 ps
+     - not measured
+     - -35.6 ps, ``scan_in[7]`` to ``scan_in_q[7]``
+     - +16.6 ps, +7.1 ps
+   * - branch aimed at -10 ps
+     - -47 ps at SS, +25 ps at FF in the tree stage's estimate
+     - -36.9 ps, ``scan_in[14]`` to ``scan_in_q[14]``
+     - -19.4 ps, +8.8 ps
+   * - branch aimed at 0 (kept)
+     - -62.5 to -53.7, -10.5 to -2.5, +13.0 to +20.6 ps
+     - -2.8 ps, ``scan_in[4]`` to ``scan_in_q[4]``
+     - +11.1 ps, +7.7 ps
+
+Without the branch the builder's tree on the corrected views reached the strip through a long span at FF,
+and hold repair put 21 buffers in front of ``scan_in_q[11]``. The first branch run was taken out once
+(commit 6c6769d) before that figure was known, and put back (commit 1ab846c).
+
+The kept tuning leaves the input stages with more hold at FF than they need. On the views with the flow's
+extraction, the four worst ``scan_in`` paths held +69 to +71 ps at FF, so hold repair in the flow sees a
+larger need than sign-off does, and the input stages' setup margin is what that costs.
+
+Sign-off
+--------
+
+The tile of commit 1ab846c was signed off whole (``signoff run signoff/btl_tile.toml -j 4``). Every port
+skew item of ``btl_tile:clocks`` passed, at SS, TT and FF in both modes, and so did the clock slew and the
+tree. The one item left failing is the pending list's own row for the class, which no longer has a failure
+under it::
+
+    FAIL  clocks       16 of 17 items passed, 2183 s
+            fail pending/*: nothing fails under the pending row btl_tile:clocks: remove the row
+    PASS  slack        42 of 42 items passed, 1038 s
+
+Sign-off's extraction thus puts the stages nearer the mean at SS than the flow's extraction does (-62.5 to
+-53.7 ps there). The same run failed ``electrical``, which the previous tile passed::
+
+    FAIL  electrical   6 of 13 items passed, 1037 s
+            fail slew/func/SS: 63 pins over; worst rebuffer1465/A 0.4483 ns (at most 0.32), load_slew52039/A 0.4241 ns (at most 0.32)
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: query_valid
+
+Those pins are on data nets that cross ``u_lane2`` (``rebuffer1465`` stands at its west edge and
+``load_slew52039`` at its east edge), driven by BUFx2 and BUFx3 after setup repair. The route stage repairs
+slew first and setup after it, with no slew pass at the end, and it puts back the port buffer of ``rst_n``
+alone. With the corrected lane views the paths into and out of the lanes are about 100 ps longer, and setup
+repair reworked many of those nets. The flow's own extraction showed 69 such pins at SS, so the route stage,
+not the clock tree, is where this is mended.
+
+What is open
+------------
+
+* The pending row ``btl_tile:clocks`` can go once the lead has judged this run.
+* ``btl_tile:electrical``: slew on the nets across ``u_lane2`` and the ``query_valid`` port buffer, above.
+* The input stages' setup window. Hold repair in the flow put more delay in front of them than sign-off
+  needs (+69 to +71 ps of hold at FF on the views), and the flow's own extraction read -2.8 ps of setup at
+  ``scan_in_q[4]``. Tunings of the branch a little either side of the kept one lost 33 ps there, so the
+  figure is not robust to a change in the tree.
+* The stages' clock still runs over two lanes. A shorter path, with the stages at the west edge of the top
+  region rather than at the die's west edge, would move the ``scan_in`` and ``scan_out`` pins and is a
+  change of the floorplan and pin plan, not tried here.
+
+Tried and not kept
+------------------
+
+* A trunk of its own from the top region, over ``u_lane1`` to the channel and over ``u_lane0`` to the
+  strip: the two spans took 153 and 124 ps at SS in the estimate, and the stages came 31 ps later against
+  the mean at FF than at SS before routing.
+* Leaves split by count alone: one leaf took stages 78 um apart, which left 127 ps of clock slew at
+  ``scan_out_q[7]`` at SS.
+* Branch buffers set FIRM after tuning, so that repair could not move them: the channel grew crowded and
+  setup at SS fell to -182 ps on the paths from ``u_lane0`` at the tree stage.
+* One BUFx4 a step (about 35 ps at SS): the stages overshot by 18 ps, hence the sizing of the last buffer.
+* Branch nets named after their buffers: the sign-off's netlist reader refused a wire and a cell of one
+  name (``scan_clock_leaf_0``), so the nets got a suffix.
