@@ -88,3 +88,4 @@ tile with the scan stage branch aimed at -10 ps,btl_tile,detailed route,,-0.0369
 tile without the scan stage branch,btl_tile,detailed route,,-0.1603,,0.0085,,0,130415,runs/tile_port_skew.rst
 tile with the scan stage branch aimed at 0 (commit 1ab846c),btl_tile,detailed route,60665,-0.0028,,0.0077,,0,130017,runs/tile_flat_timing.rst
 flat timing of the tile of commit 1ab846c on both levels' sign-off parasitics,btl_tile,flat timing,,0.0224,0.000,0.0068,,,,runs/tile_flat_timing.rst
+tile whole sign-off on the corrected lane views with the scan stage branch (commit 1ab846c),btl_tile,sign-off,61427,0.0316,,0.0068,,0,,runs/tile_port_skew.rst

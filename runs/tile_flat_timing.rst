@@ -149,7 +149,12 @@ flat-timing`` ran on those with the lane's sign-off netlist and parasitics::
      - 565.4 to 708.5 ps, 594.4 to 772.9 ps
      - 604.4 to 682.2 ps, 596.8 to 783.3 ps
 
-The lanes' highest arrivals are their memories' clock pins, which the lane's own tree clocks late.
+The lanes' highest arrivals are their memories' clock pins, which the lane's own tree clocks late. The
+tile's own sign-off on the views read +31.6 ps of setup at SS and +6.8 ps of hold at FF (``slack`` passed,
+42 of 42). Its verdict and what it left open are in "Tile port skew and the scan port stages' clock".
+
+Not run: flat timing at TT, and flat timing on the lane that another helper is changing now. The lane's
+views and netlist here are those of the lane of commit d35bf5a, written again with the corrected writer.
 
 Agreement with the tile's run on the views
 ------------------------------------------

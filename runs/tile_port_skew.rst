@@ -76,15 +76,42 @@ Sign-off
 --------
 
 The tile of commit 1ab846c was signed off whole (``signoff run signoff/btl_tile.toml -j 4``). Every port
-skew item of ``btl_tile:clocks`` passed, at SS, TT and FF in both modes, and so did the clock slew and the
-tree. The one item left failing is the pending list's own row for the class, which no longer has a failure
-under it::
+skew item of ``btl_tile:clocks`` passed, in both modes, and the one item left failing is the pending
+list's own row for the class, which no longer has a failure under it::
 
-    FAIL  clocks       16 of 17 items passed, 2183 s
-            fail pending/*: nothing fails under the pending row btl_tile:clocks: remove the row
-    PASS  slack        42 of 42 items passed, 1038 s
+    port_skew/func/SS/clk pass 0.043288 ns (at most 0.05), u_intake.write_pointer[2]$_DFF_P_/CLK at 0.6313, mean 0.588
+    port_skew/func/TT/clk pass 0.031678 ns (at most 0.05), scan_in_q[13]$_DFF_P_/CLK at 0.4396, mean 0.4079
+    port_skew/func/FF/clk pass 0.04933 ns (at most 0.05), scan_in_q[13]$_DFF_P_/CLK at 0.3563, mean 0.3069
+    slew/func/TT pass 59.809 ps (at most 60), scan_in_q[13]$_DFF_P_/CLK; 0 of 10927 pins over
+    pending/* fail nothing fails under the pending row btl_tile:clocks: remove the row
 
-Sign-off's extraction thus puts the stages nearer the mean at SS than the flow's extraction does (-62.5 to
+.. list-table:: port skew on clk and clock slew, sign-off
+   :header-rows: 1
+
+   * - figure
+     - tile of commit ba3c16a
+     - tile of commit 1ab846c
+   * - port skew at SS
+     - 74.5 ps (``u_result.stored_count[5]``)
+     - 43.3 ps (``u_intake.write_pointer[2]``)
+   * - port skew at TT
+     - 70.9 ps (``scan_out_q[7]``)
+     - 31.7 ps (``scan_in_q[13]``)
+   * - port skew at FF
+     - 68.8 ps (``scan_out_q[7]``)
+     - 49.3 ps (``scan_in_q[13]``)
+   * - clock slew at TT
+     - 31.9 ps
+     - 59.8 ps (``scan_in_q[13]``)
+   * - setup and hold slack
+     - +14.0 ps, +8.0 ps
+     - +31.6 ps, +6.8 ps
+
+Both the port skew at FF and the clock slew at TT pass by less than 1 ps, at the same stage, so any change
+of the tree or the strip can tip them. The stages' leaf for the lanes' chains drives ten stages over 35 um
+of wire, since the legaliser moved the leaves that far from the crowded rows of the stages.
+
+Sign-off's extraction puts the stages nearer the mean at SS than the flow's extraction does (-62.5 to
 -53.7 ps there). The same run failed ``electrical``, which the previous tile passed::
 
     FAIL  electrical   6 of 13 items passed, 1037 s
@@ -101,7 +128,12 @@ not the clock tree, is where this is mended.
 What is open
 ------------
 
-* The pending row ``btl_tile:clocks`` can go once the lead has judged this run.
+* The pending row ``btl_tile:clocks`` can go once the lead has judged this run. Port skew at FF (49.3 ps)
+  and clock slew at TT (59.8 ps) pass by less than 1 ps, both at ``scan_in_q[13]``: one more leaf along
+  the strip, or leaves that stand nearer their stages, would give margin.
+* The same run read the lanes without power (79.9 mW in all, against 359.3 mW recorded) and found no lane
+  run that had judged this GDS, because the lane's sign-off report in this build folder came from another
+  build. The ``record`` check failed on that power and on 5% more wire (1.532e6 um against 1.459e6 um).
 * ``btl_tile:electrical``: slew on the nets across ``u_lane2`` and the ``query_valid`` port buffer, above.
 * The input stages' setup window. Hold repair in the flow put more delay in front of them than sign-off
   needs (+69 to +71 ps of hold at FF on the views), and the flow's own extraction read -2.8 ps of setup at
