@@ -27,7 +27,8 @@ stages aside). No cell can stand over a lane, so the only places for the branch 
   which stand within 6 um of each other, and the 8 of the top's chains further north,
 * delay buffers between the tap and the tap buffer, the last sized among five for the nearest mean.
 
-The stages then spread over 9 ps at most at every corner, with a clock slew of 53.5 ps at TT.
+The stages then spread over 9 ps at most at every corner, with a clock slew at TT of 53.5 ps on the
+flow's extraction and 59.8 ps at sign-off.
 
 Corners and the input stages
 ----------------------------
@@ -108,8 +109,9 @@ list's own row for the class, which no longer has a failure under it::
      - +31.6 ps, +6.8 ps
 
 Both the port skew at FF and the clock slew at TT pass by less than 1 ps, at the same stage, so any change
-of the tree or the strip can tip them. The stages' leaf for the lanes' chains drives ten stages over 35 um
-of wire, since the legaliser moved the leaves that far from the crowded rows of the stages.
+of the tree or the strip can tip them. The strip's rows beside the stages are full, so legalisation moved the
+leaves 85 to 100 um north of the lanes' chain stages (``scan_clock_leaf_0`` to ``_3`` at y = 107 to 117 um,
+the stages at 17 to 22 um), and each leaf drives its stages over that much wire.
 
 Sign-off's extraction puts the stages nearer the mean at SS than the flow's extraction does (-62.5 to
 -53.7 ps there). The same run failed ``electrical``, which the previous tile passed::
@@ -129,8 +131,8 @@ What is open
 ------------
 
 * The pending row ``btl_tile:clocks`` can go once the lead has judged this run. Port skew at FF (49.3 ps)
-  and clock slew at TT (59.8 ps) pass by less than 1 ps, both at ``scan_in_q[13]``: one more leaf along
-  the strip, or leaves that stand nearer their stages, would give margin.
+  and clock slew at TT (59.8 ps) pass by less than 1 ps, both at ``scan_in_q[13]``: leaves that stand nearer
+  their stages, for example with room kept for them in the strip's rows, would give margin.
 * The same run read the lanes without power (79.9 mW in all, against 359.3 mW recorded) and found no lane
   run that had judged this GDS, because the lane's sign-off report in this build folder came from another
   build. The ``record`` check failed on that power and on 5% more wire (1.532e6 um against 1.459e6 um).
