@@ -96,3 +96,11 @@ lane corner R3: R2 with the clock leaf fix and released key buffers,btl_lane,eco
 lane corner R4: R3 with a second repair after the route stage's hold repair,btl_lane,eco,,0.008,0.000,0.011,,0,,runs/lane_corner.rst
 lane corner R5: route of G9 with the clock leaf fix,btl_lane,eco,,0.008,0.000,0.009,,0,,runs/lane_corner.rst
 lane whole sign-off of R5,btl_lane,sign-off,32192,0.009,,0.008,,0,,runs/lane_corner.rst
+flat timing of the tile of commit ba3c16a (func at SS) traced again,btl_tile,flat timing,,-0.0394,-1.377,,,,,runs/tile_flat_timing.rst
+tile on the corrected lane views with the scan stage branch at +3 ps (nets named as their buffers),btl_tile,detailed route,,-0.0028,,0.0077,,0,130017,runs/tile_port_skew.rst
+tile with the scan stage branch aimed at +21 ps,btl_tile,detailed route,,-0.0356,,0.0071,,0,130301,runs/tile_port_skew.rst
+tile with the scan stage branch aimed at -10 ps,btl_tile,detailed route,,-0.0369,,-0.0194,,0,,runs/tile_port_skew.rst
+tile without the scan stage branch,btl_tile,detailed route,,-0.1603,,0.0085,,0,130415,runs/tile_port_skew.rst
+tile with the scan stage branch aimed at 0 (commit 1ab846c),btl_tile,detailed route,60665,-0.0028,,0.0077,,0,130017,runs/tile_flat_timing.rst
+flat timing of the tile of commit 1ab846c on both levels' sign-off parasitics,btl_tile,flat timing,,0.0224,0.000,0.0068,,,,runs/tile_flat_timing.rst
+tile whole sign-off on the corrected lane views with the scan stage branch (commit 1ab846c),btl_tile,sign-off,61427,0.0316,,0.0068,,0,,runs/tile_port_skew.rst
