@@ -1,0 +1,77 @@
+# ECO revision: the patched RTL synthesized, the lane patched on its routed base database, the base tile
+# with the ECO lane, and the sign-off of both
+
+.PHONY: eco-synth lane-eco lane-eco-gds lane-eco-views tile-eco-gds eco-build lane-eco-signoff tile-eco-signoff \
+        eco-signoff eco-checks
+
+ECO_LANE := build/lane_eco
+ECO_TILE := build/tile_eco
+
+# Synthesis and equivalence of the patched RTL, by the base rules in a build folder of their own
+eco-synth: build/eco/rtl.stamp
+	$(MAKE) --no-print-directory synth-lane equiv-lane LANE_RTL=build/eco/rtl LANE_BUILD=$(ECO_LANE)
+
+lane-eco: $(ECO_LANE)/final.odb
+lane-eco-gds: $(ECO_LANE)/final.gds
+lane-eco-views: $(ECO_LANE)/final_views.stamp
+tile-eco-gds: $(ECO_TILE)/final.gds
+
+# Lane patch, routing and timing ECO on the base lane's final database
+$(ECO_LANE)/eco.stamp: build/lane/final.odb FORCE
+	$(call stamp,build/lane/final.def flow/eco/lane.tcl flow/lane/eco.tcl flow/lane/markers.tcl $(LANE_SDC) $(LANE_FLOW),$(LAYOUT_VERSION))
+
+$(ECO_LANE)/final.odb: $(ECO_LANE)/eco.stamp
+	SDC=$(LANE_SDC) IN_DB=build/lane/final.odb OUT_DB=$@ OUT_DEF=$(@:.odb=.def) OUT_NETLIST=$(@:.odb=.v) \
+	  $(call layout,$(ECO_LANE)/eco.log,flow/eco/lane.tcl)
+
+$(ECO_LANE)/final.gds: $(ECO_LANE)/final.odb flow/lane/gds.py
+	klayout -zz -rd in_def=$(ECO_LANE)/final.def -rd out_gds=$@ -r flow/lane/gds.py > $(ECO_LANE)/gds.log 2>&1 \
+	  || { tail -20 $(ECO_LANE)/gds.log; exit 1; }
+
+# Views, one corner a session as for the base lane. The abstract must equal the base lane's, which the tile
+# was placed with.
+eco_lane_views = CORNER=$(1) SDC=$(LANE_SDC) IN_DB=$(ECO_LANE)/final.odb OUT_LIB=$(ECO_LANE)/$(2).lib \
+  OUT_SPEF=$(ECO_LANE)/final_$(1).spef $(3) $(call layout,$(ECO_LANE)/$(2).log,flow/lane/views.tcl)
+
+$(ECO_LANE)/final_views.stamp: $(ECO_LANE)/final.odb flow/lane/views.tcl
+	$(call eco_lane_views,SS,btl_lane,OUT_LEF=$(ECO_LANE)/btl_lane.lef OUT_NETLIST=$(ECO_LANE)/final.v)
+	$(call eco_lane_views,TT,btl_lane_tt)
+	$(call eco_lane_views,FF,btl_lane_ff)
+	cmp build/lane/btl_lane.lef $(ECO_LANE)/btl_lane.lef
+	touch $@
+
+# Tile: the base tile's layout with the ECO lane's GDS merged in
+$(ECO_TILE)/final.gds: build/tile/final.odb $(ECO_LANE)/final.gds $(ECO_LANE)/final_views.stamp flow/tile/gds.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/tile/gds.py build/tile/final.def $(ECO_LANE)/btl_lane.lef $(ECO_LANE)/final.gds $@ \
+	  > $(ECO_TILE)/gds.log 2>&1 || { tail -20 $(ECO_TILE)/gds.log; exit 1; }
+
+eco-build: eco-synth
+	$(MAKE) --no-print-directory lane-eco-gds lane-eco-views
+	$(MAKE) --no-print-directory tile-eco-gds
+
+# Sign-off
+# The tile's run needs the lane's whole run on the same GDS, so the lane comes first.
+lane-eco-signoff: eco-synth $(ECO_LANE)/final.gds $(ECO_LANE)/final_views.stamp
+	signoff run signoff/btl_lane_eco.toml --out build/signoff/btl_lane_eco
+
+tile-eco-signoff: $(ECO_TILE)/final.gds
+	signoff run signoff/btl_tile_eco.toml --out build/signoff/btl_tile_eco
+
+# The project's checks on the ECO revision: its lane and the base tile, with the ECO runs' parasitics and
+# bench, and the lane compared with the base lane for what the frozen check can't express
+ECO_CHECKS = CHECK_DIR=build/checks/eco CHECK_LANE_NETLIST=$(ECO_LANE)/final.v CHECK_LANE_DEF=$(ECO_LANE)/final.def \
+  CHECK_TILE_NETLIST=build/tile/final.v CHECK_TILE_DEF=build/tile/final.def \
+  CHECK_BENCH_REPORT=build/signoff/btl_tile_eco/report.json CHECK_FROZEN_LANE_DEF=build/lane/final.def \
+  FLAT_LANE_NETLIST=build/signoff/btl_lane_eco/layout/final.v FLAT_LANE_PARASITICS=build/signoff/btl_lane_eco/parasitics \
+  FLAT_TILE_NETLIST=build/signoff/btl_tile_eco/layout/final.v FLAT_TILE_PARASITICS=build/signoff/btl_tile_eco/parasitics
+
+eco-checks:
+	$(MAKE) --no-print-directory checks $(ECO_CHECKS)
+
+eco-signoff: eco-build
+	@failed=""; \
+	signoff run signoff/btl_lane_eco.toml --out build/signoff/btl_lane_eco || failed="$$failed btl_lane_eco"; \
+	signoff run signoff/btl_tile_eco.toml --out build/signoff/btl_tile_eco || failed="$$failed btl_tile_eco"; \
+	$(MAKE) --no-print-directory eco-checks || failed="$$failed eco-checks"; \
+	if [ -n "$$failed" ]; then echo "make eco-signoff failed:$$failed"; exit 1; fi
