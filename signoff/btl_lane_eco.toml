@@ -86,11 +86,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
-# The base lane's routed database is frozen but for the comparator patch.
+# The base lane's routed layout is frozen but for the comparator patch, which adds cells in free sites and
+# reroutes the nets it touches. Macros and the power grid's wires and vias are compared with the base by the
+# project's target check.
 [frozen]
-start = "build/lane/final.odb"
-keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
-reason = "the ECO may add and move at most 200 cells next to the comparator array; macros and the power grid are compared with the base database by the project's target check"
+start = "build/lane/final.def"
+keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "the lower-bound ECO adds its cells in free sites beside the comparator logic and moves no start cell"
 
 [[goal]]
 figure = "eco_cells_changed"

@@ -80,7 +80,7 @@ reason = "the clk side's synchronized reset gates the handshake outputs asynchro
 # the hardened lane, by its abstract and its timing views: the routed lane's, or in CI the placed lane's
 [[macro]]
 name = "btl_lane"
-lef = "build/lane/btl_lane.lef"
+lef = "build/lane_eco/btl_lane.lef"
 gds = "build/lane_eco/final.gds"
 lib = { SS = "$lane_views/btl_lane.lib", TT = "$lane_views/btl_lane_tt.lib", FF = "$lane_views/btl_lane_ff.lib" }
 
@@ -90,10 +90,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
-# The tile's own layout is the base tile's, unchanged.
+# The tile's own layout is the base tile's, unchanged to the last wire. The ECO lane's abstract equals the
+# base lane's, which the tile was placed and routed with.
 [frozen]
-start = "build/tile/final.odb"
+start = "build/tile/final.def"
 keep = ["netlist", "placement", "base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "the ECO changes only the lane, which the tile takes by its views and GDS"
 
 [[goal]]
