@@ -2,7 +2,8 @@
 """Hold the layouts and the bench figures to the targets that sign-off does not measure.
 
 usage: check_targets.py --lane-def DEF --tile-def DEF --lane-lef LEF --bench-report JSON
-                        [--clock-report LEVEL=FILE ...] [--self-test]
+                        [--clock-report LEVEL=FILE ...] [--frozen-lane-def DEF] [--frozen-tile-def DEF]
+                        [--self-test]
 """
 
 import argparse
@@ -53,6 +54,52 @@ def read_def(path):
             r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", text, re.M):
         rows.append((int(x) / units, int(y) / units, int(count_x) * int(step_x) / units))
     return {"die": die, "components": components, "rows": rows}
+
+
+def frozen_items(path):
+    """Macros with their places and orientations, and the supply nets' wires and vias, from a DEF."""
+    with open(path) as layout:
+        text = layout.read()
+    macros = {}
+    section = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
+    for item in section.split(";"):
+        match = re.match(r"\s*-\s+(\S+)\s+(\S+)\s+(.*)", item, re.S)
+        if not match or "_ASAP7_75t_" in match.group(2):
+            continue
+        place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", match.group(3))
+        macros[match.group(1)] = (match.group(2),) + (place.groups() if place else ("UNPLACED",))
+    grid = {}
+    section = re.search(r"^SPECIALNETS\s+\d+\s*;(.*?)^END SPECIALNETS", text, re.M | re.S)
+    if not section:
+        raise SystemExit(f"{path} has no SPECIALNETS section")
+    for item in section.group(1).split(";"):
+        match = re.match(r"\s*-\s+(\S+)(.*)", item, re.S)
+        if not match:
+            continue
+        routed = re.split(r"\+\s+(?:ROUTED|FIXED|COVER|SHIELD\s+\S+)\s", match.group(2), maxsplit=1)
+        shapes = re.split(r"\sNEW\s", routed[1]) if len(routed) > 1 else []
+        # The net's own attributes (USE, pins) trail the last shape and are not part of the grid.
+        grid[match.group(1)] = sorted(" ".join(re.split(r"\s\+\s+USE\s", shape)[0].split()) for shape in shapes)
+    return {"macros": macros, "grid": grid}
+
+
+def check_frozen(level, layout, base, misses):
+    moved = [name for name, place in base["macros"].items() if layout["macros"].get(name) != place]
+    added = [name for name in layout["macros"] if name not in base["macros"]]
+    print(f"{level} macros: {len(base['macros'])} in the base, {len(moved)} moved, turned or removed, {len(added)} added")
+    for name in moved:
+        misses.append(f"frozen {level} macro {name}: {' '.join(base['macros'][name][1:])} in the base, "
+                      f"{' '.join(layout['macros'].get(name, ('', 'none'))[1:])} now")
+    for name in added:
+        misses.append(f"frozen {level} macro {name} is not in the base")
+    for net in sorted(set(base["grid"]) | set(layout["grid"])):
+        before = base["grid"].get(net, [])
+        after = layout["grid"].get(net, [])
+        print(f"{level} supply net {net}: {len(before)} wires and vias in the base, {len(after)} now")
+        if before != after:
+            lost = len(set(before) - set(after))
+            new = len(set(after) - set(before))
+            misses.append(f"frozen {level} supply net {net}: {lost} wires or vias of the base changed or gone, {new} new")
 
 
 def check_utilization(level, layout, sizes, site_height, misses):
@@ -152,8 +199,10 @@ def check_bench(figures, misses):
             misses.append(f"{name} {figures[name]:.0f}, at most {limit}")
 
 
-def run(args, lane, tile, sizes, figures):
+def run(args, lane, tile, sizes, figures, frozen=()):
     misses = []
+    for level, layout, base in frozen:
+        check_frozen(level, layout, base, misses)
     site_height = sizes["asap7sc7p5t"][1]
     check_utilization("lane", lane, sizes, site_height, misses)
     check_slvt("lane", lane, misses)
@@ -173,11 +222,14 @@ def main():
     parser.add_argument("--lane-lef", required=True)
     parser.add_argument("--bench-report", required=True)
     parser.add_argument("--clock-report", action="append", default=[], metavar="LEVEL=FILE")
+    parser.add_argument("--frozen-lane-def", help="base lane DEF whose macros and supply wiring must be kept")
+    parser.add_argument("--frozen-tile-def", help="base tile DEF whose macros and supply wiring must be kept")
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
 
-    missing = [path for path in (args.lane_def, args.tile_def, args.lane_lef, args.bench_report)
-               if not os.path.isfile(path)]
+    missing = [path for path in (args.lane_def, args.tile_def, args.lane_lef, args.bench_report,
+                                 args.frozen_lane_def, args.frozen_tile_def)
+               if path is not None and not os.path.isfile(path)]
     if missing:
         print(f"TARGETS FAIL: missing input {', '.join(missing)}")
         return 1
@@ -187,14 +239,26 @@ def main():
     lane = read_def(args.lane_def)
     tile = read_def(args.tile_def)
     figures = bench_figures(args.bench_report)
+    frozen = []
+    for level, path, base in (("lane", args.lane_def, args.frozen_lane_def), ("tile", args.tile_def, args.frozen_tile_def)):
+        if base:
+            frozen.append((level, frozen_items(path), frozen_items(base)))
 
     if args.self_test:
         # A lane moved 20 um east and bench figures one over their goals must all show as misses.
         master, x, y = tile["components"]["u_lane1"]
         tile["components"]["u_lane1"] = (master, x + 20.0, y)
         figures = {name: limit + 1 for name, limit in GOALS.items()}
-        misses = run(args, lane, tile, sizes, figures)
         expected = ["channel u_lane0 to u_lane1"] + list(GOALS)
+        # With a frozen base, a macro one site to the east and a supply wire gone must show too.
+        for level, layout, base in frozen:
+            name = sorted(base["macros"])[0]
+            master, status, x, y, orient = layout["macros"][name]
+            layout["macros"][name] = (master, status, str(int(x) + 54), y, orient)
+            net = sorted(layout["grid"])[0]
+            layout["grid"][net] = layout["grid"][net][1:]
+            expected += [f"frozen {level} macro {name}", f"frozen {level} supply net {net}"]
+        misses = run(args, lane, tile, sizes, figures, frozen)
         caught = [word for word in expected if any(miss.startswith(word) for miss in misses)]
         if len(caught) != len(expected):
             print(f"TARGETS SELF-TEST FAIL: missed {', '.join(sorted(set(expected) - set(caught)))}")
@@ -202,7 +266,7 @@ def main():
         print(f"TARGETS SELF-TEST PASS: all {len(expected)} planted misses found")
         return 0
 
-    misses = run(args, lane, tile, sizes, figures)
+    misses = run(args, lane, tile, sizes, figures, frozen)
     for miss in misses:
         print(f"MISS {miss}")
     if misses:

@@ -1,6 +1,7 @@
 # The project's own sign-off checks, included by the top Makefile
 
-.PHONY: scan-shift-lane scan-shift-tile four-state flat-timing check-targets checks checks-self-test
+.PHONY: scan-shift-lane scan-shift-tile four-state flat-timing check-targets check-targets-moved-macro checks \
+        checks-self-test
 
 # Inputs
 # Each check takes the routed views once they exist and the placed ones until then.
@@ -10,6 +11,12 @@ CHECK_LANE_DEF ?= $(firstword $(wildcard build/lane/final.def) build/lane/place.
 CHECK_TILE_DEF ?= $(firstword $(wildcard build/tile/final.def) build/tile/hold.def)
 CHECK_BENCH_REPORT ?= build/signoff/btl_tile.ci/report.json
 CHECK_DIR := build/checks
+
+# An ECO revision names the base layouts, whose macros and supply wiring the target check holds it to.
+CHECK_FROZEN_LANE_DEF ?=
+CHECK_FROZEN_TILE_DEF ?=
+CHECK_FROZEN = $(if $(CHECK_FROZEN_LANE_DEF),--frozen-lane-def $(CHECK_FROZEN_LANE_DEF)) \
+  $(if $(CHECK_FROZEN_TILE_DEF),--frozen-tile-def $(CHECK_FROZEN_TILE_DEF))
 
 scan-shift-lane:
 	python3 scripts/scan_shift.py --top btl_lane --out $(CHECK_DIR)/scan_shift/lane $(CHECK_LANE_NETLIST)
@@ -39,8 +46,20 @@ flat-timing:
 
 check-targets:
 	python3 scripts/check_targets.py --lane-def $(CHECK_LANE_DEF) --tile-def $(CHECK_TILE_DEF) \
-	  --lane-lef build/lane/btl_lane.lef --bench-report $(CHECK_BENCH_REPORT) \
+	  --lane-lef build/lane/btl_lane.lef --bench-report $(CHECK_BENCH_REPORT) $(CHECK_FROZEN) \
 	  --clock-report lane=build/lane/clock_report.log --clock-report tile=build/tile/final_clock_report_ss.log
+
+# The lane with its memory 5 one site east of the base lane's place must fail the frozen part of the check.
+MOVED_MACRO_BASE = $(or $(CHECK_FROZEN_LANE_DEF),$(CHECK_LANE_DEF))
+
+check-targets-moved-macro:
+	@mkdir -p $(CHECK_DIR)
+	awk '$$2 == "u_bank.u_node_ram_5.u_macro" { for (i = 3; i < NF; i++) if ($$i == "(") { $$(i + 1) += 54; break } } \
+	  { print }' $(MOVED_MACRO_BASE) > $(CHECK_DIR)/moved_macro.def
+	! python3 scripts/check_targets.py --lane-def $(CHECK_DIR)/moved_macro.def --tile-def $(CHECK_TILE_DEF) \
+	  --lane-lef build/lane/btl_lane.lef --bench-report $(CHECK_BENCH_REPORT) --frozen-lane-def $(MOVED_MACRO_BASE) \
+	  > $(CHECK_DIR)/moved_macro.log 2>&1
+	grep "^MISS frozen lane macro u_bank.u_node_ram_5.u_macro" $(CHECK_DIR)/moved_macro.log
 
 # Every check, each run to its end so that one miss hides no other
 checks:
@@ -56,7 +75,8 @@ checks-self-test:
 	python3 scripts/four_state.py --self-test --simulator '$(FOUR_STATE_SIM)' --out $(CHECK_DIR)/four_state \
 	  $(CHECK_TILE_NETLIST) $(CHECK_LANE_NETLIST)
 	python3 scripts/check_targets.py --self-test --lane-def $(CHECK_LANE_DEF) --tile-def $(CHECK_TILE_DEF) \
-	  --lane-lef build/lane/btl_lane.lef --bench-report $(CHECK_BENCH_REPORT)
+	  --lane-lef build/lane/btl_lane.lef --bench-report $(CHECK_BENCH_REPORT) $(CHECK_FROZEN)
+	$(MAKE) --no-print-directory check-targets-moved-macro
 	! FLAT_MODE=func FLAT_CORNER=FF TILE_NETLIST=$(FLAT_TILE_NETLIST) LANE_NETLIST=$(FLAT_LANE_NETLIST) \
 	  TILE_PARASITICS=$(FLAT_TILE_PARASITICS) LANE_PARASITICS=$(FLAT_TILE_PARASITICS) \
 	  sta -no_init -exit -threads 4 scripts/flat_timing.tcl > $(CHECK_DIR)/flat_timing_bad.log 2>&1
