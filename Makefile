@@ -230,16 +230,21 @@ ci-flow:
 	$(MAKE) early-tile
 
 # Sign-off
-# Every level is rebuilt from its sources to GDS, and then judged by the sign-off command and by the
-# project's own checks. The tile is made in a second pass, so that it reads the views of the routed lane.
-# Each step runs to its end, so that one miss hides no other. This runs outside CI.
+# Both revisions are built, each level from its sources to GDS, and then judged by the sign-off command and
+# by the project's own checks. The tile is made in a second pass, so that it reads the views of the routed
+# lane, and the ECO revision last, since it patches the routed base lane. Each step runs to its end, so that
+# one miss hides no other. This runs outside CI.
 signoff:
 	$(MAKE) lane-gds lane-views lane-clock-report
 	$(MAKE) tile-gds tile-clock-report
+	$(MAKE) eco-build
 	@failed=""; \
 	signoff run signoff/btl_lane.toml --out build/signoff/btl_lane || failed="$$failed btl_lane"; \
 	signoff run signoff/btl_tile.toml --out build/signoff/btl_tile || failed="$$failed btl_tile"; \
+	signoff run signoff/btl_lane_eco.toml --out build/signoff/btl_lane_eco || failed="$$failed btl_lane_eco"; \
+	signoff run signoff/btl_tile_eco.toml --out build/signoff/btl_tile_eco || failed="$$failed btl_tile_eco"; \
 	$(MAKE) --no-print-directory checks CHECK_BENCH_REPORT=build/signoff/btl_tile/report.json || failed="$$failed checks"; \
+	$(MAKE) --no-print-directory eco-checks || failed="$$failed eco-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 
 # README picture, made from the placed tile's full-size picture
