@@ -40,10 +40,14 @@ $(ECO_LANE)/final_views.stamp: $(ECO_LANE)/final.odb flow/lane/views.tcl
 	cmp build/lane/btl_lane.lef $(ECO_LANE)/btl_lane.lef
 	touch $@
 
-# Tile: the base tile's layout with the ECO lane's GDS merged in
-$(ECO_TILE)/final.gds: build/tile/final.odb $(ECO_LANE)/final.gds $(ECO_LANE)/final_views.stamp flow/tile/gds.py
+# Tile: the base tile's layout, copied so that its sign-off can hold it to the base, with the ECO lane's GDS
+# merged in
+$(ECO_TILE)/final.def: build/tile/final.odb
 	@mkdir -p $(@D)
-	$(PYTHON_EXE) flow/tile/gds.py build/tile/final.def $(ECO_LANE)/btl_lane.lef $(ECO_LANE)/final.gds $@ \
+	cp build/tile/final.def $@
+
+$(ECO_TILE)/final.gds: $(ECO_TILE)/final.def $(ECO_LANE)/final.gds $(ECO_LANE)/final_views.stamp flow/tile/gds.py
+	$(PYTHON_EXE) flow/tile/gds.py $(ECO_TILE)/final.def $(ECO_LANE)/btl_lane.lef $(ECO_LANE)/final.gds $@ \
 	  > $(ECO_TILE)/gds.log 2>&1 || { tail -20 $(ECO_TILE)/gds.log; exit 1; }
 
 eco-build: eco-synth
@@ -61,8 +65,9 @@ tile-eco-signoff: $(ECO_TILE)/final.gds
 # The project's checks on the ECO revision: its lane and the base tile, with the ECO runs' parasitics and
 # bench, and the lane compared with the base lane for what the frozen check can't express
 ECO_CHECKS = CHECK_DIR=build/checks/eco CHECK_LANE_NETLIST=$(ECO_LANE)/final.v CHECK_LANE_DEF=$(ECO_LANE)/final.def \
-  CHECK_TILE_NETLIST=build/tile/final.v CHECK_TILE_DEF=build/tile/final.def \
+  CHECK_TILE_NETLIST=build/tile/final.v CHECK_TILE_DEF=$(ECO_TILE)/final.def \
   CHECK_BENCH_REPORT=build/signoff/btl_tile_eco/report.json CHECK_FROZEN_LANE_DEF=build/lane/final.def \
+  CHECK_FROZEN_TILE_DEF=build/tile/final.def \
   FLAT_LANE_NETLIST=build/signoff/btl_lane_eco/layout/final.v FLAT_LANE_PARASITICS=build/signoff/btl_lane_eco/parasitics \
   FLAT_TILE_NETLIST=build/signoff/btl_tile_eco/layout/final.v FLAT_TILE_PARASITICS=build/signoff/btl_tile_eco/parasitics
 

@@ -8,7 +8,7 @@ lane_views = "build/lane_eco"
 
 [files]
 synth = "build/tile/synth.v"
-def = "build/tile/final.def"
+def = "build/tile_eco/final.def"
 gds = "build/tile_eco/final.gds"
 
 [[mode]]
