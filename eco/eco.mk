@@ -63,11 +63,12 @@ tile-eco-signoff: $(ECO_TILE)/final.gds
 	signoff run signoff/btl_tile_eco.toml --out build/signoff/btl_tile_eco
 
 # The project's checks on the ECO revision: its lane and the base tile, with the ECO runs' parasitics and
-# bench, and the lane compared with the base lane for what the frozen check can't express
+# bench. The lane is compared with the base lane for what the frozen check can't express, and the tile's
+# DEF must equal the base tile's.
 ECO_CHECKS = CHECK_DIR=build/checks/eco CHECK_LANE_NETLIST=$(ECO_LANE)/final.v CHECK_LANE_DEF=$(ECO_LANE)/final.def \
   CHECK_TILE_NETLIST=build/tile/final.v CHECK_TILE_DEF=$(ECO_TILE)/final.def \
   CHECK_BENCH_REPORT=build/signoff/btl_tile_eco/report.json CHECK_FROZEN_LANE_DEF=build/lane/final.def \
-  CHECK_FROZEN_TILE_DEF=build/tile/final.def \
+  CHECK_FROZEN_TILE_DEF=build/tile/final.def CHECK_UNCHANGED_TILE_DEF=build/tile/final.def \
   FLAT_LANE_NETLIST=build/signoff/btl_lane_eco/layout/final.v FLAT_LANE_PARASITICS=build/signoff/btl_lane_eco/parasitics \
   FLAT_TILE_NETLIST=build/signoff/btl_tile_eco/layout/final.v FLAT_TILE_PARASITICS=build/signoff/btl_tile_eco/parasitics
 

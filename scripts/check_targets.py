@@ -3,7 +3,7 @@
 
 usage: check_targets.py --lane-def DEF --tile-def DEF --lane-lef LEF --bench-report JSON
                         [--clock-report LEVEL=FILE ...] [--frozen-lane-def DEF] [--frozen-tile-def DEF]
-                        [--self-test]
+                        [--unchanged-tile-def DEF] [--self-test]
 """
 
 import argparse
@@ -100,6 +100,17 @@ def check_frozen(level, layout, base, misses):
             lost = len(set(before) - set(after))
             new = len(set(after) - set(before))
             misses.append(f"frozen {level} supply net {net}: {lost} wires or vias of the base changed or gone, {new} new")
+
+
+def check_unchanged(level, text, base_text, misses):
+    lines = text.splitlines()
+    base_lines = base_text.splitlines()
+    if lines == base_lines:
+        print(f"{level} layout equals the base, {len(lines)} lines")
+        return
+    first = next((index for index, (line, base_line) in enumerate(zip(lines, base_lines)) if line != base_line),
+                 min(len(lines), len(base_lines)))
+    misses.append(f"unchanged {level} layout differs from the base from line {first + 1}")
 
 
 def check_utilization(level, layout, sizes, site_height, misses):
@@ -199,8 +210,10 @@ def check_bench(figures, misses):
             misses.append(f"{name} {figures[name]:.0f}, at most {limit}")
 
 
-def run(args, lane, tile, sizes, figures, frozen=()):
+def run(args, lane, tile, sizes, figures, frozen=(), unchanged=()):
     misses = []
+    for level, text, base_text in unchanged:
+        check_unchanged(level, text, base_text, misses)
     for level, layout, base in frozen:
         check_frozen(level, layout, base, misses)
     site_height = sizes["asap7sc7p5t"][1]
@@ -224,11 +237,12 @@ def main():
     parser.add_argument("--clock-report", action="append", default=[], metavar="LEVEL=FILE")
     parser.add_argument("--frozen-lane-def", help="base lane DEF whose macros and supply wiring must be kept")
     parser.add_argument("--frozen-tile-def", help="base tile DEF whose macros and supply wiring must be kept")
+    parser.add_argument("--unchanged-tile-def", help="base tile DEF that the tile DEF must equal")
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
 
     missing = [path for path in (args.lane_def, args.tile_def, args.lane_lef, args.bench_report,
-                                 args.frozen_lane_def, args.frozen_tile_def)
+                                 args.frozen_lane_def, args.frozen_tile_def, args.unchanged_tile_def)
                if path is not None and not os.path.isfile(path)]
     if missing:
         print(f"TARGETS FAIL: missing input {', '.join(missing)}")
@@ -243,6 +257,10 @@ def main():
     for level, path, base in (("lane", args.lane_def, args.frozen_lane_def), ("tile", args.tile_def, args.frozen_tile_def)):
         if base:
             frozen.append((level, frozen_items(path), frozen_items(base)))
+    unchanged = []
+    if args.unchanged_tile_def:
+        with open(args.tile_def) as layout, open(args.unchanged_tile_def) as base:
+            unchanged.append(("tile", layout.read(), base.read()))
 
     if args.self_test:
         # A lane moved 20 um east and bench figures one over their goals must all show as misses.
@@ -258,7 +276,13 @@ def main():
             net = sorted(layout["grid"])[0]
             layout["grid"][net] = layout["grid"][net][1:]
             expected += [f"frozen {level} macro {name}", f"frozen {level} supply net {net}"]
-        misses = run(args, lane, tile, sizes, figures, frozen)
+        # An unchanged layout with one component line dropped must show as changed.
+        for index, (level, text, base_text) in enumerate(unchanged):
+            lines = text.splitlines(keepends=True)
+            cut = next(number for number, line in enumerate(lines) if line.lstrip().startswith("- "))
+            unchanged[index] = (level, "".join(lines[:cut] + lines[cut + 1:]), base_text)
+            expected.append(f"unchanged {level} layout")
+        misses = run(args, lane, tile, sizes, figures, frozen, unchanged)
         caught = [word for word in expected if any(miss.startswith(word) for miss in misses)]
         if len(caught) != len(expected):
             print(f"TARGETS SELF-TEST FAIL: missed {', '.join(sorted(set(expected) - set(caught)))}")
@@ -266,7 +290,7 @@ def main():
         print(f"TARGETS SELF-TEST PASS: all {len(expected)} planted misses found")
         return 0
 
-    misses = run(args, lane, tile, sizes, figures, frozen)
+    misses = run(args, lane, tile, sizes, figures, frozen, unchanged)
     for miss in misses:
         print(f"MISS {miss}")
     if misses:

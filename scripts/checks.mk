@@ -15,8 +15,10 @@ CHECK_DIR := build/checks
 # An ECO revision names the base layouts, whose macros and supply wiring the target check holds it to.
 CHECK_FROZEN_LANE_DEF ?=
 CHECK_FROZEN_TILE_DEF ?=
+CHECK_UNCHANGED_TILE_DEF ?=
 CHECK_FROZEN = $(if $(CHECK_FROZEN_LANE_DEF),--frozen-lane-def $(CHECK_FROZEN_LANE_DEF)) \
-  $(if $(CHECK_FROZEN_TILE_DEF),--frozen-tile-def $(CHECK_FROZEN_TILE_DEF))
+  $(if $(CHECK_FROZEN_TILE_DEF),--frozen-tile-def $(CHECK_FROZEN_TILE_DEF)) \
+  $(if $(CHECK_UNCHANGED_TILE_DEF),--unchanged-tile-def $(CHECK_UNCHANGED_TILE_DEF))
 
 scan-shift-lane:
 	python3 scripts/scan_shift.py --top btl_lane --out $(CHECK_DIR)/scan_shift/lane $(CHECK_LANE_NETLIST)
