@@ -1,0 +1,237 @@
+Lower-bound ECO
+===============
+
+The ECO revision sets the low key's carry-in of the 15 comparators from ``node_leaf | lower_bound_q``
+in place of ``node_leaf`` alone. We made the change as one scripted stage on the routed base lane
+(``make lane-eco``, ``flow/eco/lane.tcl``), which reads ``build/lane/final.odb`` and writes
+``build/lane_eco/final.odb``, DEF and netlist. The tile's ECO revision is the base tile unchanged, with
+the ECO lane's views and GDS (``make tile-eco-gds``). Both ECO configurations were then run through
+sign-off without the function checks, since the ECO designs' descriptions (design files and bench) were
+not written yet.
+
+The patch
+---------
+
+In the base lane the leaf flag leaves node memory 5 (``rd_out[196]``) for the leaf register and for an
+inverter pair that repair put in (``rebuffer3829``, INVx4 SLVT, and ``rebuffer7177``, INVx6 LVT). The
+second inverter drives ``net6744``, which reaches all 15 comparators, two of them through buffers. The
+stage finds this chain from the two registers by name, so it can be run again on a new base, and stops on
+any other structure.
+
+A first try replaced ``rebuffer7177`` with a NAND2x2 of the inverted flag and the lower-bound register's
+QN. It routed clean, but the NAND drove the carry net with 226 ps of slew where the INVx6 gave 77 ps,
+and the leaf flag's worst path lost 71 ps (151.3 to 80.6 ps at SS). It was not kept. The stage now puts
+an AND2x2 of the inverted flag and QN ahead of ``rebuffer7177``, which keeps driving the fan-out. A
+BUFx4 beside the register drives the 170 um of wire from QN to the AND.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - kind
+     - placed at (um)
+     - inputs
+     - output
+   * - ``eco_lower_bound_carry``
+     - AND2x2 LVT
+     - (56.268, 97.470), next to ``rebuffer7177``
+     - ``net3829`` (inverted leaf flag), ``eco_lower_bound_n``
+     - ``eco_carry_n``, to ``rebuffer7177/A``
+   * - ``eco_lower_bound_buffer``
+     - BUFx4 LVT
+     - (152.604, 22.410), next to the register
+     - ``_05522_`` (``lower_bound_q`` QN)
+     - ``eco_lower_bound_n``
+
+Fill was taken out for the patch and put back after routing. Every start cell was locked while the two
+new cells were legalized (0.4 um of displacement in all), and the stage compares each instance with the
+start: 2 added, 0 removed, 0 moved, 0 resized, fill aside. The four touched nets lost their wires, and
+incremental global and detailed routing took 42 s. The router went from 111 violations to 0 in 16
+iterations and moved some neighbours' wires on the way (119 nets rerouted, by sign-off's count). No
+antenna violation was found.
+
+Timing
+------
+
+The stage times the lane on its extracted wires at SS, TT and FF in one session, as the base lane's timing
+ECO does:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage timing (ps)
+     - base lane
+     - after the patch
+   * - setup at SS
+     - 8.0
+     - 7.9
+   * - hold at SS
+     - 8.1
+     - 8.1
+   * - setup at TT / FF
+     - 61.7 / 88.3
+     - 61.6 / 88.2
+   * - hold at TT / FF
+     - 15.9 / 9.4
+     - 15.9 / 9.4
+   * - worst setup path through the leaf flag, SS
+     - 151.3
+     - 118.6
+   * - worst setup path from ``lower_bound_q``, SS
+     -
+     - 117.5
+   * - worst hold path through the new AND, FF
+     -
+     - 272.9
+
+Both inputs reach the INVx6 output at about 752 ps at SS. On the leaf flag's path the AND takes 73 ps, with
+the 57 um wire from the first inverter, and the INVx6 23 ps, where the wire and the INVx6 took 60 ps before,
+so the path lost 33 ps. The timing ECO runs only when a path through the new gate is under the base stage's
+margins (8 ps setup, 6 ps hold) or a patched net breaks the slew limit. Neither happened, so no cell changed
+flavour. The base lane's twelve slew pins stay as they were.
+
+Sign-off
+--------
+
+``signoff run`` of each ECO configuration ran with every check but design, bench, coverage, mutants and
+gatesim, since the ECO's design files did not exist yet. It used a copy of each configuration in the
+build folder whose design file points at the patched RTL in ``build/eco/rtl``
+(``build/lane_eco/trial``, ``build/tile_eco/trial``). The out folders are
+``build/signoff/btl_lane_eco.layout`` and ``build/signoff/btl_tile_eco.layout``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - base lane (whole run)
+     - ECO lane
+   * - setup slack, func at SS (ns)
+     - 0.0081
+     - 0.0117
+   * - hold slack, worst corner (ns)
+     - 0.0073 at SS, 0.0092 at FF
+     - 0.0129 at SS, 0.0092 at FF
+   * - placed cells
+     - 31,220
+     - 31,222
+   * - wire length (um)
+     - 577,934
+     - 578,132
+   * - power (mW)
+     - 69.79
+     - 69.79
+   * - IR drop
+     - 0.56%
+     - 0.56%
+   * - cells added, removed, resized, moved
+     -
+     - 2, 0, 0, 0
+   * - nets rerouted
+     -
+     - 119
+
+The lane passed lock, size, structure, grid, macros, crossings, equiv, rtl, frozen, placement, routing,
+power, ir, drc, lvs, corners, parasitics, slack, clocks, constrained, sdc, exceptions and goals
+(``eco_cells_changed`` = 2, at most 200). Electrical failed on the base lane's own slew misses, the same
+nine pins at SS (worst ``load_slew4229/A`` at 483 ps), which the base lane's pending entry describes. The
+rtl check proved all but one of 19,058 compare points and left ``fill_free[1]`` to random cycles.
+
+The tile's run, on the ECO lane's views and GDS, read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - base tile (whole run)
+     - ECO tile
+   * - setup slack, func at SS (ns)
+     - +0.0140
+     - -0.0413
+   * - hold slack, worst corner (ns)
+     - 0.0080
+     - 0.0084
+   * - port skew at SS (ps)
+     - 74.5
+     - 74.6
+   * - IR drop
+     - 1.30%
+     - 1.30%
+   * - power (mW)
+     - 80.1
+     - 359.4
+
+It passed lock, size, structure, placement, crossings, equiv, rtl, grid, macros, parasitics, electrical,
+corners, power, lvs, routing, ir, exceptions, constrained, sdc and drc. Clocks failed on the base tile's
+own port skew, with the same 43 port registers over at SS. Levels failed because the ECO lane's run is not
+a whole pass. The power figure counts each lane at the 69.79 mW of the ECO lane's own run, where the base
+tile's run took the lanes at what their Liberty views state, so the two figures are not comparable.
+
+Slack failed at SS in func mode by 41.3 ps, on 78 endpoints (TNS -0.78 ns), from ``u_lane0/step_valid``
+into ``u_step_xbar.g_register[2].data_q[156]``. These are the paths that flat timing already misses on the
+base revision by 39.4 ps. The ECO lane's views were written by the lane view stage as it now stands, which
+times the view on the extracted wires read back from the SPEF. The base lane's views in this build folder
+predate that fix: their clock-to-output of ``step_valid`` at SS starts at 274.8 ps, against 376.3 ps in the
+ECO lane's view and 376.3 ps in a view of the base lane written again with the current stage
+(``build/lane_eco/trial/base_views``). The base tile's slack check on those rewritten base views (``signoff
+run signoff/btl_tile.toml -D lane_views=build/lane_eco/trial/base_views --only slack``, out
+``build/signoff/btl_tile.base_views``) read -41.3 ps setup and 8.4 ps hold, the ECO tile's figures to 0.02
+ps. The miss belongs to the base revision, and the ECO neither causes nor mends it.
+
+The first tile run kept the base tile's DEF as its frozen start, which sign-off refused as the final
+layout itself (the DEF in ``build/tile_eco`` is an exact copy). The configuration now starts from the base
+tile's final netlist and keeps ports, netlist and clock tree, which passed with no change and
+``eco_cells_changed`` = 0 (``build/signoff/btl_tile_eco.frozen``). The goals check still failed there on
+the figures that only a whole run measures.
+
+What was frozen
+---------------
+
+The lane's ``[frozen]`` table starts from the base lane's final DEF and keeps ports, clock tree,
+placement, pins, pin order and outline. Sign-off's frozen check passed all six with no change. What it
+can't express, the macros' places and orientations and the supply nets' wires and vias, the project's
+target check compares with the base DEF (``--frozen-lane-def``, ``--frozen-tile-def``). On the ECO lane
+it read 9 macros unmoved, and 46,898 VDD and 46,384 VSS wires and vias as in the base. It was seen to fail
+on a copy of the base lane's DEF with memory 5 one site (54 nm) to the east (``make
+check-targets-moved-macro``, part of ``checks-self-test``)::
+
+    MISS frozen lane macro u_bank.u_node_ram_5.u_macro: FIXED 92880 47376 FN in the base, FIXED 92934 47376 FN now
+
+The tile's table starts from the base tile's final netlist and keeps ports, netlist and clock tree. The
+rest of the tile's own layout is held by the target check (``--unchanged-tile-def``), which compares the
+ECO tile's DEF with the base tile's line for line (1,947,012 lines, equal), and by the macro and supply
+comparison above (14 macros, 110,911 VDD and 112,244 VSS wires and vias). The ECO lane's abstract is byte
+for byte the base lane's (the views rule compares them), so the tile's placement and wires still fit it.
+
+Equivalence
+-----------
+
+The patched RTL synthesized to 23,584 cells by sign-off's count (23,464 in the base), and the equivalence
+checker proved that netlist equal to the patched RTL. Sign-off's equiv check then proved the ECO lane's
+final netlist equal to that netlist. A trial of the project's own check of the final netlist against the
+patched RTL gave no answer after 13 minutes (no relation found between the registers), so it is not part of
+the flow.
+
+Project checks
+--------------
+
+On the ECO revision (ECO lane, base tile) scan shift passed at both levels (4 lane chains, 21 tile chains)
+and the four-state check passed. Flat timing (``FLAT_*`` pointed at the two ECO runs' netlists and
+parasitics) met hold at FF in both modes (+9.2 ps in func, +9.7 ps in shift) and setup in shift (+266.5 ps),
+and missed setup at SS in func by 39.5 ps (TNS -1.13 ns) on the paths from ``u_lane0`` into the step and
+reply crossbars, as on the base revision (39.4 ps). The target check passed, with the frozen comparisons
+above and every other target met. Its bench figures came from the base tile's whole run, because the ECO
+bench has not run.
+
+What is open
+------------
+
+The function checks (design, bench, coverage, mutants, gatesim) have not run on either ECO
+configuration, since the ECO design files were not there. No run under the committed configurations has
+been made, and ``make eco-signoff`` and ``make signoff`` have not been run end to end. The runs above used
+copies of the configurations in the build folder that differ only in the design file.
+
+The ECO lane fails electrical on the base lane's nine slew pins, and the ECO tile fails slack by 41.3 ps
+(the base's flat-timing miss), clocks on the base's port skew, and levels for want of a passing lane run.
+
+The ECO tile's power figure counts the lanes from the lane's own run and the base tile's from Liberty, so
+the two runs' power can't be compared until the base tile is run again in the same way.
