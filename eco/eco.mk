@@ -50,16 +50,16 @@ $(ECO_TILE)/final.gds: $(ECO_TILE)/final.def $(ECO_LANE)/final.gds $(ECO_LANE)/f
 	$(PYTHON_EXE) flow/tile/gds.py $(ECO_TILE)/final.def $(ECO_LANE)/btl_lane.lef $(ECO_LANE)/final.gds $@ \
 	  > $(ECO_TILE)/gds.log 2>&1 || { tail -20 $(ECO_TILE)/gds.log; exit 1; }
 
-eco-build: eco-synth
+eco-build: eco-synth eco-tb
 	$(MAKE) --no-print-directory lane-eco-gds lane-eco-views
 	$(MAKE) --no-print-directory tile-eco-gds
 
 # Sign-off
 # The tile's run needs the lane's whole run on the same GDS, so the lane comes first.
-lane-eco-signoff: eco-synth $(ECO_LANE)/final.gds $(ECO_LANE)/final_views.stamp
+lane-eco-signoff: eco-synth eco-tb $(ECO_LANE)/final.gds $(ECO_LANE)/final_views.stamp
 	signoff run signoff/btl_lane_eco.toml --out build/signoff/btl_lane_eco
 
-tile-eco-signoff: $(ECO_TILE)/final.gds
+tile-eco-signoff: eco-tb $(ECO_TILE)/final.gds
 	signoff run signoff/btl_tile_eco.toml --out build/signoff/btl_tile_eco
 
 # The project's checks on the ECO revision: its lane and the base tile, with the ECO runs' parasitics and
