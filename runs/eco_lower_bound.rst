@@ -5,9 +5,9 @@ The ECO revision sets the low key's carry-in of the 15 comparators from ``node_l
 in place of ``node_leaf`` alone. We made the change as one scripted stage on the routed base lane
 (``make lane-eco``, ``flow/eco/lane.tcl``), which reads ``build/lane/final.odb`` and writes
 ``build/lane_eco/final.odb``, DEF and netlist. The tile's ECO revision is the base tile unchanged, with
-the ECO lane's views and GDS (``make tile-eco-gds``). Both ECO configurations were then run through
-sign-off without the function checks, since the ECO designs' descriptions (design files and bench) were
-not written yet.
+the ECO lane's views and GDS (``make tile-eco-gds``). Both ECO configurations were first run through
+sign-off without the function checks, before the ECO design files and bench reached this branch, and the
+lane then had a whole run.
 
 The patch
 ---------
@@ -93,18 +93,20 @@ flavour. The base lane's twelve slew pins stay as they were.
 Sign-off
 --------
 
-``signoff run`` of each ECO configuration ran with every check but design, bench, coverage, mutants and
-gatesim, since the ECO's design files did not exist yet. It used a copy of each configuration in the
-build folder whose design file points at the patched RTL in ``build/eco/rtl``
-(``build/lane_eco/trial``, ``build/tile_eco/trial``). The out folders are
-``build/signoff/btl_lane_eco.layout`` and ``build/signoff/btl_tile_eco.layout``.
+``signoff run`` of each ECO configuration first ran with every check but design, bench, coverage, mutants
+and gatesim. It used a copy of each configuration in the build folder whose design file points at the
+patched RTL in ``build/eco/rtl`` (``build/lane_eco/trial``, ``build/tile_eco/trial``), and wrote to
+``build/signoff/btl_lane_eco.layout`` and ``build/signoff/btl_tile_eco.layout``. Once main's ECO design
+files and bench were merged (commit 83431a1), the lane had a whole run under the committed configuration
+(``signoff run signoff/btl_lane_eco.toml --out build/signoff/btl_lane_eco``). Its layout and timing
+figures equal those of the first run.
 
 .. list-table::
    :header-rows: 1
 
    * - sign-off figure
      - base lane (whole run)
-     - ECO lane
+     - ECO lane (whole run)
    * - setup slack, func at SS (ns)
      - 0.0081
      - 0.0117
@@ -123,6 +125,9 @@ build folder whose design file points at the patched RTL in ``build/eco/rtl``
    * - IR drop
      - 0.56%
      - 0.56%
+   * - bench batch / step cycles
+     - 288 / 11
+     - 288 / 11 (lower-bound runs 288 / 11)
    * - cells added, removed, resized, moved
      -
      - 2, 0, 0, 0
@@ -130,11 +135,12 @@ build folder whose design file points at the patched RTL in ``build/eco/rtl``
      -
      - 119
 
-The lane passed lock, size, structure, grid, macros, crossings, equiv, rtl, frozen, placement, routing,
-power, ir, drc, lvs, corners, parasitics, slack, clocks, constrained, sdc, exceptions and goals
-(``eco_cells_changed`` = 2, at most 200). Electrical failed on the base lane's own slew misses, the same
-nine pins at SS (worst ``load_slew4229/A`` at 483 ps), which the base lane's pending entry describes. The
-rtl check proved all but one of 19,058 compare points and left ``fill_free[1]`` to random cycles.
+The whole run passed 28 checks, among them bench, coverage, mutants, gatesim (24 of 24 on the ECO
+netlists with the ECO bench), equiv, rtl, frozen, slack, drc, lvs and goals (``eco_cells_changed`` = 2,
+at most 200). Electrical failed on the base lane's own slew misses, the same nine pins at SS (worst
+``load_slew4229/A`` at 483 ps), which the base lane's pending entry describes. Record stopped because
+runs/signoff.csv has no row for ``btl_lane_eco`` yet. The rtl check proved all but one of 19,058 compare
+points and left ``fill_free[1]`` to random cycles.
 
 The tile's run, on the ECO lane's views and GDS, read:
 
@@ -225,13 +231,11 @@ bench has not run.
 What is open
 ------------
 
-The function checks (design, bench, coverage, mutants, gatesim) have not run on either ECO
-configuration, since the ECO design files were not there. No run under the committed configurations has
-been made, and ``make eco-signoff`` and ``make signoff`` have not been run end to end. The runs above used
-copies of the configurations in the build folder that differ only in the design file.
-
-The ECO lane fails electrical on the base lane's nine slew pins, and the ECO tile fails slack by 41.3 ps
-(the base's flat-timing miss), clocks on the base's port skew, and levels for want of a passing lane run.
+The ECO lane's whole run fails electrical on the base lane's nine slew pins, and its record check waits for
+a row in runs/signoff.csv. The ECO tile fails slack by 41.3 ps (the base's flat-timing miss), clocks on the
+base's port skew, and levels for want of a passing lane run. The tile had no whole run: the one started
+after the lane's had not finished at the time of writing. ``make eco-signoff`` and ``make signoff`` have not
+been run end to end.
 
 The ECO tile's power figure counts the lanes from the lane's own run and the base tile's from Liberty, so
 the two runs' power can't be compared until the base tile is run again in the same way.
