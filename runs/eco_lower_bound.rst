@@ -6,8 +6,8 @@ in place of ``node_leaf`` alone. We made the change as one scripted stage on the
 (``make lane-eco``, ``flow/eco/lane.tcl``), which reads ``build/lane/final.odb`` and writes
 ``build/lane_eco/final.odb``, DEF and netlist. The tile's ECO revision is the base tile unchanged, with
 the ECO lane's views and GDS (``make tile-eco-gds``). Both ECO configurations were first run through
-sign-off without the function checks, before the ECO design files and bench reached this branch, and the
-lane then had a whole run.
+sign-off without the function checks, before the ECO design files and bench reached this branch, and
+both then had a whole run.
 
 The patch
 ---------
@@ -97,9 +97,9 @@ Sign-off
 and gatesim. It used a copy of each configuration in the build folder whose design file points at the
 patched RTL in ``build/eco/rtl`` (``build/lane_eco/trial``, ``build/tile_eco/trial``), and wrote to
 ``build/signoff/btl_lane_eco.layout`` and ``build/signoff/btl_tile_eco.layout``. Once main's ECO design
-files and bench were merged (commit 83431a1), the lane had a whole run under the committed configuration
-(``signoff run signoff/btl_lane_eco.toml --out build/signoff/btl_lane_eco``). Its layout and timing
-figures equal those of the first run.
+files and bench were merged (commit 83431a1), both levels had a whole run under the committed
+configurations (``signoff run signoff/btl_lane_eco.toml --out build/signoff/btl_lane_eco``, then the same
+for ``btl_tile_eco``). Their layout and timing figures equal those of the first runs.
 
 .. list-table::
    :header-rows: 1
@@ -142,7 +142,7 @@ at most 200). Electrical failed on the base lane's own slew misses, the same nin
 runs/signoff.csv has no row for ``btl_lane_eco`` yet. The rtl check proved all but one of 19,058 compare
 points and left ``fill_free[1]`` to random cycles.
 
-The tile's run, on the ECO lane's views and GDS, read:
+The tile's whole run, on the ECO lane's views and GDS, read:
 
 .. list-table::
    :header-rows: 1
@@ -166,11 +166,12 @@ The tile's run, on the ECO lane's views and GDS, read:
      - 80.1
      - 359.4
 
-It passed lock, size, structure, placement, crossings, equiv, rtl, grid, macros, parasitics, electrical,
-corners, power, lvs, routing, ir, exceptions, constrained, sdc and drc. Clocks failed on the base tile's
-own port skew, with the same 43 port registers over at SS. Levels failed because the ECO lane's run is not
-a whole pass. The power figure counts each lane at the 69.79 mW of the ECO lane's own run, where the base
-tile's run took the lanes at what their Liberty views state, so the two figures are not comparable.
+It passed 27 checks, among them bench, coverage, mutants, gatesim, equiv, rtl, frozen, electrical, drc, lvs,
+ir and goals (``eco_cells_changed`` = 0, bench batch 288 and step 11 cycles). Clocks failed on the base
+tile's own port skew, with the same 43 port registers over at SS. Levels failed because the ECO lane's whole
+run is not a pass, and record waits for a row in runs/signoff.csv. The power figure counts each lane at the
+69.79 mW of the ECO lane's own run, where the base tile's run took the lanes at what their Liberty views
+state, so the two figures are not comparable.
 
 Slack failed at SS in func mode by 41.3 ps, on 78 endpoints (TNS -0.78 ns), from ``u_lane0/step_valid``
 into ``u_step_xbar.g_register[2].data_q[156]``. These are the paths that flat timing already misses on the
@@ -185,9 +186,8 @@ ps. The miss belongs to the base revision, and the ECO neither causes nor mends 
 
 The first tile run kept the base tile's DEF as its frozen start, which sign-off refused as the final
 layout itself (the DEF in ``build/tile_eco`` is an exact copy). The configuration now starts from the base
-tile's final netlist and keeps ports, netlist and clock tree, which passed with no change and
-``eco_cells_changed`` = 0 (``build/signoff/btl_tile_eco.frozen``). The goals check still failed there on
-the figures that only a whole run measures.
+tile's final netlist and keeps ports, netlist and clock tree, which passed with no change in the whole
+run.
 
 What was frozen
 ---------------
@@ -221,21 +221,23 @@ Project checks
 --------------
 
 On the ECO revision (ECO lane, base tile) scan shift passed at both levels (4 lane chains, 21 tile chains)
-and the four-state check passed. Flat timing (``FLAT_*`` pointed at the two ECO runs' netlists and
-parasitics) met hold at FF in both modes (+9.2 ps in func, +9.7 ps in shift) and setup in shift (+266.5 ps),
-and missed setup at SS in func by 39.5 ps (TNS -1.13 ns) on the paths from ``u_lane0`` into the step and
-reply crossbars, as on the base revision (39.4 ps). The target check passed, with the frozen comparisons
-above and every other target met. Its bench figures came from the base tile's whole run, because the ECO
-bench has not run.
+and the four-state check passed. Flat timing on the first runs' netlists and parasitics (``FLAT_*`` pointed
+at the ``.layout`` folders) met hold at FF in both modes (+9.2 ps in func, +9.7 ps in shift) and setup in
+shift (+266.5 ps), and missed setup at SS in func by 39.5 ps (TNS -1.13 ns) on the paths from ``u_lane0``
+into the step and reply crossbars, as on the base revision (39.4 ps). On the whole runs' folders it read the
+same 39.5 ps at SS. The target check passed on the whole tile run's bench figures (batch 288, step 11,
+hotleaf 286 cycles), with the frozen comparisons above and every other target met. Scan shift, four-state
+and the target check ran with the variables of ``make eco-checks``, one target at a time
+(``build/checks/eco``).
 
 What is open
 ------------
 
-The ECO lane's whole run fails electrical on the base lane's nine slew pins, and its record check waits for
-a row in runs/signoff.csv. The ECO tile fails slack by 41.3 ps (the base's flat-timing miss), clocks on the
-base's port skew, and levels for want of a passing lane run. The tile had no whole run: the one started
-after the lane's had not finished at the time of writing. ``make eco-signoff`` and ``make signoff`` have not
-been run end to end.
+The ECO lane's whole run fails electrical on the base lane's nine slew pins. The ECO tile's whole run fails
+slack by 41.3 ps (the base's flat-timing miss, which the base tile's own run hides behind the old lane
+views), clocks on the base's port skew, and levels for want of a passing lane run. Both records wait for
+rows in runs/signoff.csv (``--record``). ``make eco-signoff`` and ``make signoff`` have not been run end to
+end; each step was run by its own target or command.
 
 The ECO tile's power figure counts the lanes from the lane's own run and the base tile's from Liberty, so
 the two runs' power can't be compared until the base tile is run again in the same way.

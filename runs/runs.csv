@@ -83,4 +83,4 @@ tile on the new power grid,btl_tile,detailed route,,0.009,0.000,0.009,,0,,runs/t
 tile whole sign-off on the new power grid,btl_tile,sign-off,63863,0.014,,0.008,,0,,runs/tile_signoff.rst
 lower-bound ECO stage on the routed base lane,btl_lane,ECO,31222,0.008,0.000,0.008,,0,,runs/eco_lower_bound.rst
 ECO lane whole sign-off,btl_lane_eco,sign-off,31222,0.012,,0.009,,0,,runs/eco_lower_bound.rst
-ECO tile sign-off without the function checks,btl_tile_eco,sign-off,63863,-0.041,-0.783,0.008,,0,,runs/eco_lower_bound.rst
+ECO tile whole sign-off,btl_tile_eco,sign-off,63863,-0.041,-0.783,0.008,,0,,runs/eco_lower_bound.rst
