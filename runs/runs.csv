@@ -104,3 +104,6 @@ tile without the scan stage branch,btl_tile,detailed route,,-0.1603,,0.0085,,0,1
 tile with the scan stage branch aimed at 0 (commit 1ab846c),btl_tile,detailed route,60665,-0.0028,,0.0077,,0,130017,runs/tile_flat_timing.rst
 flat timing of the tile of commit 1ab846c on both levels' sign-off parasitics,btl_tile,flat timing,,0.0224,0.000,0.0068,,,,runs/tile_flat_timing.rst
 tile whole sign-off on the corrected lane views with the scan stage branch (commit 1ab846c),btl_tile,sign-off,61427,0.0316,,0.0068,,0,,runs/tile_port_skew.rst
+lower-bound ECO stage on the routed base lane,btl_lane,ECO,31222,0.008,0.000,0.008,,0,,runs/eco_lower_bound.rst
+ECO lane whole sign-off,btl_lane_eco,sign-off,31222,0.012,,0.009,,0,,runs/eco_lower_bound.rst
+ECO tile whole sign-off,btl_tile_eco,sign-off,63863,-0.041,-0.783,0.008,,0,,runs/eco_lower_bound.rst
