@@ -72,19 +72,41 @@ proc signal_loads {net skip} {
 
 # Carry-in chain
 # The leaf flag leaves node memory 5 for the leaf register and, through a chain of single inverters and
-# buffers, for the carry-in of the 15 comparators. An AND of the inverted flag and the lower-bound register's
-# QN goes in ahead of the chain's last inverter, which then drives node_leaf | lower_bound_q to the whole
-# fan-out with one gate more on the late path. Any other structure stops the stage.
+# buffers, for the carry-in of the 15 comparators. The flag's source net is found back from the leaf
+# register's D pin through buffers and inverters, and the chain is followed forward from it, past the leaf
+# register's own branch, to its last single cell before the fan-out. The patch goes in ahead of that cell,
+# which then keeps driving the whole fan-out with one gate more on the late path: an AND with the register's
+# QN where the chain carries the inverted flag there, else an OR with its true output. Any other structure
+# stops the stage.
 set leaf_register [find_register {u_bank.u_compare_array.leaf_q$*}]
 set bound_register [find_register {u_bank.u_compare_array.lower_bound_q$*}]
-set leaf_net [[$leaf_register findITerm D] getNet]
 set bound_net [[$bound_register findITerm QN] getNet]
 
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "net [$net getName] has no driver"
+}
+
+set leaf_net [[$leaf_register findITerm D] getNet]
+set register_branch [$leaf_register getName]
+while {[regexp {^(INV|BUF)} [[[[driver_of $leaf_net] getInst] getMaster] getName]]} {
+  set register_branch [[[driver_of $leaf_net] getInst] getName]
+  set leaf_net [[[[driver_of $leaf_net] getInst] findITerm A] getNet]
+}
+puts "leaf flag: [$leaf_net getName] from [[[driver_of $leaf_net] getInst] getName], register branch at $register_branch"
+
 set net $leaf_net
+set skip $register_branch
 set chain {}
 set inverted 0
+set last_inverted 0
 while {1} {
-  set loads [signal_loads $net [$leaf_register getName]]
+  set loads [signal_loads $net $skip]
+  set skip ""
   if {[llength $loads] != 1} {
     break
   }
@@ -94,6 +116,7 @@ while {1} {
     break
   }
   lappend chain $inst
+  set last_inverted $inverted
   if {$kind eq "INV"} {
     set inverted [expr {!$inverted}]
   }
@@ -103,14 +126,23 @@ while {1} {
     }
   }
 }
-set last [lindex $chain end]
-if {![llength $chain] || $inverted || ![string match INV* [[$last getMaster] getName]]} {
-  error "node_leaf ([$leaf_net getName]) reaches the comparators through [llength $chain] single cells, not ending in an inverter of the true flag"
+if {![llength $chain]} {
+  error "node_leaf ([$leaf_net getName]) reaches the comparators through no single cell"
 }
+set last [lindex $chain end]
 set carry_net [[$last findITerm Y] getNet]
-set inverted_net [[$last findITerm A] getNet]
+set chain_net [[$last findITerm A] getNet]
 puts "carry-in: [$leaf_net getName] through [join [lmap inst $chain {$inst getName}] {, }] to [$carry_net getName], [llength [signal_loads $carry_net {}]] loads"
 puts "lower bound: [$bound_net getName] from [$bound_register getName]"
+if {$last_inverted} {
+  set gate AND2x2_ASAP7_75t_L
+  set bound_driver BUFx4_ASAP7_75t_L
+  puts "patch: AND of the inverted flag on [$chain_net getName] and QN, ahead of [$last getName]"
+} else {
+  set gate OR2x2_ASAP7_75t_L
+  set bound_driver INVx8_ASAP7_75t_L
+  puts "patch: OR of the flag on [$chain_net getName] and the inverted QN, ahead of [$last getName]"
+}
 
 # Incremental routing from here, so that the edits below are seen at its end
 global_route -start_incremental
@@ -122,24 +154,32 @@ foreach inst [$block getInsts] {
 }
 
 # Patch
-# The QN wire reaches the new gate over about 170 um, so a buffer beside the register drives it.
+# The register lies 150 to 200 um from the new gate, and one driver beside it left 390 ps of slew at the
+# gate, so a repeater halfway drives the second half of the wire.
 set last_name [$last getName]
-disconnect_pin [$inverted_net getName] $last_name/A
+disconnect_pin [$chain_net getName] $last_name/A
 make_net eco_carry_n
-make_instance eco_lower_bound_carry AND2x2_ASAP7_75t_L
-connect_pin [$inverted_net getName] eco_lower_bound_carry/A
+make_instance eco_lower_bound_carry $gate
+connect_pin [$chain_net getName] eco_lower_bound_carry/A
 connect_pin eco_carry_n eco_lower_bound_carry/Y
 connect_pin eco_carry_n $last_name/A
 make_net eco_lower_bound_n
-make_instance eco_lower_bound_buffer BUFx4_ASAP7_75t_L
+make_instance eco_lower_bound_buffer $bound_driver
 connect_pin [$bound_net getName] eco_lower_bound_buffer/A
 connect_pin eco_lower_bound_n eco_lower_bound_buffer/Y
-connect_pin eco_lower_bound_n eco_lower_bound_carry/B
+make_net eco_lower_bound_far
+make_instance eco_lower_bound_repeater BUFx4_ASAP7_75t_L
+connect_pin eco_lower_bound_n eco_lower_bound_repeater/A
+connect_pin eco_lower_bound_far eco_lower_bound_repeater/Y
+connect_pin eco_lower_bound_far eco_lower_bound_carry/B
 
-set new_cells {eco_lower_bound_carry eco_lower_bound_buffer}
+set new_cells {eco_lower_bound_carry eco_lower_bound_buffer eco_lower_bound_repeater}
 lassign [$last getLocation] carry_x carry_y
 lassign [$bound_register getLocation] bound_x bound_y
-foreach {name x y} [list eco_lower_bound_carry $carry_x $carry_y eco_lower_bound_buffer $bound_x $bound_y] {
+set middle_x [expr {($carry_x + $bound_x) / 2}]
+set middle_y [expr {($carry_y + $bound_y) / 2}]
+foreach {name x y} [list eco_lower_bound_carry $carry_x $carry_y eco_lower_bound_buffer $bound_x $bound_y \
+    eco_lower_bound_repeater $middle_x $middle_y] {
   set inst [$block findInst $name]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
@@ -166,7 +206,7 @@ foreach name $new_cells {
 }
 
 # Routing
-set touched [list [$inverted_net getName] eco_carry_n [$bound_net getName] eco_lower_bound_n]
+set touched [list [$chain_net getName] eco_carry_n [$bound_net getName] eco_lower_bound_n eco_lower_bound_far]
 destroy_wires $touched
 global_route -end_incremental
 detailed_route -output_drc $stem.drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 1
