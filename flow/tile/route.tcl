@@ -68,14 +68,26 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 5
 
-# Port buffer of rst_n
-# Setup repair takes out the buffer that placement put at rst_n, whose only loads are the reset logic, so one
-# is put back after the last repair.
-set port_net [$block findNet rst_n]
-set port_loads [$port_net getITerms]
-set first_load [[[lindex $port_loads 0] getInst] getMaster]
-if {[llength $port_loads] != 1 || ![string match BUF* [$first_load getName]]} {
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net rst_n -buffer_name rst_n_port -net_name rst_n_buffered
+# Port buffers
+# Setup repair takes out the buffer that placement put at an input whose loads are few (rst_n, query_valid),
+# so one is put back at every input port that lost it.
+foreach port [all_inputs -no_clocks] {
+  set name [get_full_name $port]
+  set port_net [$block findNet $name]
+  if {$port_net eq "NULL"} {
+    error "no net for input port $name"
+  }
+  set port_loads [$port_net getITerms]
+  if {[llength $port_loads] == 0} {
+    continue
+  }
+  set first_load [[[lindex $port_loads 0] getInst] getMaster]
+  if {[llength $port_loads] != 1 || ![string match BUF* [$first_load getName]]} {
+    set stem_name [regsub -all {[\[\]]} $name _]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $name -buffer_name ${stem_name}_port \
+      -net_name ${stem_name}_buffered
+    puts "port buffer put back at $name"
+  }
 }
 detailed_placement
 check_placement -verbose
