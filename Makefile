@@ -236,19 +236,22 @@ ci-flow:
 
 # Sign-off
 # Both revisions are built, each level from its sources to GDS, and then judged by the sign-off command and
-# by the project's own checks. The tile is made in a second pass, so that it reads the views of the routed
-# lane, and the ECO revision last, since it patches the routed base lane. Each step runs to its end, so that
-# one miss hides no other. This runs outside CI.
+# by the project's own checks. The tile reads the views of the routed lane, and the ECO revision patches the
+# routed base lane. The sign-off runs go one at a time, and the next level is built, or the project's checks
+# run, beside each of them. Every run records its figures in runs/signoff.csv. Each step runs to its end, so
+# that one miss hides no other. This runs outside CI.
 signoff:
 	$(MAKE) lane-gds lane-views lane-clock-report
-	$(MAKE) tile-gds tile-clock-report
-	$(MAKE) eco-build
-	@failed=""; \
-	signoff run signoff/btl_lane.toml --out build/signoff/btl_lane || failed="$$failed btl_lane"; \
-	signoff run signoff/btl_tile.toml --out build/signoff/btl_tile || failed="$$failed btl_tile"; \
-	signoff run signoff/btl_lane_eco.toml --out build/signoff/btl_lane_eco || failed="$$failed btl_lane_eco"; \
-	signoff run signoff/btl_tile_eco.toml --out build/signoff/btl_tile_eco || failed="$$failed btl_tile_eco"; \
-	$(MAKE) --no-print-directory checks CHECK_BENCH_REPORT=build/signoff/btl_tile/report.json || failed="$$failed checks"; \
+	@mkdir -p build/signoff; failed=""; \
+	{ $(MAKE) tile-gds tile-clock-report && $(MAKE) eco-build; } > build/signoff/build.log 2>&1 & build=$$!; \
+	signoff run signoff/btl_lane.toml --record --out build/signoff/btl_lane || failed="$$failed btl_lane"; \
+	wait $$build || { tail -20 build/signoff/build.log; echo "make signoff: the tile or the ECO revision did not build"; exit 1; }; \
+	signoff run signoff/btl_tile.toml --record --out build/signoff/btl_tile || failed="$$failed btl_tile"; \
+	$(MAKE) --no-print-directory checks CHECK_BENCH_REPORT=build/signoff/btl_tile/report.json \
+	  > build/signoff/checks.log 2>&1 & checks=$$!; \
+	signoff run signoff/btl_lane_eco.toml --record --out build/signoff/btl_lane_eco || failed="$$failed btl_lane_eco"; \
+	wait $$checks || failed="$$failed checks"; cat build/signoff/checks.log; \
+	signoff run signoff/btl_tile_eco.toml --record --out build/signoff/btl_tile_eco || failed="$$failed btl_tile_eco"; \
 	$(MAKE) --no-print-directory eco-checks || failed="$$failed eco-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 
