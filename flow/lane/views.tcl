@@ -16,6 +16,8 @@ set_propagated_clock [all_clocks]
 # Parasitics
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(OUT_SPEF)
+# Extraction alone leaves the timer without wires: the view is timed on the SPEF read back.
+read_spef $::env(OUT_SPEF)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
