@@ -11,6 +11,7 @@ include tools/tools.mk
 -include tools/sim.mk
 -include scripts/checks.mk
 -include $(wildcard eco/*.mk)
+-include flow/handoff.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
 LANE_RTL ?= rtl

@@ -46,7 +46,10 @@ set_timing_derate -late 1.10 -cell_delay $macros
 set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off views leave them out, since a view would count the clock port's driver into every arc.
+if {![info exists ::env(SDC_FOR_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 # The dispatcher's 4 fF load on the query and result ports holds in functional mode only.
 set host_outputs [get_ports {query_ready result_valid result_data[*]}]
 set_load [expr {$mode eq "shift" ? 10 : 4}] $host_outputs
