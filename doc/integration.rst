@@ -167,25 +167,46 @@ that.
 Hand-off views
 --------------
 
-The Makefile builds these from the routed tile.
+``make handoff`` builds the views of both revisions from the routed databases
+into ``build/handoff/base`` and ``build/handoff/eco``, one folder for each
+level, with a ``manifest.txt`` of checksums. The lane's views are those that
+the tile itself is built on. The Liberty and SPEF files are written one corner
+to a session, and the Liberty views are made from the constraints without
+their driving cells, so that no arc counts the driver of the clock port.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - file
      - content
-   * - GDS
-     - the tile with its four lanes merged in
-   * - LEF
-     - abstract with pins and blockages
-   * - Liberty
-     - timing model at SS, TT and FF
-   * - netlist
-     - routed Verilog netlist, lanes included
-   * - SPEF
-     - parasitics of the tile and of each lane
-   * - SDC
-     - the tile's constraints in both modes
+   * - ``btl_tile.gds``, ``btl_lane.gds``
+     - layout; the tile's has the four lanes merged in, the SRAMs are empty
+       cells of the kit
+   * - ``btl_tile.lef``, ``btl_lane.lef``
+     - abstract with pins, supply pins and blockages
+   * - ``btl_tile_ss.lib``, ``_tt.lib``, ``_ff.lib`` (and the lane's)
+     - timing model at each corner, on the extracted wires
+   * - ``btl_tile.v``, ``btl_lane.v``
+     - routed netlist; the tile's instantiates ``btl_lane`` four times
+   * - ``btl_tile_ss.spef``, ``_tt.spef``, ``_ff.spef`` (and the lane's)
+     - extracted parasitics of each level
+   * - ``btl_tile.sdc``, ``btl_lane.sdc``
+     - constraints of both modes; the Tcl variable ``SIGNOFF_MODE`` (or the
+       environment variable of that name) selects ``func``, the default, or
+       ``shift``
+
+ECO revision
+------------
+
+The ECO revision adds lower-bound descent (opcode bit 1), as given in
+"Interface of the B+tree lookup tile". Its tile has the same outline, pins,
+power straps, clock tree and placement as the base tile, and only the lanes'
+layout differs, in a few cells next to the comparator array. The integrator
+takes it in by replacing the GDS, the Liberty views and the SPEF of the lanes
+and of the tile with those of ``build/handoff/eco``. The LEF and the SDC are
+the same in both revisions, so the chip's floorplan, power grid and
+constraints are unchanged. A host that never sets opcode bit 1 sees the same
+results from both revisions.
 
 Estimates
 ---------
