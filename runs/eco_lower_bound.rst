@@ -189,6 +189,48 @@ layout itself (the DEF in ``build/tile_eco`` is an exact copy). The configuratio
 tile's final netlist and keeps ports, netlist and clock tree, which passed with no change in the whole
 run.
 
+On the rebuilt base lane
+------------------------
+
+The base lane was then routed again with its fill bits split at the port flops (run record "Lane corner"),
+and the stage stopped on it::
+
+    Error: lane.tcl, 109 node_leaf (net7054) reaches the comparators through 0 single cells, not ending in an
+    inverter of the true flag
+
+In the new base the leaf register has a buffer of its own (``rebuffer7402``), so its D net is no longer the
+memory's pin, and the comparators' chain is three inverters (``rebuffer14223`` to ``rebuffer14225``) ahead of
+a split into two inverters that drive the 15 comparators. The stage now finds the flag's source back from
+the leaf register through buffers and inverters, follows the chain forward past the register's branch, and
+puts the gate ahead of the chain's last single cell by the polarity it finds there: an AND with the QN where
+the flag is inverted, an OR with the register's true output where it is not. Here that is an OR2x2 ahead of
+``rebuffer14225``, with an INVx8 beside the register.
+
+One driver beside the register left 470 ps (INVx3) and 390 ps (INVx8) of slew at the OR over 235 um of wire,
+so a BUFx4 repeater halfway drives the second half. With it, 3 cells were added and none moved, removed or
+resized, and no patched net is over the slew limit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - kind
+     - placed at (um)
+   * - ``eco_lower_bound_carry``
+     - OR2x2 LVT, ahead of ``rebuffer14225``
+     - (55.890, 83.160)
+   * - ``eco_lower_bound_buffer``
+     - INVx8 LVT, beside the register
+     - (163.458, 22.410)
+   * - ``eco_lower_bound_repeater``
+     - BUFx4 LVT
+     - (127.332, 52.920)
+
+The stage's timing after the patch was the base's (setup +8.0 ps and hold +16.1 ps at SS, hold +8.8 ps at
+FF), with +171.1 ps of setup and +253.9 ps of hold on the paths through the new gate, so the timing ECO was
+not needed. These figures come from the stage in the ``make signoff`` run of the release (the same stage
+run in the working build gave them first).
+
 What was frozen
 ---------------
 
@@ -230,14 +272,40 @@ hotleaf 286 cycles), with the frozen comparisons above and every other target me
 and the target check ran with the variables of ``make eco-checks``, one target at a time
 (``build/checks/eco``).
 
-What is open
-------------
+Release run
+-----------
 
-The ECO lane's whole run fails electrical on the base lane's nine slew pins. The ECO tile's whole run fails
-slack by 41.3 ps (the base's flat-timing miss, which the base tile's own run hides behind the old lane
-views), clocks on the base's port skew, and levels for want of a passing lane run. Both records wait for
-rows in runs/signoff.csv (``--record``). ``make eco-signoff`` and ``make signoff`` have not been run end to
-end; each step was run by its own target or command.
+In the release run of ``make signoff`` (commit 0b0b474, run record "Release 1.0") both ECO configurations
+were run whole on the rebuilt base::
 
-The ECO tile's power figure counts the lanes from the lane's own run and the base tile's from Liberty, so
-the two runs' power can't be compared until the base tile is run again in the same way.
+    SIGNOFF PASS btl_lane_eco: 29 passed
+    SIGNOFF FAIL btl_tile_eco (not signed off): 29 passed; failed: clocks
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ECO lane
+     - ECO tile
+   * - setup slack at SS, hold slack at FF
+     - +9.6 ps, +8.1 ps
+     - +12.1 ps, +9.1 ps
+   * - cells added, moved, removed, resized
+     - 3, 0, 0, 0 (goal ``eco_cells_changed`` 3, at most 200)
+     - 0 added; ports, netlist and clock tree unchanged
+   * - nets rerouted
+     - 108
+     -
+   * - equivalence
+     - final netlist equal to the patched RTL's synthesis (5,522 registers); rtl check left one register to
+       64 random runs of 20,000 cycles, with no difference
+     - as the base tile
+   * - bench with bit 1 set
+     - batch 288 cycles, step 11 cycles
+     - batch 288 cycles, step 11 cycles
+   * - mutants
+     - 27 of 30, 18 of 20
+     - 27 of 30, 18 of 20
+
+The ECO tile fails only on the base tile's port skew at the scan port stages (78.5 ps at SS), which stands
+in ``signoff/pending`` for both revisions. The ECO causes no miss of its own at either level.

@@ -107,3 +107,14 @@ tile whole sign-off on the corrected lane views with the scan stage branch (comm
 lower-bound ECO stage on the routed base lane,btl_lane,ECO,31222,0.008,0.000,0.008,,0,,runs/eco_lower_bound.rst
 ECO lane whole sign-off,btl_lane_eco,sign-off,31222,0.012,,0.009,,0,,runs/eco_lower_bound.rst
 ECO tile whole sign-off,btl_tile_eco,sign-off,63863,-0.041,-0.783,0.008,,0,,runs/eco_lower_bound.rst
+tile route with a second slew repair before hold (tree of commit 1ab846c),btl_tile,detailed route,60734,-0.0077,-0.0232,0.0082,,0,130026,runs/tile_signoff.rst
+tile route with M6 reserve 0.25 over the lanes (tree of commit 1ab846c),btl_tile,detailed route,,-0.0360,,0.0090,,0,,runs/tile_signoff.rst
+tile route with M6 reserve 0.40 over the lanes (stopped after global route),btl_tile,global route,,-0.1476,,,,,,runs/tile_signoff.rst
+ECO stage on the rebuilt base lane with an INVx3 beside the register (working build),btl_lane,ECO,31964,0.008,0.000,0.009,,0,,runs/eco_lower_bound.rst
+ECO stage on the rebuilt base lane with an INVx8 beside the register (working build),btl_lane,ECO,31964,0.008,0.000,0.009,,0,,runs/eco_lower_bound.rst
+ECO stage with a repeater halfway (release run of commit 0b0b474),btl_lane_eco,ECO,31965,0.008,0.000,0.009,,0,,runs/eco_lower_bound.rst
+release: lane whole sign-off (make signoff of commit 0b0b474),btl_lane,sign-off,32192,0.009,,0.008,,0,,runs/release.rst
+release: tile whole sign-off,btl_tile,sign-off,60116,0.012,,0.009,,0,,runs/release.rst
+release: flat timing of the base revision (func; setup at SS and hold at FF),btl_tile,flat timing,,-0.0028,-0.0032,0.0081,,,,runs/release.rst
+release: ECO lane whole sign-off,btl_lane_eco,sign-off,32195,0.010,,0.008,,0,,runs/release.rst
+release: ECO tile whole sign-off,btl_tile_eco,sign-off,60116,0.012,,0.009,,0,,runs/release.rst

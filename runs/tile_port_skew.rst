@@ -145,6 +145,22 @@ What is open
   region rather than at the die's west edge, would move the ``scan_in`` and ``scan_out`` pins and is a
   change of the floorplan and pin plan, not tried here.
 
+Release run
+-----------
+
+In the release run of ``make signoff`` (commit 0b0b474), with the lane rebuilt with its fill bits split
+(run record "Lane corner") and the tile built again on its views, the branch missed at SS instead::
+
+    FAIL  clocks       port_skew/func/SS/clk: 0.078542 ns (at most 0.05), scan_in_q[18]$_DFF_P_/CLK at 0.5151,
+                       mean 0.5937; 40 of 1072 port registers over
+
+At TT (23.9 ps) and FF (22.1 ps) the port registers were within the limit, and clock slew at TT read 49.4 ps.
+The stages now came 78 ps before the mean at SS, where they were within 43 ps of it on the old lane, so the
+aim that the branch stage derives moved with the lanes' new insertion delay while the branch's wire did not.
+The miss stays open for both revisions, with the pending row restored after the run. The cure is the one
+named above: a shorter branch, with the stages nearer the top region, so that wire no longer sets most of
+their delay.
+
 Tried and not kept
 ------------------
 

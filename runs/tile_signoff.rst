@@ -207,6 +207,81 @@ It then ran the project's checks on those netlists. Scan shift through every cha
 four-state check and the target check passed, and flat timing failed (setup -39.4 ps at SS in ``func``),
 so ``make signoff`` ended with an error, as it should while a check misses.
 
+Slew on the wires across u_lane2
+--------------------------------
+
+Once the lane's views carried their wires and the tree was balanced to the lanes' flops (run records "Tile
+flat timing" and "Tile port skew"), the tile's whole run at commit 1ab846c failed electrical again: 63 pins
+over the 320 ps slew limit at SS (41 at TT, 32 at FF), and ``query_valid`` without a port buffer::
+
+    FAIL  electrical   slew/func/SS: 63 pins over; worst rebuffer1465/A 0.4483 ns (at most 0.32),
+                       load_slew52039/A 0.4241 ns (at most 0.32)
+                       port_buffers: 1 ports meet logic with no buffer or pad between: query_valid
+
+The pins are the far ends of repeater wires that cross ``u_lane2`` from buffer to buffer. Such a wire can
+only run on M6 over the lane, and the router leads the worst ones about twice the straight distance. On
+the route stage's own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - driver
+     - span in x (um)
+     - routed length (um)
+   * - ``load_slew52039/A``
+     - BUFx10 R
+     - 175.9
+     - 350.2
+   * - ``rebuffer1465/A``
+     - BUFx8 R
+     - 175.7
+     - 362.7
+   * - ``rebuffer9637/A``
+     - BUFx10 R
+     - 177.4
+     - 337.7
+   * - ``load_slew41643/A``
+     - BUFx8 L
+     - 178.4
+     - 298.4
+   * - ``load_slew51189/A``
+     - BUFx12 R
+     - 181.7
+     - 326.6
+
+The drivers are already large, so the wire's own delay sets the slew. Two changes in the route stage were
+tried on the tree stage's database of commit 1ab846c and judged on the stage's extraction (the route
+stage's electrical report):
+
+.. list-table::
+   :header-rows: 1
+
+   * - route stage
+     - setup at SS (flow extraction)
+     - pins over at SS
+   * - as at commit 1ab846c
+     - -2.8 ps
+     - 63 (sign-off)
+   * - a second slew repair between setup and hold repair
+     - -7.7 ps
+     - 70, worst 440 ps
+   * - M6 reserve over the lanes 0.25 in place of 0.10
+     - -36.0 ps
+     - 174
+   * - M6 reserve 0.40
+     - stopped after global route (setup -147.6 ps at the repair's start)
+     -
+
+Neither was kept. A larger reserve only made global routing take more of the crossings round, and the
+second repair could not shorten the wires. The port buffer is put back by the route stage at every input
+that setup repair leaves without one (commit 8941d4a), as it already was for ``rst_n``. The slew misses
+were put in ``signoff/pending`` for both revisions ahead of the release run. In that run (commit 0b0b474),
+on the rebuilt lane, the tile had no pin over the limit (worst 288 ps at ``load_slew37792/A`` at SS) and
+every port buffered, and the rows were taken out before the tile's sign-off. Why the same route stage led
+the crossings round on the old lane and straight on the new one was not analysed, so the margin is not
+understood.
+
 Cells of the top by kind
 ------------------------
 
