@@ -77,6 +77,13 @@ that each output drives the load shown.
 The query and result budgets assume that the dispatcher abuts the north
 edge, and the AXI budget that a NoC router is one hop away.
 
+The tile's sign-off timed every port with these budgets at SS, TT and FF
+in both modes, on the extracted wires, and met them: +12.1 ps of setup at
+SS and +9.1 ps of hold at FF over all paths, ports included, in the release
+run. The port registers' clocks lie within 24 ps of their mean at TT and
+FF. At SS the scan port stages at the west end are clocked up to 78 ps early
+(see "Known misses").
+
 Pins
 ----
 
@@ -156,13 +163,13 @@ Power
 
 The supply pins of the tile are its straps on M8 and M9. The tile's grid
 carries current down to the lanes, and the chip's grid connects only to
-these straps.
-The SRAM macros take 129 mW in all, from the per-macro figures in "Plan of
-the B+tree lookup tile", section "Power plan". The logic and clock power come
-from the sign-off power run on the workload.
-Inside the tile the static drop stays within 2.5% of the supply, measured
-from the M8 and M9 pins, so the chip's grid needs its own share on top of
-that.
+these straps. On the workload at TT the tile draws 359.4 mW, about 513 mA
+from 0.7 V, with each lane counted at 69.9 mW from its own power run. The
+SRAM macros' share rests on the per-macro figures in "Plan of the B+tree
+lookup tile", section "Power plan", which are assumed values. Inside the
+tile the static drop is 1.29% on VDD and 1.13% on VSS of the supply,
+measured from the M8 and M9 straps, within the tile's 1.5% share of the
+2.5% budget, so the chip's grid may take up to 1.0% on top of it.
 
 Hand-off views
 --------------
@@ -215,3 +222,23 @@ The SRAM macros have only a typical timing view. Paths into or out of an SRAM
 are therefore estimates at SS and FF, and so is the Liberty view's timing
 through those paths. The macro power figures are the
 specification's assumed values, not measured ones.
+
+Known misses
+------------
+
+The design is not signed off. In the release run the sign-off command passed
+every check of the lane in both revisions, and every check of the tile but
+one: port skew on ``clk`` at SS is 78.5 ps against 50 ps. The worst register
+is a scan port stage (``scan_in_q[18]``) in the strip at the west end,
+clocked early, and 40 of the 1,072 port registers are over, about the
+number of scan port stages (42). The stages carry data only while the
+chains shift at 100 MHz, where the budget is 3.0 ns, and the tile's timing
+meets setup and hold in both modes. A chip that times the scan ports in
+functional mode must allow for the early clock.
+
+The project's flat timing of the tile with its four lanes misses setup at SS
+by 2.8 ps on the path from ``axi_rid[3]`` into the fetch tracker. The flat
+analysis counts the port budgets from the mean clock arrival over all
+registers, the lanes' included, which lies about 60 ps after the mean of
+the tile's own port registers that the constraints intend. Every path
+between the lanes and the top meets in the flat analysis.

@@ -1,0 +1,138 @@
+Release 1.0
+===========
+
+Release 1.0 is the ``make signoff`` run of commit 0b0b474, from a clean checkout with an empty build
+folder and an empty ``HOME``. The run was started at commit 67c6568. Once the lane's sign-off run had
+ended and the tile had been built, the route stage's own report showed no slew pin over the limit, so the
+two pending rows for the tile's slew were removed (commit 0b0b474) and the checkout was moved to that
+commit before the tile's sign-off run began. That commit changes only ``signoff/pending``, which no stage
+reads, so nothing was rebuilt. Every layout of the run is the stage-by-stage build's: the lane's final DEF
+has the checksum of the lane built in the working build (``9df25f20...``).
+
+Verdicts
+--------
+
+::
+
+    SIGNOFF PASS btl_lane: 28 passed
+    SIGNOFF FAIL btl_tile (not signed off): 28 passed; failed: clocks
+    SIGNOFF PASS btl_lane_eco: 29 passed
+    SIGNOFF FAIL btl_tile_eco (not signed off): 29 passed; failed: clocks
+
+The tile's one failing item::
+
+    FAIL  clocks       port_skew/func/SS/clk: 0.078542 ns (at most 0.05), scan_in_q[18]$_DFF_P_/CLK at 0.5151,
+                       mean 0.5937; 40 of 1072 port registers over
+
+The pending row for it had been taken out after the port skew run of the clock branch (run record "Tile
+port skew"), where it passed at every corner, so the run reads FAIL rather than OPEN. The row is back in
+``signoff/pending`` for both revisions.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane
+     - tile
+     - ECO lane
+     - ECO tile
+   * - setup slack, func at SS (ps)
+     - +9.1
+     - +12.1
+     - +9.6
+     - +12.1
+   * - hold slack, worst corner (ps)
+     - +8.1 (FF)
+     - +9.1 (FF)
+     - +8.1 (FF)
+     - +9.1 (FF)
+   * - worst slew at SS (ps)
+     - 305
+     - 288
+     - 305
+     - 288
+   * - port skew on clk, worst corner (ps)
+     - 13
+     - 78.5 (SS)
+     - 13
+     - 78.5 (SS)
+   * - IR drop, worst net
+     - 0.66%
+     - 1.29%
+     - 0.66%
+     - 1.29%
+   * - power on the workload at TT (mW)
+     - 69.9
+     - 359.4
+     - 69.9
+     - 359.4
+   * - placed cells
+     - 32,192
+     - 60,116
+     - 32,195
+     - 60,116
+   * - cells added and moved by the ECO
+     -
+     -
+     - 3 added, 0 moved (108 nets rerouted)
+     - 0
+
+Project checks
+--------------
+
+Both revisions ran the same checks on their final netlists, and read the same, since the ECO lane's
+paths are the base lane's but for the patch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - base revision
+     - ECO revision
+   * - scan shift, every chain
+     - pass (lane 4 chains, tile 21)
+     - pass
+   * - four-state, control outputs after reset
+     - pass
+     - pass
+   * - flat timing, func: setup at SS, hold at FF
+     - -2.8 ps (TNS -3.2 ps), +8.1 ps
+     - -2.8 ps, +8.1 ps
+   * - flat timing, shift: setup at SS, hold at FF
+     - +230.3 ps, +8.7 ps
+     - +230.3 ps, +8.7 ps
+   * - flat timing, u_lane0 into the step crossbar at SS
+     - +114.8 ps
+     - +114.7 ps
+   * - target check
+     - pass
+     - pass, with 9 lane and 14 tile macros unmoved, the supply wiring equal to the base's and the tile's
+       DEF equal to the base's (1,931,317 lines)
+
+The flat miss is one input port path::
+
+    u_tracker.entry_error[0]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R) 1489.29 1492.10   -2.81 (VIOLATED)
+    u_tracker.r_entry_q[1]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R) 1507.88 1508.23   -0.35 (VIOLATED)
+
+It starts at ``axi_rid[3]``, whose input delay the tile's constraints count from the register nearest the
+mean clock arrival. Flat, that mean is taken over the lanes' registers as well, and the reference register
+lies in ``u_lane2`` at 653.6 ps at SS, where the tile's own run counts from its port registers' mean
+(593.7 ps in the sign-off's port skew item). The path therefore gets about 60 ps less than the tile's
+budget gives it, and the tile's own run meets it. The flat check's port reference has not been changed,
+since that would change a check after it failed; the miss stands in ``signoff/pending``.
+
+Hand-off views
+--------------
+
+``make handoff`` was run in the release checkout after the sign-off runs had started, with the layout
+stages' outputs marked up to date (``make -o``) so that it could not touch the running sign-off. It wrote
+both revisions' views (about 1.0 GB each) with their checksums in ``manifest.txt``. The tile's views timed
+at +17.3 ps of setup at SS and +9.5 ps of hold at FF in their own sessions, the same in both revisions.
+
+What was not run
+----------------
+
+``signoff run --release`` was not run, since an item is open. Flat timing at TT was not run.
