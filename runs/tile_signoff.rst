@@ -447,6 +447,78 @@ no timing. The reasons in the third column were read from the constraints, from 
 the route stage's report, and from the record "Tile clock tree and routing". They were not checked path
 by path.
 
+The table above was counted on the tile before the release. On the release run's tile (commit 0b0b474,
+``make tile-cell-kinds`` in that run's build, with the scan port stages' clock branch counted among the
+clock tree buffers) the top has 60,116 cells without fill:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - placed
+     - hold repair
+     - clock tree
+     - routed
+   * - logic from synthesis
+     - 25,972
+     - 25,972
+     - 25,920
+     - 25,920
+   * - logic rebuilt by setup repair
+     - 1,780
+     - 1,780
+     - 1,853
+     - 1,853
+   * - tie cells
+     - 755
+     - 755
+     - 755
+     - 755
+   * - port buffers
+     - 921
+     - 921
+     - 921
+     - 902
+   * - timing repeaters
+     - 9,147
+     - 9,147
+     - 7,670
+     - 8,687
+   * - slew and length repeaters
+     - 9,768
+     - 9,768
+     - 6,210
+     - 7,670
+   * - hold buffers
+     - 0
+     - 454
+     - 8,506
+     - 13,031
+   * - clock tree buffers
+     - 0
+     - 0
+     - 695
+     - 695
+   * - scan port stages
+     - 47
+     - 47
+     - 47
+     - 47
+   * - scan enable tree
+     - 555
+     - 555
+     - 519
+     - 556
+   * - all
+     - 48,945
+     - 49,399
+     - 53,096
+     - 60,116
+
+The hold buffers are fewer than before (13,031 against 16,657), most of them still on scan shift paths
+(5,565) and on inputs to the top (3,315). The repeaters serve the same wires as above: the fill bus and the
+wires to and from the outer lanes take 12,678 of the 16,357.
+
 Picture
 -------
 
