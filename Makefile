@@ -47,12 +47,6 @@ $(TILE_BUILD)/synth.stamp: FORCE
 $(TILE_BUILD)/synth.v: $(TILE_BUILD)/synth.stamp
 	$(call synth,btl_tile,rtl,$(TILE_BUILD))
 
-# Parasitics of a routed DEF: $(call extract,DEF,SPEF,EXTRA_LEF=...)
-# The layout tool's own extraction reads long wires faster than the extractor that sign-off runs, so views
-# are timed on this one.
-extract = IN_DEF=$(1) OUT_SPEF=$(2) $(3) openroad -no_init -no_splash -exit -threads 4 -log $(2:.spef=_extract.log) \
-  flow/extract.tcl > /dev/null || { tail -20 $(2:.spef=_extract.log); exit 1; }
-
 # Lane layout
 # Each stage reads the database of the stage before it and writes its own database, DEF and reports.
 LANE_SDC := constraints/btl_lane.sdc

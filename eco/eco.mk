@@ -30,14 +30,11 @@ $(ECO_LANE)/final.gds: $(ECO_LANE)/final.odb flow/lane/gds.py
 
 # Views, one corner a session as for the base lane. The abstract must equal the base lane's, which the tile
 # was placed with.
-$(ECO_LANE)/views.spef: $(ECO_LANE)/final.odb flow/extract.tcl
-	$(call extract,$(ECO_LANE)/final.def,$@)
-
-eco_lane_views = CORNER=$(1) SDC=$(LANE_SDC) IN_DB=$(ECO_LANE)/final.odb SPEF=$(ECO_LANE)/views.spef \
-  OUT_LIB=$(ECO_LANE)/$(2).lib OUT_INSERTION=$(ECO_LANE)/$(2).insertion $(3) \
+eco_lane_views = CORNER=$(1) SDC=$(LANE_SDC) IN_DB=$(ECO_LANE)/final.odb OUT_LIB=$(ECO_LANE)/$(2).lib \
+  OUT_SPEF=$(ECO_LANE)/final_$(1).spef OUT_INSERTION=$(ECO_LANE)/$(2).insertion $(3) \
   $(call layout,$(ECO_LANE)/$(2).log,flow/lane/views.tcl)
 
-$(ECO_LANE)/final_views.stamp: $(ECO_LANE)/views.spef flow/lane/views.tcl
+$(ECO_LANE)/final_views.stamp: $(ECO_LANE)/final.odb flow/lane/views.tcl
 	$(call eco_lane_views,SS,btl_lane,OUT_LEF=$(ECO_LANE)/btl_lane.lef OUT_NETLIST=$(ECO_LANE)/final.v)
 	$(call eco_lane_views,TT,btl_lane_tt)
 	$(call eco_lane_views,FF,btl_lane_ff)

@@ -1,8 +1,7 @@
 # Hand-off views of both revisions, included by the top Makefile
 # build/handoff/REVISION/LEVEL/ gets the GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF at each
 # corner and the SDC. The lane's views are those its own flow wrote; the tile's are written here, one corner
-# a session, on the lane views of the same revision. The kit has one set of extraction rules, so the SPEF
-# is the same at every corner. The ECO revision's tile is the base tile's layout.
+# a session, on the lane views of the same revision. The ECO revision's tile is the base tile's layout.
 .PHONY: handoff handoff-base handoff-eco
 handoff: handoff-base handoff-eco
 
@@ -21,21 +20,18 @@ build/handoff/$(1)/btl_lane.stamp: $(2)/final_views.stamp $(2)/final.gds constra
 	cp $(2)/btl_lane_tt.lib build/handoff/$(1)/btl_lane/btl_lane_tt.lib
 	cp $(2)/btl_lane_ff.lib build/handoff/$(1)/btl_lane/btl_lane_ff.lib
 	cp $(2)/final.v build/handoff/$(1)/btl_lane/btl_lane.v
-	$$(foreach corner,$(HANDOFF_CORNERS),cp $(2)/views.spef build/handoff/$(1)/btl_lane/btl_lane_$$(call lower,$$(corner)).spef;)
+	$$(foreach corner,$(HANDOFF_CORNERS),cp $(2)/final_$$(corner).spef build/handoff/$(1)/btl_lane/btl_lane_$$(call lower,$$(corner)).spef;)
 	cp constraints/btl_lane.sdc build/handoff/$(1)/btl_lane/btl_lane.sdc
 	touch $$@
 
-build/handoff/$(1)/btl_tile.stamp: build/handoff/$(1)/btl_lane.stamp build/tile/final.odb $(3) flow/extract.tcl flow/tile/views.tcl constraints/btl_tile.sdc
+build/handoff/$(1)/btl_tile.stamp: build/handoff/$(1)/btl_lane.stamp build/tile/final.odb $(3) flow/tile/views.tcl constraints/btl_tile.sdc
 	@rm -rf build/handoff/$(1)/btl_tile && mkdir -p build/handoff/$(1)/btl_tile
 	cp $(3) build/handoff/$(1)/btl_tile/btl_tile.gds
-	$$(call extract,build/tile/final.def,build/handoff/$(1)/btl_tile/btl_tile_ss.spef,EXTRA_LEF=build/handoff/$(1)/btl_lane/btl_lane.lef)
-	cp build/handoff/$(1)/btl_tile/btl_tile_ss.spef build/handoff/$(1)/btl_tile/btl_tile_tt.spef
-	cp build/handoff/$(1)/btl_tile/btl_tile_ss.spef build/handoff/$(1)/btl_tile/btl_tile_ff.spef
 	$$(foreach corner,$(HANDOFF_CORNERS),\
 	  CORNER=$$(corner) SDC=constraints/btl_tile.sdc LANE_LEF=build/handoff/$(1)/btl_lane/btl_lane.lef \
 	  LANE_LIB=build/handoff/$(1)/btl_lane/btl_lane_$$(call lower,$$(corner)).lib IN_DB=build/tile/final.odb \
 	  OUT_LIB=build/handoff/$(1)/btl_tile/btl_tile_$$(call lower,$$(corner)).lib \
-	  SPEF=build/handoff/$(1)/btl_tile/btl_tile_ss.spef \
+	  OUT_SPEF=build/handoff/$(1)/btl_tile/btl_tile_$$(call lower,$$(corner)).spef \
 	  $$(if $$(filter SS,$$(corner)),OUT_LEF=build/handoff/$(1)/btl_tile/btl_tile.lef \
 	    OUT_NETLIST=build/handoff/$(1)/btl_tile/btl_tile.v) \
 	  $$(call layout,build/handoff/$(1)/btl_tile_$$(call lower,$$(corner)).log,flow/tile/views.tcl) &&) true

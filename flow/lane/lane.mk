@@ -48,17 +48,13 @@ build/lane/final.gds: build/lane/final.odb flow/lane/gds.py
 	klayout -zz -rd in_def=build/lane/final.def -rd out_gds=$@ -r flow/lane/gds.py > build/lane/gds.log 2>&1 \
 	  || { tail -20 build/lane/gds.log; exit 1; }
 
-# Parasitics by the extractor that sign-off runs
-build/lane/views.spef: build/lane/final.odb flow/extract.tcl
-	$(call extract,build/lane/final.def,$@)
-
-# One session a corner. The slow session also writes the abstract and the netlist. The tile reads
-# btl_lane.lib for SS.
-lane_views = CORNER=$(1) SDC=$(LANE_SDC) IN_DB=build/lane/final.odb SPEF=build/lane/views.spef \
-  OUT_LIB=build/lane/$(2).lib OUT_INSERTION=build/lane/$(2).insertion $(3) \
+# One session a corner, each with its own parasitics. The slow session also writes the abstract and the
+# netlist. The tile reads btl_lane.lib for SS.
+lane_views = CORNER=$(1) SDC=$(LANE_SDC) IN_DB=build/lane/final.odb OUT_LIB=build/lane/$(2).lib \
+  OUT_SPEF=build/lane/final_$(1).spef OUT_INSERTION=build/lane/$(2).insertion $(3) \
   $(call layout,build/lane/$(2).log,flow/lane/views.tcl)
 
-build/lane/final_views.stamp: build/lane/views.spef flow/lane/views.tcl
+build/lane/final_views.stamp: build/lane/final.odb flow/lane/views.tcl
 	$(call lane_views,SS,btl_lane,OUT_LEF=build/lane/btl_lane.lef OUT_NETLIST=build/lane/final.v)
 	$(call lane_views,TT,btl_lane_tt)
 	$(call lane_views,FF,btl_lane_ff)

@@ -1,5 +1,5 @@
-# Hand-off views of the routed lane at the corner in CORNER: IN_DB, SPEF and SDC in, OUT_LIB and OUT_INSERTION
-# out, and with OUT_LEF also the abstract and OUT_NETLIST
+# Hand-off views of the routed lane at the corner in CORNER: IN_DB and SDC in, OUT_LIB, OUT_SPEF and
+# OUT_INSERTION out, and with OUT_LEF also the abstract and OUT_NETLIST
 
 # One corner a session, since with several loaded every view gets the slow clock-to-output. The SDC's
 # driving cells are left out, because the view would otherwise count the clock port's driver into every arc.
@@ -14,7 +14,10 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # Parasitics
-read_spef $::env(SPEF)
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(OUT_SPEF)
+# Extraction alone leaves the timer without wires: the view is timed on the SPEF read back.
+read_spef $::env(OUT_SPEF)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

@@ -1,5 +1,5 @@
-# Hand-off views of the routed tile at the corner in CORNER: IN_DB, SPEF, SDC, LANE_LEF and LANE_LIB (the
-# lane's view at that corner) in, OUT_LIB out, and with OUT_LEF also the abstract and OUT_NETLIST
+# Hand-off views of the routed tile at the corner in CORNER: IN_DB, SDC, LANE_LEF and LANE_LIB (the lane's
+# view at that corner) in, OUT_LIB and OUT_SPEF out, and with OUT_LEF also the abstract and OUT_NETLIST
 
 # One corner a session, and no driving cells, as for the lane's views.
 set ::env(SDC_FOR_VIEWS) 1
@@ -15,7 +15,10 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # Parasitics
-read_spef $::env(SPEF)
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(OUT_SPEF)
+# Extraction alone leaves the timer without wires: the view is timed on the SPEF read back.
+read_spef $::env(OUT_SPEF)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
