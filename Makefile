@@ -141,8 +141,9 @@ build/tile/floorplan.odb: build/tile/floorplan.stamp
 	NETLIST=$(TILE_NETLIST) SDC=$(TILE_SDC) $(LANE_VIEWS) OUT_DB=$@ OUT_DEF=$(@:.odb=.def) \
 	  $(call layout,$(@:.odb=.log),flow/tile/floorplan.tcl)
 
-build/tile/place.stamp: build/tile/floorplan.odb FORCE
-	$(call stamp,build/tile/floorplan.def flow/tile/place.tcl $(TILE_SDC) $(TILE_FLOW),$(LAYOUT_VERSION))
+build/tile/place.stamp: build/tile/floorplan.odb $(TILE_LANE_PREREQUISITES) FORCE
+	$(call stamp,build/tile/floorplan.def build/lane/btl_lane.lef $(TILE_LANE_SS) flow/tile/place.tcl $(TILE_SDC) \
+	  $(TILE_FLOW),$(LAYOUT_VERSION))
 
 build/tile/place.odb: build/tile/place.stamp
 	SDC=$(TILE_SDC) $(LANE_VIEWS) IN_DB=build/tile/floorplan.odb OUT_DB=$@ OUT_DEF=$(@:.odb=.def) OUT_NETLIST=$(@:.odb=.v) \
@@ -157,13 +158,13 @@ build/tile/hold.odb: build/tile/hold.stamp
 	  OUT_DB=$@ OUT_DEF=$(@:.odb=.def) OUT_NETLIST=$(@:.odb=.v) $(call layout,$(@:.odb=.log),flow/tile/hold.tcl)
 
 build/tile/timing_ss.stamp: build/tile/hold.odb FORCE
-	$(call stamp,build/tile/hold.def flow/tile/timing.tcl $(TILE_SDC) $(TILE_FLOW),$(LAYOUT_VERSION))
+	$(call stamp,build/tile/hold.def $(TILE_LANE_SS) flow/tile/timing.tcl $(TILE_SDC) $(TILE_FLOW),$(LAYOUT_VERSION))
 
 build/tile/timing_ss.log: build/tile/timing_ss.stamp
 	CORNER=SS SDC=$(TILE_SDC) $(LANE_VIEWS) IN_DB=build/tile/hold.odb $(call layout,$@,flow/tile/timing.tcl)
 
 build/tile/groute.stamp: build/tile/hold.odb FORCE
-	$(call stamp,build/tile/hold.def flow/tile/groute.tcl $(TILE_SDC) $(TILE_FLOW),$(LAYOUT_VERSION))
+	$(call stamp,build/tile/hold.def $(TILE_LANE_SS) flow/tile/groute.tcl $(TILE_SDC) $(TILE_FLOW),$(LAYOUT_VERSION))
 
 build/tile/groute.odb: build/tile/groute.stamp
 	SDC=$(TILE_SDC) $(LANE_VIEWS) IN_DB=build/tile/hold.odb OUT_DB=$@ OUT_DEF=$(@:.odb=.def) \
