@@ -153,14 +153,14 @@ detailed_placement
 estimate_parasitics -placement
 
 # Target
-# The stages' clock runs over two lanes, so it is mostly wire, whose delay does not shrink at FF as the
-# cells' does. Once routed, the stages came 75 ps later against the port registers' mean at FF than at SS,
-# so no tuning meets the mean at every corner. The error tuned here is the mean of the SS and FF differences,
-# from the capture clock of paths into the D pins. The input stages bound it: hold at FF from the scan_in
-# ports costs them about twice as much at SS, where their setup then runs out. Routed, an error of +3 ps here
-# gave -58 ps at SS, +17 ps at FF and -2.8 ps of setup slack at scan_in_q, while +21 ps and -10 ps both left
-# about -36 ps, so the branch aims at 0.
-set scan_offset 0.0
+# The stages' clock runs over two lanes, so much of its delay is wire, whose delay does not shrink at FF as
+# the cells' does. The error tuned here is the mean of the SS and FF differences against the port
+# registers' mean, from the capture clock of paths into the D pins. On the tile of release 1.0 this estimate
+# read -34 ps at SS and +38 ps at FF (a mean of +2 ps), and sign-off read the routed stages at -75 ps and
+# +7 ps, because the estimate takes the two spans over the lanes about 36 ps slower than extraction does.
+# With 84 ps between the corners the stages stand best near -30 ps at SS and +30 ps at FF, which is a
+# mean of 0 at sign-off, so the branch aims 36 ps above it here.
+set scan_offset 36.0
 proc corner_mean {clock_pins corner} {
   set data_pins [get_pins -of_objects [get_cells -of_objects $clock_pins] -filter "name == D"]
   set total 0.0
