@@ -77,11 +77,17 @@ source $flow_dir/tile/scan_clock.tcl
 # path gains with the slew at the pin. The builder gets within about 40 ps of it. A pin that is late is
 # moved up its branch past buffers that drive it alone, and a pin that is early gets buffers in front of
 # it, one at a time, until it is within the tolerance.
+
+# The estimate here reads the top's tree slower than extraction does, more than the short nets into the lane
+# pins. On the tile of release 1.0 the top flops' mean came 50 ps earlier once routed and the lane pins 4 to
+# 23 ps earlier, so flat timing at sign-off found the lanes' flops 8 to 38 ps after the top's (21 ps more
+# than this stage had left them on average). The pins therefore aim that much earlier.
+set lane_estimate_bias 21.0
 proc lane_pin_target {pin flop_mean lane_mean} {
   set slew [get_property $pin slew_max]
   set insertion [expr {$lane_mean + [view_tree_path $::env(LANE_LIB) clk $slew] \
     - [view_tree_path $::env(LANE_LIB) clk 0]}]
-  return [expr {$flop_mean - $insertion}]
+  return [expr {$flop_mean - $insertion - $::lane_estimate_bias}]
 }
 set flop_pins {}
 foreach pin [all_registers -clock clk -clock_pins] {
@@ -160,6 +166,20 @@ repair_setup
 detailed_placement
 
 # Hold repair
+# The scan input stages are left to the route stage's hold repair. This estimate puts their clock about
+# 50 ps late at FF, and the padding it asked for cost them their setup at SS (-9.7 ps at sign-off, with +52
+# to +65 ps of hold at FF).
+set stage_inputs {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[string match {scan_in_q\[*} $name]} {
+    lappend stage_inputs [sta::find_pin $name/D]
+  }
+}
+if {[llength $stage_inputs] != 20} {
+  error "expected 20 scan input stages on clk, found [llength $stage_inputs]"
+}
+set_false_path -hold -to $stage_inputs
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 5
 detailed_placement
