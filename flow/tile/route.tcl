@@ -97,6 +97,69 @@ report_corner_slacks {SS FF}
 
 # Detailed route
 detailed_route -output_drc $stem.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
+# Hold buffers at the scan input stages
+# The estimates misplace the clock of the stages' branch, which runs on wire over two lanes, so hold repair
+# pads the scan_in paths well beyond need, and their setup at SS runs out (-9.7 ps at sign-off with +52 to
+# +65 ps of hold at FF). On the extracted wires, the hold buffers on each stage's input are taken out from
+# the stage backwards while its setup misses the aim and 20 ps of hold is left. Sign-off reads these stages later than this
+# extraction does, by about 20 ps at SS and less at FF.
+set stage_setup_aim 20.0
+set stage_hold_floor 20.0
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $stem.routed.spef
+read_spef -corner SS $stem.routed.spef
+read_spef -corner FF $stem.routed.spef
+proc arc_delay {inst side} {
+  set delays {}
+  foreach edge {rise fall} {
+    lappend delays [expr {[get_property [get_pins [$inst getName]/Y] arrival_${side}_$edge] \
+      - [get_property [get_pins [$inst getName]/A] arrival_${side}_$edge]}]
+  }
+  return $delays
+}
+set trimmed {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![string match {scan_in_q\[*} $name]} {
+    continue
+  }
+  set data_pin [sta::find_pin $name/D]
+  set setup [sta::time_sta_ui [[lindex [find_timing_paths -to $data_pin -path_delay max -corner SS] 0] slack]]
+  set hold [sta::time_sta_ui [[lindex [find_timing_paths -to $data_pin -path_delay min -corner FF] 0] slack]]
+  set net [[$inst findITerm D] getNet]
+  while {$setup < $stage_setup_aim} {
+    set driver [$net getFirstDriverInst]
+    if {$driver eq "NULL" || [llength [$net getITerms]] != 2 || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+    if {![string match hold* [$driver getName]]} {
+      continue
+    }
+    set hold_loss [tcl::mathfunc::max {*}[arc_delay $driver min]]
+    if {$hold - $hold_loss < $stage_hold_floor} {
+      break
+    }
+    lappend trimmed [$driver getName]
+    set hold [expr {$hold - $hold_loss}]
+    set setup [expr {$setup + [tcl::mathfunc::min {*}[arc_delay $driver max]]}]
+  }
+}
+puts "hold buffers taken out in front of the scan input stages: [llength $trimmed]"
+if {[llength $trimmed]} {
+  global_route -start_incremental
+  # One at a time, since an empty or unmatched argument would take out every buffer in the design.
+  foreach name $trimmed {
+    set buffer [get_cells -quiet $name]
+    if {[llength $buffer] != 1} {
+      error "hold buffer $name not found"
+    }
+    remove_buffers $buffer
+  }
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $stem.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+}
 foreach obstruction $pin_edges {
   odb::dbObstruction_destroy $obstruction
 }
