@@ -121,9 +121,9 @@ release: ECO tile whole sign-off,btl_tile_eco,sign-off,60116,0.012,,0.009,,0,,ru
 closure: tile on lane views from sign-off's extractor (not kept),btl_tile,route,,-0.1326,-2.155,0.0059,,0,,runs/tile_closure.rst
 closure: branch aim +36 and lane pins 21 ps earlier (slack electrical and clocks at sign-off),btl_tile,sign-off partial,,0.009,,0.010,,0,,runs/tile_closure.rst
 closure: same with the last global route's rip-up passes off (not kept),btl_tile,route,,0.0068,0,0.0094,,0,,runs/tile_closure.rst
-closure: branch aim +36 and lane pins 10 ps earlier,btl_tile,route,,-0.0033,0,0.0101,,0,,runs/tile_closure.rst
+closure: branch aim +36 and lane pins 10 ps earlier,btl_tile,route,,-0.0033,,0.0101,,0,,runs/tile_closure.rst
 closure: branch aim +36 and lane pins as before (slack electrical and clocks at sign-off),btl_tile,sign-off partial,,-0.0097,,,,0,,runs/tile_closure.rst
-closure: lane pins as before and input stages out of the tree stage's hold repair,btl_tile,route,,-0.0245,0,0.0095,,0,,runs/tile_closure.rst
+closure: lane pins as before and input stages out of the tree stage's hold repair,btl_tile,route,,-0.0245,,0.0095,,0,,runs/tile_closure.rst
 closure: lane pins 21 ps earlier and input stages out of the tree stage's hold repair,btl_tile,route,,-0.039,,0.0101,,0,,runs/tile_closure.rst
 closure: lane pins as before with the route stage's hold trim (slack electrical and clocks at sign-off),btl_tile,sign-off partial,,0.0152,,0.0090,,0,,runs/tile_closure.rst
 closure: lane pins 21 ps earlier with the route stage's hold trim (slack electrical and clocks at sign-off),btl_tile,sign-off partial,,0.0100,,0.0095,,0,,runs/tile_closure.rst
