@@ -248,3 +248,11 @@ What was tried and not kept
   11 to 22 ps late after two bypasses.
 * Balancing the lanes after the scan port stages' branch had been built: the branch's tap on ``u_lane0``'s
   feed then moved that pin 23 ps once the channel was legalised, so the branch is now built first.
+
+Port budgets in the flat analysis
+---------------------------------
+
+In release 1.0 flat timing missed by 2.8 ps on an input port path, because the lanes' flops came 8 to
+38 ps after the top's at SS and the flat analysis counts the port budgets from the mean over both. The
+tree stage now aims the lane pins 21 ps earlier, the average by which its estimate had left them late,
+and flat timing met setup at SS by 18.1 ps in functional mode (run record "Tile closure").

@@ -174,3 +174,13 @@ Tried and not kept
 * One BUFx4 a step (about 35 ps at SS): the stages overshot by 18 ps, hence the sizing of the last buffer.
 * Branch nets named after their buffers: the sign-off's netlist reader refused a wire and a cell of one
   name (``scan_clock_leaf_0``), so the nets got a suffix.
+
+Closed
+------
+
+The shorter branch named above was not needed. Measured against sign-off's extraction, the release tile's
+stages drift 84 ps between SS and FF, which fits within twice the 50 ps limit, and the miss came from where
+the tree stage's estimate put the branch, 41 ps (SS) and 31 ps (FF) later than sign-off does. The branch
+now aims 36 ps above the mean in that estimate, and the input stages' hold is settled on the extracted
+wires of the route stage. Sign-off then read 40.2, 26.6 and 24.9 ps of port skew at SS, TT and FF (run
+record "Tile closure").
