@@ -78,11 +78,10 @@ The query and result budgets assume that the dispatcher abuts the north
 edge, and the AXI budget that a NoC router is one hop away.
 
 The tile's sign-off timed every port with these budgets at SS, TT and FF
-in both modes, on the extracted wires, and met them: +12.1 ps of setup at
-SS and +9.1 ps of hold at FF over all paths, ports included, in the release
-run. The port registers' clocks lie within 24 ps of their mean at TT and
-FF. At SS the scan port stages at the west end are clocked up to 78 ps early
-(see "Known misses").
+in both modes, on the extracted wires, and met them: +10.0 ps of setup at
+SS and +9.5 ps of hold at FF over all paths, ports included, in the sign-off
+run of commit ccaf8ef. The port registers' clocks lie within 40.2 ps of
+their mean at SS, 26.6 ps at TT and 24.9 ps at FF.
 
 Pins
 ----
@@ -223,22 +222,15 @@ are therefore estimates at SS and FF, and so is the Liberty view's timing
 through those paths. The macro power figures are the
 specification's assumed values, not measured ones.
 
-Known misses
+Known limits
 ------------
 
-The design is not signed off. In the release run the sign-off command passed
-every check of the lane in both revisions, and every check of the tile but
-one: port skew on ``clk`` at SS is 78.5 ps against 50 ps. The worst register
-is a scan port stage (``scan_in_q[18]``) in the strip at the west end,
-clocked early, and 40 of the 1,072 port registers are over, about the
-number of scan port stages (42). The stages carry data only while the
-chains shift at 100 MHz, where the budget is 3.0 ns, and the tile's timing
-meets setup and hold in both modes. A chip that times the scan ports in
-functional mode must allow for the early clock.
+The design is signed off at both levels in both revisions. The tile's
+clock branch to the scan port stages at the west end runs on wire over two
+lanes, so those stages move about 84 ps against the other port registers
+between SS and FF. They stand 40 ps early at SS and 25 ps late at FF, inside
+the 50 ps port skew limit at both corners. The stages carry data only while
+the chains shift at 100 MHz, where the budget is 3.0 ns.
 
-The project's flat timing of the tile with its four lanes misses setup at SS
-by 2.8 ps on the path from ``axi_rid[3]`` into the fetch tracker. The flat
-analysis counts the port budgets from the mean clock arrival over all
-registers, the lanes' included, which lies about 60 ps after the mean of
-the tile's own port registers that the constraints intend. Every path
-between the lanes and the top meets in the flat analysis.
+The tile's worst slew at SS, 312.9 ps against 320 ps, is on a repeater wire
+across ``u_lane2``.

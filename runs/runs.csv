@@ -128,3 +128,8 @@ closure: lane pins 21 ps earlier and input stages out of the tree stage's hold r
 closure: lane pins as before with the route stage's hold trim (slack electrical and clocks at sign-off),btl_tile,sign-off partial,,0.0152,,0.0090,,0,,runs/tile_closure.rst
 closure: lane pins 21 ps earlier with the route stage's hold trim (slack electrical and clocks at sign-off),btl_tile,sign-off partial,,0.0100,,0.0095,,0,,runs/tile_closure.rst
 closure: flat timing of the kept tile (func; setup at SS and hold at FF),btl_tile,flat timing,,0.0181,0,0.0081,,,,runs/tile_closure.rst
+sign-off run of commit ccaf8ef: lane whole sign-off,btl_lane,sign-off,32192,0.009,,0.008,,0,,runs/tile_closure.rst
+sign-off run of commit ccaf8ef: tile whole sign-off,btl_tile,sign-off,60932,0.010,,0.0095,,0,,runs/tile_closure.rst
+sign-off run of commit ccaf8ef: flat timing of the base revision (func; setup at SS and hold at FF),btl_tile,flat timing,,0.0181,0,0.0081,,,,runs/tile_closure.rst
+sign-off run of commit ccaf8ef: ECO lane whole sign-off,btl_lane_eco,sign-off,32195,0.010,,0.008,,0,,runs/tile_closure.rst
+sign-off run of commit ccaf8ef: ECO tile whole sign-off,btl_tile_eco,sign-off,60932,0.010,,0.0095,,0,,runs/tile_closure.rst

@@ -171,3 +171,57 @@ they are; a change of any of them needs them measured again. The worst slew at S
 under the limit, on a wire across ``u_lane2``, and the route stage reads such wires short by the
 extractor's difference. The route stage's own reports use the layout tool's extraction, so its figures
 for the stages and the long wires differ from sign-off's by the amounts in the first table.
+
+Sign-off run
+------------
+
+``make signoff`` ran from a clean clone of commit ccaf8ef, with an empty build folder and an empty HOME.
+The lane came out identical to release 1.0's (same DEF checksum), and the tile identical to the kept run
+above. The verdicts::
+
+    SIGNOFF PASS btl_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS btl_tile: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS btl_lane_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS btl_tile_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The project's checks passed in both revisions::
+
+    SCAN SHIFT PASS btl_lane: every chain shifts its pattern
+    SCAN SHIFT PASS btl_tile: every chain shifts its pattern
+    FOUR STATE PASS final.v: every control output known after reset
+    FLAT TIMING PASS: setup at SS and hold at FF met in both modes
+    TARGETS PASS: every target met
+
+.. list-table:: tile, release 1.0 and this run
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (commit 0b0b474)
+     - commit ccaf8ef
+   * - port skew on ``clk`` at SS, TT, FF
+     - 78.5, 23.9, 22.1 ps
+     - 40.2, 26.6, 24.9 ps
+   * - setup at SS, hold at FF
+     - +12.1, +9.1 ps
+     - +10.0, +9.5 ps
+   * - worst slew at SS
+     - 288 ps
+     - 312.9 ps
+   * - clock slew at TT
+     - 49.4 ps
+     - 50.1 ps
+   * - flat timing, setup at SS (func)
+     - -2.8 ps
+     - +18.1 ps
+   * - IR drop on VDD, VSS
+     - 1.29%, 1.13%
+     - 1.29%, 1.13%
+   * - power with the four lanes
+     - 359.4 mW
+     - 359.4 mW
+   * - placed cells of the top
+     - 60,116
+     - 60,932
+
+The ECO tile is the base tile's layout with the ECO lane's views and GDS, and read the same timing. The
+flat run of the ECO revision also passed in both modes.
