@@ -519,6 +519,52 @@ The hold buffers are fewer than before (13,031 against 16,657), most of them sti
 (5,565) and on inputs to the top (3,315). The repeaters serve the same wires as above: the fill bus and the
 wires to and from the outer lanes take 12,678 of the 16,357.
 
+On the tile of the sign-off run of commit ccaf8ef (run record "Tile closure") placement and hold repair
+are the same as release 1.0's, and the later stages count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - clock tree
+     - routed
+   * - logic from synthesis
+     - 25,926
+     - 25,885
+   * - logic rebuilt by setup repair
+     - 1,808
+     - 1,908
+   * - tie cells
+     - 755
+     - 755
+   * - port buffers
+     - 921
+     - 900
+   * - timing repeaters
+     - 7,452
+     - 8,859
+   * - slew and length repeaters
+     - 6,573
+     - 7,891
+   * - hold buffers
+     - 8,852
+     - 13,433
+   * - clock tree buffers
+     - 693
+     - 693
+   * - scan port stages
+     - 47
+     - 47
+   * - scan enable tree
+     - 520
+     - 561
+   * - all
+     - 53,547
+     - 60,932
+
+The route stage took 37 hold buffers out again in front of the scan input stages. The hold buffers in
+front of the scan input stages are now 98, against 200 in the first table.
+
 Picture
 -------
 
