@@ -2,7 +2,7 @@ Hand-off constraints that stand alone
 =====================================
 
 The hand-off package of the signed-off state (commit ccaf8ef) carried the project's SDC files, which source
-the sign-off installation's helper for the port budgets' reference. An integrator has no such file. We read the lane's
+a Tcl file of the sign-off installation for the port budgets' reference. An integrator has no such file. We read the lane's
 package in a session that sees only the package and the kit, with ``/opt/signoff`` hidden behind an empty
 folder, and the SDC stopped at its 46th line::
 

@@ -215,5 +215,5 @@ Figures
 
 ``make handoff`` then built both revisions' packages in the same checkout and timed each alone in both
 modes at SS and FF (exit 0). CI (``.ci/run`` with an empty ``HOME``) passed at commit 738577d in about 19
-minutes. Two items of the release's issue stay open in ``signoff/pending``: the tree stage's clock estimate
+minutes. Two targets of release 1.1 stay open in ``signoff/pending``: the tree stage's clock estimate
 and the lane's input setup (README, "Status").

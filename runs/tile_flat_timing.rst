@@ -153,8 +153,9 @@ The lanes' highest arrivals are their memories' clock pins, which the lane's own
 tile's own sign-off on the views read +31.6 ps of setup at SS and +6.8 ps of hold at FF (``slack`` passed,
 42 of 42). Its verdict and what it left open are in "Tile port skew and the scan port stages' clock".
 
-Not run: flat timing at TT, and flat timing on the lane that another helper is changing now. The lane's
-views and netlist here are those of the lane of commit d35bf5a, written again with the corrected writer.
+Not run: flat timing at TT, and flat timing on the lane of the hold repair trial that was under way at the
+same time. The lane's views and netlist here are those of the lane of commit d35bf5a, written again with
+the corrected writer.
 
 Agreement with the tile's run on the views
 ------------------------------------------

@@ -130,7 +130,7 @@ not the clock tree, is where this is mended.
 What is open
 ------------
 
-* The pending row ``btl_tile:clocks`` can go once the lead has judged this run. Port skew at FF (49.3 ps)
+* The pending row ``btl_tile:clocks`` can go once a whole sign-off run passes on this layout. Port skew at FF (49.3 ps)
   and clock slew at TT (59.8 ps) pass by less than 1 ps, both at ``scan_in_q[13]``: leaves that stand nearer
   their stages, for example with room kept for them in the strip's rows, would give margin.
 * The same run read the lanes without power (79.9 mW in all, against 359.3 mW recorded) and found no lane
