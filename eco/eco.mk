@@ -2,7 +2,7 @@
 # with the ECO lane, and the sign-off of both
 
 .PHONY: eco-synth lane-eco lane-eco-gds lane-eco-views tile-eco-gds eco-build lane-eco-signoff tile-eco-signoff \
-        eco-signoff eco-checks
+        eco-signoff eco-checks metal-only-lane metal-only-tile metal-only-self-test
 
 ECO_LANE := build/lane_eco
 ECO_TILE := build/tile_eco
@@ -73,8 +73,28 @@ ECO_CHECKS = CHECK_DIR=build/checks/eco CHECK_LANE_NETLIST=$(ECO_LANE)/final.v C
   FLAT_LANE_NETLIST=build/signoff/btl_lane_eco/layout/final.v FLAT_LANE_PARASITICS=build/signoff/btl_lane_eco/parasitics \
   FLAT_TILE_NETLIST=build/signoff/btl_tile_eco/layout/final.v FLAT_TILE_PARASITICS=build/signoff/btl_tile_eco/parasitics
 
+# Metal-only check
+# Every layer below M1 of each ECO GDS must equal the base's. The self-test plants a moved cell and a
+# widened diffusion shape in copies of the ECO lane's GDS, and both must fail.
+METAL_ONLY_DIR := build/checks/eco/metal_only
+metal_only = @mkdir -p $(METAL_ONLY_DIR); \
+  $(PYTHON_EXE) scripts/check_metal_only.py $(1) 2>&1 | tee $(METAL_ONLY_DIR)/$(2).log; exit $${PIPESTATUS[0]}
+
+metal-only-lane:
+	$(call metal_only,lane build/lane/final.gds $(ECO_LANE)/final.gds,lane)
+
+metal-only-tile:
+	$(call metal_only,tile build/tile/final.gds $(ECO_TILE)/final.gds,tile)
+
+metal-only-self-test:
+	$(call metal_only,--self-test --out $(METAL_ONLY_DIR) lane build/lane/final.gds $(ECO_LANE)/final.gds,self_test)
+
 eco-checks:
-	$(MAKE) --no-print-directory checks $(ECO_CHECKS)
+	@failed=""; \
+	for target in checks metal-only-lane metal-only-tile metal-only-self-test; do \
+	  $(MAKE) --no-print-directory $$target $(ECO_CHECKS) || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco-checks failed:$$failed"; exit 1; fi
 
 eco-signoff: eco-build
 	@failed=""; \
