@@ -86,13 +86,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
-# The base lane's routed layout is frozen but for the comparator patch, which adds cells in free sites and
+# The base lane's routed layout is frozen but for the comparator patch, which rewires spare cells and
 # reroutes the nets it touches. Macros and the power grid's wires and vias are compared with the base by the
-# project's target check.
+# project's target check, and the layers below M1 by its metal-only check.
 [frozen]
 start = "build/lane/final.def"
-keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "the lower-bound ECO adds its cells in free sites beside the comparator logic and moves no start cell"
+keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline", "base_layers"]
+reason = "wafers of the base revision are held before M1, so the lower-bound ECO only rewires spare cells and routes the new connections in metal and vias"
 
 [[goal]]
 figure = "eco_cells_changed"

@@ -1,4 +1,8 @@
-# Lower-bound ECO on the routed base lane: IN_DB (final) and SDC in, OUT_DB, OUT_DEF and OUT_NETLIST out
+# Lower-bound ECO in metal and vias on the routed base lane's spare cells: IN_DB (final) and SDC in, OUT_DB,
+# OUT_DEF and OUT_NETLIST out
+#
+# Wafers of the base revision are held before M1, so no instance may be added, removed, moved, resized or
+# changed in flavour, fill included. The patch is made from spare cells and new wires alone.
 
 set ::env(CORNERS) {SS TT FF}
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
@@ -32,14 +36,16 @@ close $script
 
 set setup_margin 8
 set hold_margin 6
-set hold_guard 25
-set setup_guard 40
+# One spare drives at most this much wire (um, Manhattan) on the lower-bound path. An INVx8 beside the
+# register left 390 ps of slew over 235 um, and the halves of that wire behind a BUFx4 were well inside
+# the limit.
+set segment_length 130
 
 read_extracted $stem.before.spef
 set_routing_layers -signal $signal_layers -clock $signal_layers
 report_state "before the ECO"
 
-# Start state
+# Start state, fill included
 set start_place [dict create]
 set start_master [dict create]
 foreach inst [$block getInsts] {
@@ -70,6 +76,15 @@ proc signal_loads {net skip} {
   return $loads
 }
 
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "net [$net getName] has no driver"
+}
+
 # Carry-in chain
 # The leaf flag leaves node memory 5 for the leaf register and, through a chain of single inverters and
 # buffers, for the carry-in of the 15 comparators. The flag's source net is found back from the leaf
@@ -81,15 +96,6 @@ proc signal_loads {net skip} {
 set leaf_register [find_register {u_bank.u_compare_array.leaf_q$*}]
 set bound_register [find_register {u_bank.u_compare_array.lower_bound_q$*}]
 set bound_net [[$bound_register findITerm QN] getNet]
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  error "net [$net getName] has no driver"
-}
 
 set leaf_net [[$leaf_register findITerm D] getNet]
 set register_branch [$leaf_register getName]
@@ -135,130 +141,176 @@ set chain_net [[$last findITerm A] getNet]
 puts "carry-in: [$leaf_net getName] through [join [lmap inst $chain {$inst getName}] {, }] to [$carry_net getName], [llength [signal_loads $carry_net {}]] loads"
 puts "lower bound: [$bound_net getName] from [$bound_register getName]"
 if {$last_inverted} {
-  set gate AND2x2_ASAP7_75t_L
-  set bound_driver BUFx4_ASAP7_75t_L
+  set gate_kind and2
+  set driver_kind buf
   puts "patch: AND of the inverted flag on [$chain_net getName] and QN, ahead of [$last getName]"
 } else {
-  set gate OR2x2_ASAP7_75t_L
-  set bound_driver INVx8_ASAP7_75t_L
+  set gate_kind or2
+  set driver_kind inv
   puts "patch: OR of the flag on [$chain_net getName] and the inverted QN, ahead of [$last getName]"
+}
+
+# Spare cells
+# Islands of spare_<island>_<kind> cells, every input tied to the island's TIELO. A spare is free while
+# all its inputs hang on a tie and its outputs drive nothing.
+proc spare_kind {inst} {
+  if {[regexp {^spare_(.+)_([a-z0-9]+)$} [$inst getName] -> island kind]} {
+    return $kind
+  }
+  return ""
+}
+
+proc is_free_spare {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal]} {
+      if {$net eq "NULL" || [catch {driver_of $net} tie] || ![string match TIELO* [[[$tie getInst] getMaster] getName]]} {
+        return 0
+      }
+    } elseif {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  return [list [$box xCenter] [$box yCenter]]
+}
+
+proc distance_um {first second} {
+  expr {(abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])) \
+    / double($::units)}
+}
+
+# Nearest free spare of a kind to a point (database units), by Manhattan distance
+proc nearest_spare {kind point} {
+  global taken_spares
+  set best ""
+  set best_distance 0
+  foreach inst [$::block getInsts] {
+    if {[spare_kind $inst] ne $kind || [$inst getName] in $taken_spares || ![is_free_spare $inst]} {
+      continue
+    }
+    set distance [distance_um [centre_of $inst] $point]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no free spare $kind left"
+  }
+  lappend taken_spares [$best getName]
+  puts [format "spare %s (%s) for %s, %.1f um from its target" [$best getName] [[$best getMaster] getName] \
+    $::role $best_distance]
+  return $best
+}
+
+set taken_spares {}
+set role "the patch gate beside [$last getName]"
+set gate [nearest_spare $gate_kind [centre_of $last]]
+set role "the driver beside [$bound_register getName]"
+set driver [nearest_spare $driver_kind [centre_of $bound_register]]
+
+# Repeaters at even steps on the way from the driver to the gate
+set span [distance_um [centre_of $driver] [centre_of $gate]]
+set repeater_count [expr {max(0, int(ceil($span / $segment_length)) - 1)}]
+puts [format "lower-bound wire: %.1f um from driver to gate, %d repeaters" $span $repeater_count]
+lassign [centre_of $driver] from_x from_y
+lassign [centre_of $gate] to_x to_y
+set repeaters {}
+for {set index 1} {$index <= $repeater_count} {incr index} {
+  set share [expr {double($index) / ($repeater_count + 1)}]
+  set role "repeater $index"
+  lappend repeaters [nearest_spare buf [list [expr {round($from_x + $share * ($to_x - $from_x))}] \
+    [expr {round($from_y + $share * ($to_y - $from_y))}]]]
 }
 
 # Incremental routing from here, so that the edits below are seen at its end
 global_route -start_incremental
-remove_fillers
-foreach inst [$block getInsts] {
-  if {[string match FILLER_* [$inst getName]]} {
-    odb::dbInst_destroy $inst
+
+# Spares off their ties
+set touched {}
+set used [concat [list $gate $driver] $repeaters]
+foreach inst $used {
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set tie [$iterm getNet]
+      $tie setDoNotTouch 0
+      $iterm disconnect
+      $tie setDoNotTouch 1
+      lappend touched [$tie getName]
+    }
   }
 }
 
 # Patch
-# The register lies 150 to 200 um from the new gate, and one driver beside it left 390 ps of slew at the
-# gate, so a repeater halfway drives the second half of the wire.
-set last_name [$last getName]
-disconnect_pin [$chain_net getName] $last_name/A
-make_net eco_carry_n
-make_instance eco_lower_bound_carry $gate
-connect_pin [$chain_net getName] eco_lower_bound_carry/A
-connect_pin eco_carry_n eco_lower_bound_carry/Y
-connect_pin eco_carry_n $last_name/A
-make_net eco_lower_bound_n
-make_instance eco_lower_bound_buffer $bound_driver
-connect_pin [$bound_net getName] eco_lower_bound_buffer/A
-connect_pin eco_lower_bound_n eco_lower_bound_buffer/Y
-make_net eco_lower_bound_far
-make_instance eco_lower_bound_repeater BUFx4_ASAP7_75t_L
-connect_pin eco_lower_bound_n eco_lower_bound_repeater/A
-connect_pin eco_lower_bound_far eco_lower_bound_repeater/Y
-connect_pin eco_lower_bound_far eco_lower_bound_carry/B
+proc new_net {name} {
+  lappend ::touched $name
+  return [odb::dbNet_create $::block $name]
+}
+set last_input [$last findITerm A]
+$last_input disconnect
+[$gate findITerm A] connect $chain_net
+set patched [new_net eco_carry_n]
+[$gate findITerm Y] connect $patched
+$last_input connect $patched
 
-set new_cells {eco_lower_bound_carry eco_lower_bound_buffer eco_lower_bound_repeater}
-lassign [$last getLocation] carry_x carry_y
-lassign [$bound_register getLocation] bound_x bound_y
-set middle_x [expr {($carry_x + $bound_x) / 2}]
-set middle_y [expr {($carry_y + $bound_y) / 2}]
-foreach {name x y} [list eco_lower_bound_carry $carry_x $carry_y eco_lower_bound_buffer $bound_x $bound_y \
-    eco_lower_bound_repeater $middle_x $middle_y] {
-  set inst [$block findInst $name]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
+[$driver findITerm A] connect $bound_net
+set stage_net [new_net eco_lower_bound_n]
+[$driver findITerm Y] connect $stage_net
+set index 0
+foreach repeater $repeaters {
+  [$repeater findITerm A] connect $stage_net
+  set stage_net [new_net eco_lower_bound_[incr index]]
+  [$repeater findITerm Y] connect $stage_net
 }
-global_connect
-
-# Placement
-# Every start cell is locked while the new cells are legalized into free sites, and gets its status back after.
-set statuses [dict create]
-foreach inst [$block getInsts] {
-  if {[$inst getName] ni $new_cells} {
-    dict set statuses [$inst getName] [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
-  }
+[$gate findITerm B] connect $stage_net
+foreach inst $used {
+  $inst setDoNotTouch 1
 }
-detailed_placement
-dict for {name status} $statuses {
-  [$block findInst $name] setPlacementStatus $status
-}
-foreach name $new_cells {
-  set inst [$block findInst $name]
-  lassign [$inst getLocation] x y
-  puts [format "placed %s at (%.3f, %.3f) %s" $name [expr {double($x) / $units}] [expr {double($y) / $units}] [$inst getOrient]]
-}
+lappend touched [$chain_net getName] [$bound_net getName]
+set touched [lsort -unique $touched]
 
 # Routing
-set touched [list [$chain_net getName] eco_carry_n [$bound_net getName] eco_lower_bound_n eco_lower_bound_far]
 destroy_wires $touched
 global_route -end_incremental
 detailed_route -output_drc $stem.drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 1
 repair_markers
 check_antennas -report_file $stem.antenna.rpt
-
-# Fill
-set fill_cells {}
-foreach vt {R L SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fill_cells
-global_connect
 check_placement -verbose
 
 # Changed cells
-# Fill is left out of the counts, since it only follows the gaps.
-proc changed_cells {} {
-  global block start_place start_master
-  set added {}
-  set moved {}
-  set resized {}
-  set present [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    dict set present $name 1
-    if {[string match FILLER_* $name]} {
-      continue
-    }
-    if {![dict exists $start_place $name]} {
-      lappend added $name
-    } elseif {[concat [$inst getLocation] [$inst getOrient]] ne [dict get $start_place $name]} {
-      lappend moved $name
-    } elseif {[[$inst getMaster] getName] ne [dict get $start_master $name]} {
-      lappend resized $name
-    }
+# Every instance, fill included, must keep its master, place and orientation.
+set changed {}
+set present [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  dict set present $name 1
+  if {![dict exists $start_place $name]} {
+    lappend changed "$name added"
+  } elseif {[concat [$inst getLocation] [$inst getOrient]] ne [dict get $start_place $name]} {
+    lappend changed "$name moved"
+  } elseif {[[$inst getMaster] getName] ne [dict get $start_master $name]} {
+    lappend changed "$name changed master"
   }
-  set removed {}
-  dict for {name place} $start_place {
-    if {![dict exists $present $name] && ![string match FILLER_* $name]} {
-      lappend removed $name
-    }
-  }
-  foreach kind {added removed moved resized} {
-    puts "cells $kind: [llength [set $kind]] [join [set $kind] { }]"
-  }
-  return [llength $moved]
 }
-if {[changed_cells]} {
-  error "start cells moved"
+dict for {name place} $start_place {
+  if {![dict exists $present $name]} {
+    lappend changed "$name removed"
+  }
+}
+puts "spares used: [llength $used], [join [lmap inst $used {$inst getName}] { }]"
+puts "nets touched: [llength $touched], [join $touched { }]"
+puts "cells added, removed, moved or changed: [llength $changed]"
+if {[llength $changed]} {
+  error "the ECO changed cells: [join [lrange $changed 0 9] {, }]"
 }
 
 # The database and DEF are written before extraction, which drops the router's patches.
@@ -272,52 +324,46 @@ if {$left} {
 # Timing on extracted wires
 read_extracted $stem.spef
 report_state "after the patch"
-report_checks -path_delay max -corner SS -through [get_pins eco_lower_bound_carry/A] -fields {slew cap fanout} -digits 1
-report_checks -path_delay max -corner SS -through [get_pins eco_lower_bound_carry/B] -fields {slew cap fanout} -digits 1
-report_checks -path_delay min -corner FF -through [get_pins eco_lower_bound_carry/Y] -digits 1
+set gate_name [$gate getName]
+report_checks -path_delay max -corner SS -through [get_pins $gate_name/A] -fields {slew cap fanout} -digits 1
+report_checks -path_delay max -corner SS -through [get_pins $gate_name/B] -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -corner FF -through [get_pins $gate_name/Y] -digits 1
 
-# Timing ECO
-# It runs only if the patch needs it: a path through the new gate under the margins, or a patched net over the
-# slew limit. It then changes threshold voltages as the base lane's timing ECO does. The slew misses that
-# the base lane carries are left to it.
-proc patch_slack {min_max} {
+# Patch paths
+# A miss here is mended in metal only, by another repeater or another island, since a flavour swap would
+# change the threshold-voltage implants.
+proc patch_slack {pin min_max corner} {
   set worst 1e9
-  foreach path [find_timing_paths -path_delay $min_max -through [get_pins eco_lower_bound_carry/Y] -group_path_count 1] {
+  foreach path [find_timing_paths -path_delay $min_max -corner $corner -through [get_pins $pin] -group_path_count 1] {
     set worst [expr {min($worst, [get_property $path slack])}]
   }
   return $worst
 }
-set slew_drivers {}
+set misses 0
+foreach corner {SS TT FF} {
+  set line "patch paths at $corner:"
+  foreach {pin label} [list $gate_name/A "carry-in" $gate_name/B "lower bound"] {
+    set setup [patch_slack $pin max $corner]
+    set hold [patch_slack $pin min $corner]
+    append line [format " %s setup %.1f ps, hold %.1f ps;" $label $setup $hold]
+    if {$setup < $setup_margin || $hold < $hold_margin} {
+      incr misses
+    }
+  }
+  puts [string trimright $line ";"]
+}
 foreach pin [slew_violators] {
   set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
   if {$net ne "" && [get_full_name $net] in $touched} {
-    lappend slew_drivers {*}[get_pins -quiet -of_objects $net -filter "direction == output"]
+    puts "patched net over the slew limit at $pin"
+    incr misses
   }
 }
-set setup_slack [patch_slack max]
-set hold_slack [patch_slack min]
-puts [format "patch: worst setup slack %.1f ps, worst hold slack %.1f ps, %d patched nets over the slew limit" \
-  $setup_slack $hold_slack [llength $slew_drivers]]
-
-if {$setup_slack < $setup_margin || $hold_slack < $hold_margin || [llength $slew_drivers]} {
-  foreach driver $slew_drivers {
-    set name [get_full_name [get_property $driver instance]]
-    set master [[[$block findInst $name] getMaster] getName]
-    if {[regsub {_ASAP7_75t_(R|L)$} $master _ASAP7_75t_SL fastest]} {
-      puts "  slew: $name $master -> $fastest"
-      replace_cell $name $fastest
-    }
-  }
-  mend_by_flavour max $setup_margin faster min $hold_guard
-  mend_by_flavour min $hold_margin slower max $setup_guard
-  write_results
-  read_extracted $stem.spef
-  report_state "after the timing ECO"
-  changed_cells
-} else {
-  puts "timing ECO not needed"
-}
-
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -corner SS -group_path_count 3 -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -corner FF -group_path_count 3 -digits 1
 report_design_area
+if {$misses} {
+  puts "the patch misses its margins ($setup_margin ps setup, $hold_margin ps hold) or the slew limit $misses times"
+  exit 1
+}
