@@ -19,6 +19,16 @@ set hold_buffers_per_input 5
 set hold_buffer_cell BUFx2_ASAP7_75t_R
 set hold_strip_fill 50
 
+# Spare cells
+# Islands stand on a 40 um grid over the logic and wherever a cell is left more than 24 um from one, which
+# leaves 6 um of the 30 um reach for what the later stages move. From the point where the islands are
+# made to the routed lane of release 1.1 the logic grew by 12%, and the count allows for 25%.
+set spare_pitch 40
+set spare_reach 24
+set spare_share 0.01
+set spare_growth 0.25
+set spare_array {u_bank.u_compare_array*}
+
 # Pins
 set pin_layer M4
 set supply_pin_layer M5

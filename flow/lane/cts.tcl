@@ -6,6 +6,7 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common/platform.tcl
 source $flow_dir/common/results.tcl
 source $flow_dir/common/repair.tcl
+source $flow_dir/common/spares.tcl
 source $flow_dir/lane/config.tcl
 set_thread_count 8
 
@@ -131,6 +132,7 @@ detailed_placement
 set_max_transition 55 -clock_path [all_clocks]
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
   -root_buf BUFx12f_ASAP7_75t_R -apply_ndr none
+lock_spare_flops
 
 # Memory clock pins on the register tree
 # Each macro clock pin gets a twin of the leaf buffer nearest to it, fed from the same net as that buffer,

@@ -4,6 +4,7 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common/platform.tcl
 source $flow_dir/common/results.tcl
 source $flow_dir/common/scan.tcl
+source $flow_dir/common/spares.tcl
 source $flow_dir/lane/config.tcl
 set_thread_count 8
 
@@ -218,6 +219,14 @@ puts "port flops and their inverters held at their pins: $port_cells cells in [d
 # Cells take about a quarter of the room that the memories leave. A target density of 0.6 keeps the logic
 # close to its pins and memories instead of spreading it over the whole band.
 global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
+
+# Spare cells
+# The islands go on free sites among the placed logic and are fixed there, so that the first legalization
+# places the rest around them. Their flops take the clock before the tree and join the chains below.
+set clock_net [[[$block findBTerm clk] getNet] getName]
+set spare_islands [place_spare_islands -clock $clock_net -scan_enable scan_en -pitch $spare_pitch \
+  -reach $spare_reach -share $spare_share -growth $spare_growth -array $spare_array \
+  -halo [list $macro_halo_x $macro_halo_y]]
 
 # Scan chains
 set strip_height 10.0
