@@ -143,10 +143,18 @@ proc slew_violators {} {
 }
 
 # Flavours
-# The drivers of wires over the slew limit take the fastest flavour. Setup then takes the repair's
-# threshold-voltage moves, and the registers and delay cells that it leaves out, and hold takes cells one
-# step slower where setup has room.
-foreach pin [slew_violators] {
+# The drivers of wires over 300 ps of slew take the fastest flavour. The aim stays 20 ps under the limit,
+# because sign-off reads these long wires a few picoseconds slower than this session. Setup then takes the
+# repair's threshold-voltage moves, and the registers and delay cells that it leaves out, and hold takes
+# cells one step slower where setup has room.
+set_max_transition 300 [current_design]
+set slow_pins [slew_violators]
+set_max_transition 320 [current_design]
+foreach pin $slow_pins {
+  set load [get_pins -quiet $pin]
+  if {[llength $load] && [[$block findInst [get_full_name [get_property $load instance]]] isBlock]} {
+    continue
+  }
   foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -quiet $pin]] -filter "direction == output"] {
     set name [get_full_name [get_property $driver instance]]
     set master [[[$block findInst $name] getMaster] getName]
@@ -156,9 +164,19 @@ foreach pin [slew_violators] {
     }
   }
 }
+# Setup repair mends the hold ends that its swaps break with new buffers, which would take the routed
+# wires off the nets they cut. Buffers and delay cells are barred meanwhile, so that it only swaps, and
+# the hold ends go to the flavour steps below.
+set cells_before [llength [$block getInsts]]
 unset_dont_use $slvt_cells
+set_dont_use {BUF* HB*}
 repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -match_cell_footprint
+unset_dont_use {BUF* HB*}
+set_dont_use $barred_cells
 set_dont_use $slvt_cells
+if {[llength [$block getInsts]] != $cells_before} {
+  error "setup repair added [expr {[llength [$block getInsts]] - $cells_before}] cells to the routed lane"
+}
 mend_by_flavour max $setup_margin faster min $hold_guard
 mend_by_flavour min $hold_margin slower max $setup_guard
 write_results

@@ -22,7 +22,7 @@ build/lane/clock_report.log: build/lane/cts.odb flow/lane/clock_report.tcl
 
 # Routing, then the repair of what the router left, antenna check and fill
 build/lane/route.stamp: build/lane/cts.odb FORCE
-	$(call stamp,build/lane/cts.def flow/lane/route.tcl $(LANE_SDC) $(LANE_FLOW),$(LAYOUT_VERSION))
+	$(call stamp,build/lane/cts.def flow/lane/route.tcl flow/lane/extract.tcl $(LANE_SDC) $(LANE_FLOW),$(LAYOUT_VERSION))
 
 build/lane/routed.odb: build/lane/route.stamp
 	SDC=$(LANE_SDC) IN_DB=build/lane/cts.odb OUT_DB=$@ OUT_DEF=$(@:.odb=.def) \
