@@ -32,7 +32,8 @@ proc is_spare {name} {
   return [string match spare_* $name]
 }
 
-# Cells that the islands must reach: placed standard cells other than taps, fill, hold buffers and spares
+# Cells that the islands must reach: placed standard cells other than taps, fill, hold buffers and spares,
+# as {x y name at_pin} in um
 proc spare_logic_points {} {
   set units [spare_units]
   set points {}
@@ -49,7 +50,34 @@ proc spare_logic_points {} {
       continue
     }
     set box [$inst getBBox]
-    lappend points [list [expr {[$box xCenter] / double($units)}] [expr {[$box yCenter] / double($units)}] $name]
+    set x [expr {[$box xCenter] / double($units)}]
+    set y [expr {[$box yCenter] / double($units)}]
+
+    # Repair gives each macro pin on a tie a tie of its own, which legalization carries to the pin, so
+    # such a tie counts at each of its macro pins.
+    set pins {}
+    if {[$master getType] in {CORE_TIEHIGH CORE_TIELOW}} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+          continue
+        }
+        foreach load [$net getITerms] {
+          if {[[$load getInst] isBlock]} {
+            lassign [$load getAvgXY] found pin_x pin_y
+            if {$found} {
+              lappend pins [list [expr {$pin_x / double($units)}] [expr {$pin_y / double($units)}] \
+                "$name at [[$load getInst] getName]/[[$load getMTerm] getName]" 1]
+            }
+          }
+        }
+      }
+    }
+    if {[llength $pins]} {
+      lappend points {*}$pins
+      continue
+    }
+    lappend points [list $x $y $name 0]
   }
   return $points
 }
@@ -352,7 +380,8 @@ proc place_spare_islands {args} {
   spare_free_rows {*}$option(-halo)
   set points [spare_logic_points]
 
-  # Cells that the placer left over a macro are legalized beside it later, so they only count.
+  # Cells that the placer left over a macro are legalized beside it later, so they only count. Ties at a
+  # macro pin stay.
   set units [spare_units]
   set macros {}
   foreach inst [$block getInsts] {
@@ -367,7 +396,11 @@ proc place_spare_islands {args} {
   set all_points $points
   set points {}
   foreach point $all_points {
-    lassign $point x y
+    lassign $point x y name at_pin
+    if {$at_pin} {
+      lappend points $point
+      continue
+    }
     set covered 0
     foreach macro $macros {
       lassign $macro x_low y_low x_high y_high
