@@ -5,6 +5,7 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common/platform.tcl
 source $flow_dir/common/results.tcl
 source $flow_dir/common/repair.tcl
+source $flow_dir/common/spares.tcl
 source $flow_dir/lane/config.tcl
 set_thread_count 8
 

@@ -11,6 +11,7 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common/platform.tcl
 source $flow_dir/common/results.tcl
 source $flow_dir/common/repair.tcl
+source $flow_dir/common/spares.tcl
 source $flow_dir/lane/config.tcl
 set_thread_count 8
 
@@ -98,7 +99,7 @@ proc path_cells {path_end with_end} {
 }
 
 # One cell a path and round changes flavour: the latest one that can, and whose outputs keep the guard
-# on the other check. Clock gates, macros, clock tree cells and cells kept out of repairs stay.
+# on the other check. Clock gates, macros, clock tree cells, spares and cells kept out of repairs stay.
 proc mend_by_flavour {check margin step other guard} {
   for {set round 1} {$round <= 6} {incr round} {
     set ends [find_timing_paths -path_delay $check -slack_max $margin -group_path_count 500 -endpoint_path_count 1]
@@ -111,7 +112,8 @@ proc mend_by_flavour {check margin step other guard} {
       foreach name [path_cells $path_end [expr {$check eq "max"}]] {
         set inst [$::block findInst $name]
         set master [[$inst getMaster] getName]
-        if {[$inst isBlock] || [$inst isDoNotTouch] || [string match ICG* $master] || [string match clkbuf* $name]} {
+        if {[$inst isBlock] || [$inst isDoNotTouch] || [is_spare $name] || [string match ICG* $master]
+            || [string match clkbuf* $name]} {
           continue
         }
         set next [$step $master]
@@ -158,7 +160,8 @@ foreach pin $slow_pins {
   foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -quiet $pin]] -filter "direction == output"] {
     set name [get_full_name [get_property $driver instance]]
     set master [[[$block findInst $name] getMaster] getName]
-    if {![[$block findInst $name] isDoNotTouch] && [regsub {_ASAP7_75t_(R|L)$} $master _ASAP7_75t_SL fastest]} {
+    if {![[$block findInst $name] isDoNotTouch] && ![is_spare $name]
+        && [regsub {_ASAP7_75t_(R|L)$} $master _ASAP7_75t_SL fastest]} {
       puts "  slew: $name $master -> $fastest"
       replace_cell $name $fastest
     }

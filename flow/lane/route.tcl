@@ -5,6 +5,7 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common/platform.tcl
 source $flow_dir/common/results.tcl
 source $flow_dir/common/repair.tcl
+source $flow_dir/common/spares.tcl
 source $flow_dir/lane/config.tcl
 set_thread_count 8
 
@@ -93,7 +94,7 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
-set kept {weak 0 any 0 FF 0 SS 0}
+set kept {weak 0 any 0 FF 0 SS 0 spare 0}
 set touched {}
 foreach candidate [lsort -real -decreasing -index 1 $candidates] {
   set name [lindex $candidate 0]
@@ -101,6 +102,18 @@ foreach candidate [lsort -real -decreasing -index 1 $candidates] {
   set inst [$block findInst $name]
   set in_net [[$inst findITerm A] getNet]
   set out_net [[$inst findITerm Y] getNet]
+
+  # A buffer next to a spare flop stays, since taking it out could reconnect the flop's pin.
+  set beside_spare 0
+  foreach iterm [concat [$in_net getITerms] [$out_net getITerms]] {
+    if {[is_spare [[$iterm getInst] getName]]} {
+      set beside_spare 1
+    }
+  }
+  if {$beside_spare} {
+    dict incr kept spare
+    continue
+  }
   set upstream [$in_net getFirstDriverInst]
   if {$upstream ne "NULL" && [string match HB* [[$upstream getMaster] getName]]
       && [get_property [get_nets -of_objects $pin] capacitance] > 4.0} {
@@ -167,6 +180,9 @@ foreach path_end $late_ends {
     }
     set name [get_full_name [get_property $pin instance]]
     set inst [$block findInst $name]
+    if {[is_spare $name]} {
+      continue
+    }
     while {[setup_at $end_pin] < $setup_aim} {
       set master [[$inst getMaster] getName]
       set next [faster $master]
