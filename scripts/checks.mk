@@ -1,7 +1,7 @@
 # The project's own sign-off checks, included by the top Makefile
 
 .PHONY: scan-shift-lane scan-shift-tile four-state flat-timing check-targets check-targets-moved-macro checks \
-        checks-self-test
+        checks-self-test spares-lane spares-lane-moved
 
 # Inputs
 # Each check takes the routed views once they exist and the placed ones until then.
@@ -26,6 +26,22 @@ scan-shift-lane:
 scan-shift-tile:
 	python3 scripts/scan_shift.py --top btl_tile --out $(CHECK_DIR)/scan_shift/tile \
 	  $(CHECK_TILE_NETLIST) $(CHECK_LANE_NETLIST)
+
+# Spare cells of the lane, held to the placement stage that fixed them
+SPARE_ARRAY_LANE := u_bank.u_compare_array*
+
+spares-lane:
+	python3 scripts/spare_report.py $(CHECK_LANE_DEF) --placed build/lane/place.def --array '$(SPARE_ARRAY_LANE)' \
+	  --report build/lane/spares.txt
+
+# The lane with one spare inverter a site east of its place must fail the placement part of the check.
+spares-lane-moved:
+	@mkdir -p $(CHECK_DIR)
+	awk '$$2 ~ /^spare_i00_inv$$/ { for (i = 3; i < NF; i++) if ($$i == "(") { $$(i + 1) += 54; break } } { print }' \
+	  $(CHECK_LANE_DEF) > $(CHECK_DIR)/spare_moved.def
+	! python3 scripts/spare_report.py $(CHECK_DIR)/spare_moved.def --placed build/lane/place.def \
+	  --array '$(SPARE_ARRAY_LANE)' > $(CHECK_DIR)/spare_moved.log 2>&1
+	grep "^MISS: spare_i00_inv moved" $(CHECK_DIR)/spare_moved.log
 
 four-state:
 	python3 scripts/four_state.py --simulator '$(FOUR_STATE_SIM)' --out $(CHECK_DIR)/four_state \
@@ -66,7 +82,7 @@ check-targets-moved-macro:
 # Every check, each run to its end so that one miss hides no other
 checks:
 	@failed=""; \
-	for target in scan-shift-lane scan-shift-tile four-state flat-timing check-targets; do \
+	for target in scan-shift-lane scan-shift-tile four-state flat-timing check-targets spares-lane; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi
@@ -79,6 +95,7 @@ checks-self-test:
 	python3 scripts/check_targets.py --self-test --lane-def $(CHECK_LANE_DEF) --tile-def $(CHECK_TILE_DEF) \
 	  --lane-lef build/lane/btl_lane.lef --bench-report $(CHECK_BENCH_REPORT) $(CHECK_FROZEN)
 	$(MAKE) --no-print-directory check-targets-moved-macro
+	$(MAKE) --no-print-directory spares-lane-moved
 	! FLAT_MODE=func FLAT_CORNER=FF TILE_NETLIST=$(FLAT_TILE_NETLIST) LANE_NETLIST=$(FLAT_LANE_NETLIST) \
 	  TILE_PARASITICS=$(FLAT_TILE_PARASITICS) LANE_PARASITICS=$(FLAT_TILE_PARASITICS) \
 	  sta -no_init -exit -threads 4 scripts/flat_timing.tcl > $(CHECK_DIR)/flat_timing_bad.log 2>&1
