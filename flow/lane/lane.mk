@@ -1,7 +1,7 @@
 # Lane clock tree, routing, GDS and hand-off views, included by the top Makefile
 
 .PHONY: lane-cts lane-route lane-eco lane-gds lane-views lane-clock-report lane-signoff lane-route-image \
-  lane-congestion-image lane-corner
+  lane-congestion-image lane-corner lane-cell-kinds
 
 lane-cts: build/lane/cts.odb
 lane-route: build/lane/finished.odb
@@ -96,3 +96,11 @@ lane-corner: build/lane/groute.odb build/lane/final.odb flow/lane/corner_report.
 	  $(call layout,build/lane/final.corner.log,flow/lane/corner_report.tcl) > /dev/null
 	grep -hE '^(corner at|nets through|half-perimeter|layer use)' build/lane/groute.corner.log build/lane/final.corner.log
 	python3 flow/lane/corner_cuts.py build/lane/final.def
+
+# Cells of the lane by kind after each stage, with the source and loads of every inserted buffer
+lane-cell-kinds: build/lane/place_cells.txt build/lane/detail_cells.txt build/lane/cts_cells.txt \
+  build/lane/final_cells.txt
+
+build/lane/%_cells.txt: THREADS := 1
+build/lane/%_cells.txt: build/lane/%.odb flow/tile/cell_kinds.tcl
+	IN_DB=$< REPORT=$@ $(call layout,$(@:.txt=.log),flow/tile/cell_kinds.tcl)

@@ -1,14 +1,20 @@
-# Cells of the routed top by kind, and what the inserted buffers serve: IN_DB and LANE_LEF in, REPORT out
+# Cells of a level by kind, and what the inserted buffers serve: IN_DB in (and LANE_LEF for the tile),
+# REPORT out
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeregfile_128x64.lef
-read_lef $::env(LANE_LEF)
+foreach macro {fakeram7_64x256 fakeregfile_64x64 fakeregfile_128x64} {
+  read_lef $platform/lef/$macro.lef
+}
+if {[info exists ::env(LANE_LEF)]} {
+  read_lef $::env(LANE_LEF)
+}
 read_db $::env(IN_DB)
 set block [ord::get_db_block]
+set here [expr {[$block getName] eq "btl_lane" ? "lane" : "top"}]
 
 # Kind of a cell from its master and the name that its stage gave it
 proc cell_kind {inst} {
@@ -16,7 +22,10 @@ proc cell_kind {inst} {
   set master_name [$master getName]
   set name [$inst getName]
   if {[$master isBlock]} {
-    return "lanes and regfiles"
+    return [expr {$::here eq "lane" ? "memories" : "lanes and regfiles"}]
+  }
+  if {[string match spare_* $name]} {
+    return "spare cells and their ties"
   }
   if {[string match DECAP* $master_name]} {
     return "decap"
@@ -28,8 +37,14 @@ proc cell_kind {inst} {
   if {[regexp {^hold[0-9]+$} $name]} {
     return "hold buffers"
   }
-  if {[regexp {^clkbuf_} $name] || [regexp {^scan_clock_} $name] || [regexp {_[wr]clk_buffer$} $name] || [regexp {^u_lane[0-3]_clk_} $name]} {
+  if {[regexp {^clkbuf_} $name] || [regexp {^scan_clock_} $name] || [regexp {_[wr]?clk_buffer$} $name] || [regexp {^u_lane[0-3]_clk_} $name]} {
     return "clock tree buffers"
+  }
+  if {[regexp {_copy_[0-9]+$} $name] && [string match ICG* $master_name]} {
+    return "clock gate copies"
+  }
+  if {[regexp {^(key|pointer)_memories[0-9]*$} $name]} {
+    return "memory input splits"
   }
   if {[regexp {^(input|output)[0-9]+$} $name] || [regexp {^[A-Za-z0-9_]+_port[0-9]*$} $name]} {
     return "port buffers"
@@ -70,7 +85,7 @@ proc pin_class {iterm} {
       return "$name/$pin"
     }
     regexp {^(u_[a-z_]+)} $name -> unit
-    return "$unit regfile $pin"
+    return "$unit [expr {[string match fakeram* $master_name] ? "memory" : "regfile"}] $pin"
   }
   set unit top
   regexp {^(u_[a-z_]+)[.]} $name -> unit
@@ -184,26 +199,34 @@ proc path_group {source sink} {
   if {[regexp {^u_lane([0-3])/} $source -> lane]} {
     return [expr {$lane in {0 3} ? "outer lanes to the top" : "inner lanes to the top"}]
   }
+  set macros [expr {$::here eq "lane" ? "memories" : "regfiles"}]
+  set macro_sink [regexp { (regfile|memory) } $sink]
   if {[string match "port *" $source]} {
-    return [expr {[string match "* regfile *" $sink] ? "input ports to the regfiles" : "input ports to the top"}]
+    return [expr {$macro_sink ? "input ports to the $macros" : "input ports to the $::here"}]
   }
   if {[string match "port *" $sink]} {
-    return "top to output ports"
+    return "$::here to output ports"
   }
-  if {[string match "* regfile *" $sink]} {
-    return "top to the regfiles"
+  if {$macro_sink} {
+    return "$::here to the $macros"
   }
-  return "inside the top"
+  return "inside the $::here"
 }
 
-# Region of the tile under a cell, west to east
+# Region of the tile under a cell, west to east (at the lane, none)
 set regions {}
 foreach index {0 1 2 3} {
-  set box [[$block findInst u_lane$index] getBBox]
-  lappend regions [list [$box xMin] [$box xMax] u_lane$index]
+  set lane [$block findInst u_lane$index]
+  if {$lane ne "NULL"} {
+    set box [$lane getBBox]
+    lappend regions [list [$box xMin] [$box xMax] u_lane$index]
+  }
 }
 proc region {inst} {
   global regions
+  if {![llength $regions]} {
+    return "lane"
+  }
   set x [[$inst getBBox] xCenter]
   set names {"west strip" "over u_lane0" "west channel" "over u_lane1" "top region" "over u_lane2" "east channel"
     "over u_lane3" "east end"}
@@ -246,7 +269,7 @@ foreach inst [$block getInsts] {
 
 # Report
 set report [open $::env(REPORT) w]
-set physical {decap filler "tap and endcap" "lanes and regfiles"}
+set physical {decap filler "tap and endcap" "lanes and regfiles" memories}
 set top_cells 0
 puts $report "kind\tcells"
 foreach kind [lsort [dict keys $kinds]] {
@@ -255,7 +278,7 @@ foreach kind [lsort [dict keys $kinds]] {
     incr top_cells [dict get $kinds $kind]
   }
 }
-puts $report "top cells without fill\t$top_cells"
+puts $report "$here cells without fill\t$top_cells"
 foreach kind $physical {
   if {[dict exists $kinds $kind]} {
     puts $report "$kind\t[dict get $kinds $kind]"
@@ -274,4 +297,4 @@ foreach {title table} [list "path group" $grouped "region" $placed "source -> ma
   }
 }
 close $report
-puts "top cells without fill: $top_cells"
+puts "$here cells without fill: $top_cells"
