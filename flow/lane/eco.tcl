@@ -11,6 +11,7 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common/platform.tcl
 source $flow_dir/common/results.tcl
 source $flow_dir/common/repair.tcl
+source $flow_dir/common/spares.tcl
 source $flow_dir/lane/config.tcl
 set_thread_count 8
 
@@ -98,7 +99,7 @@ proc path_cells {path_end with_end} {
 }
 
 # One cell a path and round changes flavour: the latest one that can, and whose outputs keep the guard
-# on the other check. Clock gates, macros, clock tree cells and cells kept out of repairs stay.
+# on the other check. Clock gates, macros, clock tree cells, spares and cells kept out of repairs stay.
 proc mend_by_flavour {check margin step other guard} {
   for {set round 1} {$round <= 6} {incr round} {
     set ends [find_timing_paths -path_delay $check -slack_max $margin -group_path_count 500 -endpoint_path_count 1]
@@ -111,7 +112,8 @@ proc mend_by_flavour {check margin step other guard} {
       foreach name [path_cells $path_end [expr {$check eq "max"}]] {
         set inst [$::block findInst $name]
         set master [[$inst getMaster] getName]
-        if {[$inst isBlock] || [$inst isDoNotTouch] || [string match ICG* $master] || [string match clkbuf* $name]} {
+        if {[$inst isBlock] || [$inst isDoNotTouch] || [is_spare $name] || [string match ICG* $master]
+            || [string match clkbuf* $name]} {
           continue
         }
         set next [$step $master]
@@ -143,22 +145,41 @@ proc slew_violators {} {
 }
 
 # Flavours
-# The drivers of wires over the slew limit take the fastest flavour. Setup then takes the repair's
-# threshold-voltage moves, and the registers and delay cells that it leaves out, and hold takes cells one
-# step slower where setup has room.
-foreach pin [slew_violators] {
+# The drivers of wires over 300 ps of slew take the fastest flavour. The aim stays 20 ps under the limit,
+# because sign-off reads these long wires a few picoseconds slower than this session. Setup then takes the
+# repair's threshold-voltage moves, and the registers and delay cells that it leaves out, and hold takes
+# cells one step slower where setup has room.
+set_max_transition 300 [current_design]
+set slow_pins [slew_violators]
+set_max_transition 320 [current_design]
+foreach pin $slow_pins {
+  set load [get_pins -quiet $pin]
+  if {[llength $load] && [[$block findInst [get_full_name [get_property $load instance]]] isBlock]} {
+    continue
+  }
   foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -quiet $pin]] -filter "direction == output"] {
     set name [get_full_name [get_property $driver instance]]
     set master [[[$block findInst $name] getMaster] getName]
-    if {![[$block findInst $name] isDoNotTouch] && [regsub {_ASAP7_75t_(R|L)$} $master _ASAP7_75t_SL fastest]} {
+    if {![[$block findInst $name] isDoNotTouch] && ![is_spare $name]
+        && [regsub {_ASAP7_75t_(R|L)$} $master _ASAP7_75t_SL fastest]} {
       puts "  slew: $name $master -> $fastest"
       replace_cell $name $fastest
     }
   }
 }
+# Setup repair mends the hold ends that its swaps break with new buffers, which would take the routed
+# wires off the nets they cut. Buffers and delay cells are barred meanwhile, so that it only swaps, and
+# the hold ends go to the flavour steps below.
+set cells_before [llength [$block getInsts]]
 unset_dont_use $slvt_cells
+set_dont_use {BUF* HB*}
 repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -match_cell_footprint
+unset_dont_use {BUF* HB*}
+set_dont_use $barred_cells
 set_dont_use $slvt_cells
+if {[llength [$block getInsts]] != $cells_before} {
+  error "setup repair added [expr {[llength [$block getInsts]] - $cells_before}] cells to the routed lane"
+}
 mend_by_flavour max $setup_margin faster min $hold_guard
 mend_by_flavour min $hold_margin slower max $setup_guard
 write_results
