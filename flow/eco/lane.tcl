@@ -37,6 +37,9 @@ close $script
 
 set setup_margin 8
 set hold_margin 6
+# Patched wires stay 20 ps under the 320 ps slew limit, because sign-off reads long wires a few picoseconds
+# slower than this session.
+set slew_aim 300
 # One spare drives at most this much wire (um, Manhattan) on the lower-bound path. An INVx8 beside the
 # register left 390 ps of slew over 235 um, and the halves of that wire behind a BUFx4 were well inside
 # the limit.
@@ -151,6 +154,19 @@ if {$last_inverted} {
   puts "patch: OR of the flag on [$chain_net getName] and the inverted QN, ahead of [$last getName]"
 }
 
+# Carry-in paths before the patch
+proc patch_slack {pin min_max corner} {
+  set worst 1e9
+  foreach path [find_timing_paths -path_delay $min_max -corner $corner -through [get_pins $pin] -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+foreach corner {SS TT FF} {
+  puts [format "carry-in paths at %s before the patch: setup %.1f ps, hold %.1f ps" $corner \
+    [patch_slack [$last getName]/A max $corner] [patch_slack [$last getName]/A min $corner]]
+}
+
 # Spare cells
 # Islands of spare_<island>_<kind> cells, every input tied to the island's TIELO. A spare is free while
 # all its inputs hang on a tie and its outputs drive nothing.
@@ -188,48 +204,63 @@ proc distance_um {first second} {
     / double($::units)}
 }
 
-# Nearest free spare of a kind to a point (database units), by Manhattan distance
-proc nearest_spare {kind point} {
+# Free spare of a kind with the least cost, a command that takes the spare's centre and gives um
+proc pick_spare {kind cost} {
   global taken_spares
   set best ""
-  set best_distance 0
+  set best_cost 0
   foreach inst [$::block getInsts] {
     if {[spare_kind $inst] ne $kind || [$inst getName] in $taken_spares || ![is_free_spare $inst]} {
       continue
     }
-    set distance [distance_um [centre_of $inst] $point]
-    if {$best eq "" || $distance < $best_distance} {
+    set value [{*}$cost [centre_of $inst]]
+    if {$best eq "" || $value < $best_cost} {
       set best $inst
-      set best_distance $distance
+      set best_cost $value
     }
   }
   if {$best eq ""} {
     error "no free spare $kind left"
   }
   lappend taken_spares [$best getName]
-  puts [format "spare %s (%s) for %s, %.1f um from its target" [$best getName] [[$best getMaster] getName] \
-    $::role $best_distance]
   return $best
 }
 
-set taken_spares {}
-set role "the patch gate beside [$last getName]"
-set gate [nearest_spare $gate_kind [centre_of $last]]
-set role "the driver beside [$bound_register getName]"
-set driver [nearest_spare $driver_kind [centre_of $bound_register]]
+proc distance_to {point centre} {
+  return [distance_um $point $centre]
+}
 
-# Repeaters at even steps on the way from the driver to the gate
+# A repeater's cost is the longer of its input wire and the share of the rest of the way that each later
+# stage will drive, so that the stages share the span about evenly.
+proc stage_length {from to stages centre} {
+  return [expr {max([distance_um $from $centre], [distance_um $centre $to] / double($stages))}]
+}
+
+proc report_spare {inst role detail} {
+  puts [format "spare %s (%s) for %s, %s" [$inst getName] [[$inst getMaster] getName] $role $detail]
+}
+
+set taken_spares {}
+set gate [pick_spare $gate_kind [list distance_to [centre_of $last]]]
+report_spare $gate "the patch gate beside [$last getName]" \
+  [format "%.1f um away" [distance_um [centre_of $gate] [centre_of $last]]]
+set driver [pick_spare $driver_kind [list distance_to [centre_of $bound_register]]]
+report_spare $driver "the driver beside [$bound_register getName]" \
+  [format "%.1f um away" [distance_um [centre_of $driver] [centre_of $bound_register]]]
+
+# Repeaters
 set span [distance_um [centre_of $driver] [centre_of $gate]]
 set repeater_count [expr {max(0, int(ceil($span / $segment_length)) - 1)}]
 puts [format "lower-bound wire: %.1f um from driver to gate, %d repeaters" $span $repeater_count]
-lassign [centre_of $driver] from_x from_y
-lassign [centre_of $gate] to_x to_y
 set repeaters {}
+set previous $driver
 for {set index 1} {$index <= $repeater_count} {incr index} {
-  set share [expr {double($index) / ($repeater_count + 1)}]
-  set role "repeater $index"
-  lappend repeaters [nearest_spare buf [list [expr {round($from_x + $share * ($to_x - $from_x))}] \
-    [expr {round($from_y + $share * ($to_y - $from_y))}]]]
+  set stages [expr {$repeater_count - $index + 1}]
+  set repeater [pick_spare buf [list stage_length [centre_of $previous] [centre_of $gate] $stages]]
+  report_spare $repeater "repeater $index" [format "%.1f um from the stage before, %.1f um to the gate" \
+    [distance_um [centre_of $previous] [centre_of $repeater]] [distance_um [centre_of $repeater] [centre_of $gate]]]
+  lappend repeaters $repeater
+  set previous $repeater
 }
 
 # Incremental routing from here, so that the edits below are seen at its end
@@ -308,6 +339,9 @@ dict for {name place} $start_place {
   }
 }
 puts "spares used: [llength $used], [join [lmap inst $used {$inst getName}] { }]"
+set listing [open [file dirname $::env(OUT_DB)]/spares_used.txt w]
+puts $listing [join [lmap inst $used {$inst getName}] "\n"]
+close $listing
 puts "nets touched: [llength $touched], [join $touched { }]"
 puts "cells added, removed, moved or changed: [llength $changed]"
 if {[llength $changed]} {
@@ -333,13 +367,6 @@ report_checks -path_delay min -corner FF -through [get_pins $gate_name/Y] -digit
 # Patch paths
 # A miss here is mended in metal only, by another repeater or another island, since a flavour swap would
 # change the threshold-voltage implants.
-proc patch_slack {pin min_max corner} {
-  set worst 1e9
-  foreach path [find_timing_paths -path_delay $min_max -corner $corner -through [get_pins $pin] -group_path_count 1] {
-    set worst [expr {min($worst, [get_property $path slack])}]
-  }
-  return $worst
-}
 set misses 0
 foreach corner {SS TT FF} {
   set line "patch paths at $corner:"
@@ -353,10 +380,13 @@ foreach corner {SS TT FF} {
   }
   puts [string trimright $line ";"]
 }
-foreach pin [slew_violators] {
-  set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
-  if {$net ne "" && [get_full_name $net] in $touched} {
-    puts "patched net over the slew limit at $pin"
+foreach name $touched {
+  set worst 0
+  foreach pin [get_pins -quiet -of_objects [get_nets $name] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  puts [format "patched net %s: worst slew %.1f ps" $name $worst]
+  if {$worst > $slew_aim} {
     incr misses
   }
 }
@@ -365,6 +395,6 @@ report_checks -path_delay max -corner SS -group_path_count 3 -fields {slew cap f
 report_checks -path_delay min -corner FF -group_path_count 3 -digits 1
 report_design_area
 if {$misses} {
-  puts "the patch misses its margins ($setup_margin ps setup, $hold_margin ps hold) or the slew limit $misses times"
+  puts "the patch misses its margins ($setup_margin ps setup, $hold_margin ps hold, $slew_aim ps slew) $misses times"
   exit 1
 }
