@@ -67,6 +67,7 @@ tile-eco-signoff: eco-tb $(ECO_TILE)/final.gds
 # bench. The lane is compared with the base lane for what the frozen check can't express, and the tile's
 # DEF must equal the base tile's.
 ECO_CHECKS = CHECK_DIR=build/checks/eco CHECK_LANE_NETLIST=$(ECO_LANE)/final.v CHECK_LANE_DEF=$(ECO_LANE)/final.def \
+  SPARE_REPORT=$(ECO_LANE)/spares.txt SPARE_USED=$(ECO_LANE)/spares_used.txt \
   CHECK_TILE_NETLIST=build/tile/final.v CHECK_TILE_DEF=$(ECO_TILE)/final.def \
   CHECK_BENCH_REPORT=build/signoff/btl_tile_eco/report.json CHECK_FROZEN_LANE_DEF=build/lane/final.def \
   CHECK_FROZEN_TILE_DEF=build/tile/final.def CHECK_UNCHANGED_TILE_DEF=build/tile/final.def \

@@ -30,9 +30,13 @@ scan-shift-tile:
 # Spare cells of the lane, held to the placement stage that fixed them
 SPARE_ARRAY_LANE := u_bank.u_compare_array*
 
+# An ECO revision names the spares that it rewired and keeps its report apart.
+SPARE_REPORT ?= build/lane/spares.txt
+SPARE_USED ?=
+
 spares-lane:
 	python3 scripts/spare_report.py $(CHECK_LANE_DEF) --placed build/lane/place.def --array '$(SPARE_ARRAY_LANE)' \
-	  --report build/lane/spares.txt
+	  --report $(SPARE_REPORT) $(if $(SPARE_USED),--used $(SPARE_USED))
 
 # The lane with one spare inverter a site east of its place must fail the placement part of the check.
 spares-lane-moved:

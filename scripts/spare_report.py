@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 """Report a level's spare cell islands and hold them to their rules.
 
-usage: spare_report.py FINAL_DEF [--placed DEF] [--report FILE] [--array PATTERN] [--lef LEF ...]
+usage: spare_report.py FINAL_DEF [--placed DEF] [--report FILE] [--array PATTERN] [--used FILE] [--lef LEF ...]
 
 Exits 1 and names each miss: an incomplete island, a spare input off its island's tie, a logic cell too
 far from every complete island, too few spare cells, an array without islands of its own, or a spare
-cell whose master, place, orientation or status differs from the placed DEF.
+cell whose master, place, orientation or status differs from the placed DEF. The spares that an ECO
+rewired (--used, one name a line) must have left their tie, and every other spare must still be on it.
 """
 
 import argparse
@@ -69,12 +70,19 @@ def main():
     parser.add_argument("--report")
     parser.add_argument("--array", help="cells of a block that needs islands of its own")
     parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--used", help="spares that an ECO rewired, one name a line")
     args = parser.parse_args()
 
     masters = read_lefs(args.lef)
     layout = Layout(args.layout)
     misses = []
     lines = []
+    used = set()
+    if args.used:
+        with open(args.used) as names:
+            used = {line.strip() for line in names if line.strip()}
+        for name in sorted(used - set(layout.components)):
+            misses.append(f"{name}, rewired by the ECO, is not in the layout")
 
     # Islands
     islands = {}
@@ -98,16 +106,26 @@ def main():
         complete[island] = cells
 
         # Every input but the flop's clock, scan input and scan enable sits on the island's tie.
+        # A spare that an ECO rewired must have left it.
         tie_net = layout.pin_nets.get((cells["tie"], "L"))
         for kind, name in sorted(cells.items()):
             pins = masters[KINDS[kind]][2] - ({"CLK", "SI", "SE"} if kind == "flop" else set())
+            tied = [pin for pin in sorted(pins)
+                    if tie_net is not None and layout.pin_nets.get((name, pin)) == tie_net]
+            if name in used:
+                if len(tied) == len(pins):
+                    misses.append(f"{name}, rewired by the ECO, has every input on the tie of island {island}")
+                continue
             for pin in sorted(pins):
-                if tie_net is None or layout.pin_nets.get((name, pin)) != tie_net:
+                if pin not in tied:
                     misses.append(f"{name}/{pin} is not on the tie of island {island}")
 
     spare_points = []
     lines.append(f"Spare cells in {args.layout}")
     lines.append("")
+    if used:
+        lines.append(f"rewired by the ECO: {' '.join(sorted(used))}")
+        lines.append("")
     lines.append(f"{'island':8}{'centre x (um)':>15}{'centre y (um)':>15}{'cells':>7}")
     for island, cells in sorted(complete.items()):
         points = [centre(layout.components[name], masters) for name in cells.values()]
