@@ -16,7 +16,7 @@ lane-eco-gds: $(ECO_LANE)/final.gds
 lane-eco-views: $(ECO_LANE)/final_views.stamp
 tile-eco-gds: $(ECO_TILE)/final.gds
 
-# Lane patch, routing and timing ECO on the base lane's final database
+# Lane patch on the base lane's spare cells, in metal and vias, on its final database
 $(ECO_LANE)/eco.stamp: build/lane/final.odb FORCE
 	$(call stamp,build/lane/final.def flow/eco/lane.tcl flow/lane/eco.tcl flow/lane/markers.tcl $(LANE_SDC) $(LANE_FLOW),$(LAYOUT_VERSION))
 
