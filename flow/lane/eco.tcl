@@ -169,11 +169,17 @@ foreach pin $slow_pins {
 }
 # Setup repair mends the hold ends that its swaps break with new buffers, which would take the routed
 # wires off the nets they cut. Buffers and delay cells are barred meanwhile, so that it only swaps, and
-# the hold ends go to the flavour steps below.
+# the hold ends go to the flavour steps below. Where its closing hold step wants a buffer, it stops with
+# RSZ-0022 after the swaps are made, and the stage goes on from there.
 set cells_before [llength [$block getInsts]]
 unset_dont_use $slvt_cells
 set_dont_use {BUF* HB*}
-repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -match_cell_footprint
+if {[catch {repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -match_cell_footprint} message]} {
+  if {![string match *RSZ-0022* $message]} {
+    error $message
+  }
+  puts "setup repair: swaps kept, its hold step left to the flavour steps ($message)"
+}
 unset_dont_use {BUF* HB*}
 set_dont_use $barred_cells
 set_dont_use $slvt_cells

@@ -201,6 +201,33 @@ foreach path_end $late_ends {
 puts "flavour steps on [llength $late_ends] ends under $setup_aim ps of setup at SS: $swaps"
 report_corner_slacks {SS FF}
 
+# Hold floor
+# The repairs on estimated wires leave some ends, mostly scan inputs, a few picoseconds short of the
+# 8 ps that the lane keeps at FF on sign-off's extraction. Ends under 10 ps here get hold cells, with
+# resizing held to the same footprint. All other cells are locked while the new ones are legalized, so
+# that no routed pin moves.
+set hold_floor 10.0
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $hold_floor -hold_missed_only -match_cell_footprint
+set_dont_use $delay_cells
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "hold cells for ends under $hold_floor ps: [expr {[llength [$block getInsts]] - [dict size $before]}]"
+report_corner_slacks {SS FF}
+
 # The joined nets are routed again in full.
 foreach net_name [lsort -unique $touched] {
   set net [$block findNet $net_name]
