@@ -52,7 +52,7 @@ proc cell_kind {inst} {
   if {[regexp {^rebuffer[0-9]+$} $name]} {
     return "timing repeaters"
   }
-  if {[regexp {^(load_slew|max_length|wire)[0-9]+$} $name]} {
+  if {[regexp {^(load_slew|max_length|max_cap|wire)[0-9]+$} $name]} {
     return "slew and length repeaters"
   }
   if {[regexp {^remap[0-9]+$} $name]} {
