@@ -163,6 +163,6 @@ tile scan chains by gate and leaf with leaves by place within 10 ps,btl_tile,rou
 "route stage trial F1c, slack and electrical at sign-off (worst slew 293.1 ps)",btl_tile,sign-off partial,,0.0142,,0.0159,,,,runs/tile_hold_buffers.rst
 "route stage trial RC1: release 1.1 tile flow on the trimmed lane's views (5,303 hold cells; 3 pins over 300 ps)",btl_tile,route,,-0.0260,,0.0153,,,,runs/lane_hold_trim.rst
 make handoff of commit 738577d: tile package timed alone (func; setup at SS and hold at FF; both revisions),btl_tile,handoff,,0.0005,,0.0126,,,,runs/handoff_constraints.rst
-"lower-bound ECO on spare cells, stage timing (3 spares rewired; no cell added, moved, removed or resized)",btl_lane,eco,,0.0085,0.000,0.0070,,0,,runs/eco_metal_only.rst
-"lower-bound ECO on spare cells, frozen, equiv and timing at sign-off",btl_lane,sign-off partial,,0.0193,,0.0065,,,,runs/eco_metal_only.rst
-"base lane with spare cells (first routed lane with spares), slack and electrical at sign-off",btl_lane,sign-off partial,,0.0219,,0.0065,,,,runs/eco_metal_only.rst
+"lower-bound ECO on spare cells, stage timing (3 spares rewired; no cell added, moved, removed or resized)",btl_lane,eco,,0.0085,0.000,0.0090,,0,,runs/eco_metal_only.rst
+"lower-bound ECO on spare cells, frozen, equiv and timing at sign-off",btl_lane,sign-off partial,,0.0192,,0.0089,,,,runs/eco_metal_only.rst
+"base lane with spare cells (second routed lane with spares), slack and electrical at sign-off",btl_lane,sign-off partial,,0.0218,,0.0089,,,,runs/eco_metal_only.rst
