@@ -148,6 +148,11 @@ to the tenth of a picosecond.
 Equivalence: ``make eco-synth`` proved the patched RTL's synthesis equal to the patched RTL, and
 sign-off's equiv check proved the ECO lane's final netlist equal to that synthesis (6 of 6 items).
 
+With the variables of ``make eco-checks``, the target check held the ECO lane to the base (9 macros in
+place, 46,898 VDD and 46,384 VSS wires and vias as in the base) and the ECO tile's DEF to the base tile's
+(1,839,915 lines, equal). It read the bench figures of the release 1.1 ECO tile's sign-off run, since the
+RTL and bench are those of that run. Scan shift passed on the ECO lane's netlist (four chains).
+
 Metal-only check
 ----------------
 
