@@ -299,12 +299,15 @@ Open
 
 * The lane flow's lane may still change, and the stage has to run again on the lane that the release
   takes.
-* The whole sign-off of the ECO lane and tile, and ``make eco-checks`` with its bench, flat timing and
-  scan checks, were not run here. They need the whole sign-off runs of both ECO levels.
+* The whole sign-off of the ECO lane and tile was not run here, nor the parts of ``make eco-checks`` that
+  read its results (flat timing, four-state, the tile's scan shift, and the target check on the ECO
+  tile's own bench report).
 * The base tile in this build was laid out again by the tile flow from its clock tree stage on the new
   lane's views, so that both tile GDS files share one DEF. Its route stage ends at -17.1 ps of setup at SS
   in its own timing. That is the base tile's, since the ECO tile reuses its layout unchanged.
 * Only the OR branch of the stage ran on a real lane. The AND branch (inverted flag at the chain's last
-  cell) uses the same code with AND2 and BUF spares, and has not run.
+  cell, AND2 and BUF spares) ran once on the stand-in lane with the polarity forced, which makes the logic
+  wrong and only shows that the choice, rewiring and routing work there: 3 spares, no cell changed, router
+  clean, patched nets under 212 ps of slew.
 * The worst setup at SS fell by 2.6 ps at sign-off through the port reference register, as described
   above. At +19.2 ps it is 0.8 ps under the lane's aim of +20 ps, which the base met by 1.8 ps.
