@@ -116,3 +116,10 @@ both revisions' packages with exit 0. The lane's figures are unchanged. The tile
 SS on the package is +0.5 ps, at the scan input stage ``scan_in_q[12]``, against +14.2 ps at sign-off; the
 package's SPEF is the layout session's extraction, which reads the stages' clock branch over two lanes short
 ("Integration of the B+tree lookup tile", section "Package timing", gives every figure and cause).
+
+After release 1.1
+-----------------
+
+The package's SPEF is now sign-off's extraction, and in functional mode the reference register may be one
+that a clock gate drives, as at sign-off. Shift mode keeps to ungated registers for the reason above. The
+run record "Hand-off parasitics from sign-off's extraction" gives the figures.

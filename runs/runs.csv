@@ -163,3 +163,10 @@ tile scan chains by gate and leaf with leaves by place within 10 ps,btl_tile,rou
 "route stage trial F1c, slack and electrical at sign-off (worst slew 293.1 ps)",btl_tile,sign-off partial,,0.0142,,0.0159,,,,runs/tile_hold_buffers.rst
 "route stage trial RC1: release 1.1 tile flow on the trimmed lane's views (5,303 hold cells; 3 pins over 300 ps)",btl_tile,route,,-0.0260,,0.0153,,,,runs/lane_hold_trim.rst
 make handoff of commit 738577d: tile package timed alone (func; setup at SS and hold at FF; both revisions),btl_tile,handoff,,0.0005,,0.0126,,,,runs/handoff_constraints.rst
+"make handoff with sign-off's extraction in the package, reference register as before, on the release 1.1 build: tile package timed alone (func; setup at SS and hold at FF; both revisions)",btl_tile,handoff,,0.0172,,0.0137,,,,runs/handoff_parasitics.rst
+"make handoff with sign-off's extraction in the package, reference register as before, on the release 1.1 build: lane package timed alone (func; setup at SS and hold at FF; both revisions)",btl_lane,handoff,,0.0110,,0.0081,,,,runs/handoff_parasitics.rst
+"trial: separate reference registers for -max and -min delays (OpenSTA keeps one pin per port and clock): tile package (func; setup at SS and hold at FF)",btl_tile,handoff,,0.0227,,0.0150,,,,runs/handoff_parasitics.rst
+"make handoff with sign-off's extraction and any register as functional reference, on the release 1.1 build: lane package timed alone (func; setup at SS and hold at FF; both revisions)",btl_lane,handoff,,0.0088,,0.0081,,,,runs/handoff_parasitics.rst
+"make handoff with sign-off's extraction and any register as functional reference, on the release 1.1 build: tile package timed alone (func; setup at SS and hold at FF; both revisions)",btl_tile,handoff,,0.0150,,0.0151,,,,runs/handoff_parasitics.rst
+"make handoff with sign-off's extraction, on the release 1.1 build: tile package timed alone (shift; setup at SS and hold at FF; both revisions)",btl_tile,handoff,,0.2511,,0.0137,,,,runs/handoff_parasitics.rst
+"tile package of the base revision on lane views written from sign-off's extraction (func; setup at SS and hold at FF; hold at SS 25.4 ps)",btl_tile,handoff,,0.0150,,0.0151,,,,runs/handoff_parasitics.rst
