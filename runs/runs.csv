@@ -166,3 +166,10 @@ make handoff of commit 738577d: tile package timed alone (func; setup at SS and 
 "lower-bound ECO on spare cells, stage timing (3 spares rewired; no cell added, moved, removed or resized)",btl_lane,eco,,0.0085,0.000,0.0090,,0,,runs/eco_metal_only.rst
 "lower-bound ECO on spare cells, frozen, equiv and timing at sign-off",btl_lane,sign-off partial,,0.0192,,0.0089,,,,runs/eco_metal_only.rst
 "base lane with spare cells (second routed lane with spares), slack and electrical at sign-off",btl_lane,sign-off partial,,0.0218,,0.0089,,,,runs/eco_metal_only.rst
+"make handoff with sign-off's extraction in the package, reference register as before, on the release 1.1 build: tile package timed alone (func; setup at SS and hold at FF; both revisions)",btl_tile,handoff,,0.0172,,0.0137,,,,runs/handoff_parasitics.rst
+"make handoff with sign-off's extraction in the package, reference register as before, on the release 1.1 build: lane package timed alone (func; setup at SS and hold at FF; both revisions)",btl_lane,handoff,,0.0110,,0.0081,,,,runs/handoff_parasitics.rst
+"trial: separate reference registers for -max and -min delays (OpenSTA keeps one pin per port and clock): tile package (func; setup at SS and hold at FF)",btl_tile,handoff,,0.0227,,0.0150,,,,runs/handoff_parasitics.rst
+"make handoff with sign-off's extraction and any register as functional reference, on the release 1.1 build: lane package timed alone (func; setup at SS and hold at FF; both revisions)",btl_lane,handoff,,0.0088,,0.0081,,,,runs/handoff_parasitics.rst
+"make handoff with sign-off's extraction and any register as functional reference, on the release 1.1 build: tile package timed alone (func; setup at SS and hold at FF; both revisions)",btl_tile,handoff,,0.0150,,0.0151,,,,runs/handoff_parasitics.rst
+"make handoff with sign-off's extraction, on the release 1.1 build: tile package timed alone (shift; setup at SS and hold at FF; both revisions)",btl_tile,handoff,,0.2511,,0.0137,,,,runs/handoff_parasitics.rst
+"tile package of the base revision on lane views written from sign-off's extraction (func; setup at SS and hold at FF; hold at SS 25.4 ps)",btl_tile,handoff,,0.0150,,0.0151,,,,runs/handoff_parasitics.rst
