@@ -2,18 +2,18 @@ name,figure,value
 btl_lane,bench_batch_cycles,288
 btl_lane,bench_hotleaf_cycles,286
 btl_lane,bench_step_cycles,11
-btl_lane,cell_area_um2,4655.06
+btl_lane,cell_area_um2,4554.28
 btl_lane,core_area_um2,29412.9
 btl_lane,die_area_um2,29412.9
 btl_lane,excepted_endpoints,0
 btl_lane,exceptions,1
-btl_lane,hold_slack_ns,0.008132
+btl_lane,hold_slack_ns,0.008888
 btl_lane,period_ns,1
-btl_lane,power_mw,69.9139
-btl_lane,setup_slack_ns,0.009136
+btl_lane,power_mw,69.8252
+btl_lane,setup_slack_ns,0.021817
 btl_lane,synth_cells,23464
-btl_lane,timed_endpoints,26714
-btl_lane,wire_length_um,569118
+btl_lane,timed_endpoints,26768
+btl_lane,wire_length_um,558697
 btl_lane_eco,bench_batch_cycles,288
 btl_lane_eco,bench_hotleaf_cycles,286
 btl_lane_eco,bench_lower_bound_batch_cycles,288
