@@ -119,3 +119,46 @@ release tile (run record "Wire values correlated with sign-off's extraction"), w
 longer tree. There was no time for another attempt before the release run, so the lane flow went back to
 release 1.0.1's (commit f71508d) and release 1.1 keeps the signed-off lane. The lane's targets of this item
 (setup at SS at least +20 ps, hold at FF at least +8 ps) stay open in ``signoff/pending``.
+
+Third attempt
+-------------
+
+The trim came back (commit 13a8f0f reverts f71508d) on the lane with spare cells (run record "Spare cells
+in the lane"), and the lane was built through the whole flow. Two things went differently from the second
+attempt.
+
+The tree stage added 137 hold cells where the release run had added 1,186, and the lane
+reached the route stage with 604 hold buffers instead of about 1,985. In the release run the tree stage
+began with the high-key regfile's write data 46 ps short of hold, and this time its worst end was a spare
+flop's scan input at 17 ps short. We did not trace the difference further. With less padding, the trim
+took out 166 buffers (of those kept, 380 failed the floor outright, 10 at FF, 33 at SS, and 15 stood next
+to a spare flop), and the flavour step changed 716 cells on 1,015 ends. Sign-off then read setup at SS
++21.9 ps and hold at FF only +6.5 ps, on scan inputs such as ``result_data[18]`` into
+``fill_data_q[278]/SI``, which no repair had reached with its 5 ps margin on estimated wires.
+
+So the route stage now sets a hold floor on the same extraction. After the trim and the flavour steps,
+every end under 10 ps at SS or FF gets hold cells, resizing is held to the same footprint, and every other
+cell is locked while the new ones are legalized, so that no routed pin moves. This added 43 cells and took
+hold at FF on that extraction from 6.4 to 10.0 ps. Its nets are routed with the trim's in the second
+detailed route, which ended with no violations.
+
+The ECO stage's setup repair then swapped four cells and stopped in its closing hold step, which wanted a
+buffer while buffers are barred. The stage now keeps the swaps and leaves that step to its flavour steps,
+which found no end under their margins. Hold at FF in the stage's own timing was 9.0 ps after the swaps.
+
+=========================  ===========  ==========  ==========  ===========  ==========  ===========
+Run                        Setup SS     Hold SS     Hold FF     Worst slew   Hold        Delay
+                           (ps)         (ps)        (ps)        (ps)         cells       cells
+=========================  ===========  ==========  ==========  ===========  ==========  ===========
+release 1.1                9.1          16.4        8.1         305.1        1,985       1,893
+spares and trim            21.9         17.1        6.5         301.8        438         1,352
+and hold floor of 10 ps    21.8         17.0        8.9         302.0        481         1,395
+=========================  ===========  ==========  ==========  ===========  ==========  ===========
+
+The first two rows of this attempt come from sign-off's slack, electrical and clocks groups, the last from
+the whole sign-off run, whose other checks all passed and whose record check failed only on the cell area
+(4,554.3 against 4,655.1 um2, 2.2% under). The worst setup end at SS is an input again
+(``fill_in_data[60]`` into ``fill_data_q[60]``), and the worst hold end at FF is the scan input of
+``fill_data_q[338]``. The lane's abstract equals the
+release's, and the mean clock arrival at its flops is 9.7 ps later at SS and 7.6 ps later at FF, with the
+27 spare flops on the tree. The tile was not built on these views.

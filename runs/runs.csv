@@ -163,3 +163,8 @@ tile scan chains by gate and leaf with leaves by place within 10 ps,btl_tile,rou
 "route stage trial F1c, slack and electrical at sign-off (worst slew 293.1 ps)",btl_tile,sign-off partial,,0.0142,,0.0159,,,,runs/tile_hold_buffers.rst
 "route stage trial RC1: release 1.1 tile flow on the trimmed lane's views (5,303 hold cells; 3 pins over 300 ps)",btl_tile,route,,-0.0260,,0.0153,,,,runs/lane_hold_trim.rst
 make handoff of commit 738577d: tile package timed alone (func; setup at SS and hold at FF; both revisions),btl_tile,handoff,,0.0005,,0.0126,,,,runs/handoff_constraints.rst
+"spare cells placed: 27 islands of 13 cells, every cell off the macros within 22.1 um of an island",btl_lane,place,27868,,,,,,,runs/lane_spares.rst
+"spare cells and hold trim, third attempt: sign-off slack, electrical and clocks (worst slew 301.8 ps)",btl_lane,sign-off partial,,0.0219,,0.0065,,,,runs/lane_hold_trim.rst
+"and a hold floor of 10 ps on sign-off's extraction: sign-off slack, electrical and clocks (worst slew 302.0 ps)",btl_lane,sign-off partial,,0.0218,,0.0089,,,,runs/lane_hold_trim.rst
+spare cells with hold trim and floor: whole sign-off (record check failed on the cell area),btl_lane,sign-off,30561,0.0218,,0.0089,,0,14690,runs/lane_spares.rst
+spare cells with hold trim and floor: whole sign-off with --record,btl_lane,sign-off,30561,0.0218,,0.0089,,0,14690,runs/lane_spares.rst
