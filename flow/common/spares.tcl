@@ -356,11 +356,12 @@ proc spare_add_island {list_name x y why} {
 }
 
 # Islands over the placed logic
-# Options: -clock NET and -scan_enable NET for the flops; -pitch, the grid over the logic (um); -reach, the
-# distance (um) within which every logic cell must have an island, less an allowance for what later
-# stages move; -share, the spare cells' least share of the logic cells, and -growth, what the logic is
-# expected to grow by up to the final layout; -array, a pattern of the cells of a block that gets islands
-# of its own; -halo {X Y} around the macros. Returns the islands as {name x y} in um.
+# Options: -clock NET and -scan_enable NET for the flops; -pitch, the grid over the logic (um), whose
+# squares get an island from -min_cells cells on; -reach, the distance (um) within which every logic cell
+# must have an island, less an allowance for what later stages move; -share, the spare cells' least share
+# of the logic cells, and -growth, what the logic is expected to grow by up to the final layout; -array, a
+# pattern of the cells of a block that gets islands of its own; -halo {X Y} around the macros. Returns the
+# islands as {name x y} in um.
 proc place_spare_islands {args} {
   global spare_kinds
   array set option {-pitch 40 -reach 24 -share 0.01 -growth 0.15 -array "" -halo {0 0} -min_cells 20}
