@@ -318,8 +318,10 @@ The lane's abstract is the release's byte for byte. The spare flops add 27 to th
 to the mean clock arrival at the flops. The equivalence of the placed netlist with the RTL, the placed
 lane's floorplan and scan check and the scan shift through all four chains pass. The sign-off command's
 equivalence and gate-level checks pass with the spare flops, and its record check failed only on the cell
-area, 2.2% under the recorded figure because of the hold buffers that came out. The run with
-``--record`` wrote the lane's figures again.
+area, 2.2% under the recorded figure because of the hold buffers that came out. A run with ``--record``
+wrote the lane's figures again, and the next whole run passed every check::
+
+    SIGNOFF PASS btl_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 Not done here
 -------------

@@ -168,3 +168,4 @@ make handoff of commit 738577d: tile package timed alone (func; setup at SS and 
 "and a hold floor of 10 ps on sign-off's extraction: sign-off slack, electrical and clocks (worst slew 302.0 ps)",btl_lane,sign-off partial,,0.0218,,0.0089,,,,runs/lane_hold_trim.rst
 spare cells with hold trim and floor: whole sign-off (record check failed on the cell area),btl_lane,sign-off,30561,0.0218,,0.0089,,0,14690,runs/lane_spares.rst
 spare cells with hold trim and floor: whole sign-off with --record,btl_lane,sign-off,30561,0.0218,,0.0089,,0,14690,runs/lane_spares.rst
+spare cells with hold trim and floor: whole sign-off after the record (SIGNOFF PASS, 28 checks),btl_lane,sign-off,30561,0.0218,,0.0089,,0,14690,runs/lane_spares.rst
