@@ -168,14 +168,14 @@ make handoff of commit 738577d: tile package timed alone (func; setup at SS and 
 "base lane with spare cells (second routed lane with spares), slack and electrical at sign-off",btl_lane,sign-off partial,,0.0218,,0.0089,,,,runs/eco_metal_only.rst
 "make handoff with sign-off's extraction in the package, reference register as before, on the release 1.1 build: tile package timed alone (func; setup at SS and hold at FF; both revisions)",btl_tile,handoff,,0.0172,,0.0137,,,,runs/handoff_parasitics.rst
 "make handoff with sign-off's extraction in the package, reference register as before, on the release 1.1 build: lane package timed alone (func; setup at SS and hold at FF; both revisions)",btl_lane,handoff,,0.0110,,0.0081,,,,runs/handoff_parasitics.rst
-"trial: separate reference registers for -max and -min delays (OpenSTA keeps one pin per port and clock): tile package (func; setup at SS and hold at FF)",btl_tile,handoff,,0.0227,,0.0150,,,,runs/handoff_parasitics.rst
+trial: separate reference registers for -max and -min delays (OpenSTA keeps one pin per port and clock): tile package (func; setup at SS and hold at FF),btl_tile,handoff,,0.0227,,0.0150,,,,runs/handoff_parasitics.rst
 "make handoff with sign-off's extraction and any register as functional reference, on the release 1.1 build: lane package timed alone (func; setup at SS and hold at FF; both revisions)",btl_lane,handoff,,0.0088,,0.0081,,,,runs/handoff_parasitics.rst
 "make handoff with sign-off's extraction and any register as functional reference, on the release 1.1 build: tile package timed alone (func; setup at SS and hold at FF; both revisions)",btl_tile,handoff,,0.0150,,0.0151,,,,runs/handoff_parasitics.rst
 "make handoff with sign-off's extraction, on the release 1.1 build: tile package timed alone (shift; setup at SS and hold at FF; both revisions)",btl_tile,handoff,,0.2511,,0.0137,,,,runs/handoff_parasitics.rst
-"tile package of the base revision on lane views written from sign-off's extraction (func; setup at SS and hold at FF; hold at SS 25.4 ps)",btl_tile,handoff,,0.0150,,0.0151,,,,runs/handoff_parasitics.rst
+tile package of the base revision on lane views written from sign-off's extraction (func; setup at SS and hold at FF; hold at SS 25.4 ps),btl_tile,handoff,,0.0150,,0.0151,,,,runs/handoff_parasitics.rst
 "spare cells placed: 27 islands of 13 cells, every cell off the macros within 22.1 um of an island",btl_lane,place,27868,,,,,,,runs/lane_spares.rst
 "spare cells and hold trim, third attempt: sign-off slack, electrical and clocks (worst slew 301.8 ps)",btl_lane,sign-off partial,,0.0219,,0.0065,,,,runs/lane_hold_trim.rst
 "and a hold floor of 10 ps on sign-off's extraction: sign-off slack, electrical and clocks (worst slew 302.0 ps)",btl_lane,sign-off partial,,0.0218,,0.0089,,,,runs/lane_hold_trim.rst
 spare cells with hold trim and floor: whole sign-off (record check failed on the cell area),btl_lane,sign-off,30561,0.0218,,0.0089,,0,14690,runs/lane_spares.rst
 spare cells with hold trim and floor: whole sign-off with --record,btl_lane,sign-off,30561,0.0218,,0.0089,,0,14690,runs/lane_spares.rst
-spare cells with hold trim and floor: whole sign-off after the record (SIGNOFF PASS, 28 checks),btl_lane,sign-off,30561,0.0218,,0.0089,,0,14690,runs/lane_spares.rst
+"spare cells with hold trim and floor: whole sign-off after the record (SIGNOFF PASS, 28 checks)",btl_lane,sign-off,30561,0.0218,,0.0089,,0,14690,runs/lane_spares.rst
