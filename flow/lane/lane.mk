@@ -1,7 +1,7 @@
 # Lane clock tree, routing, GDS and hand-off views, included by the top Makefile
 
 .PHONY: lane-cts lane-route lane-eco lane-gds lane-views lane-clock-report lane-signoff lane-route-image \
-  lane-congestion-image lane-corner lane-cell-kinds
+  lane-congestion-image lane-corner lane-cell-kinds lane-spare-image
 
 lane-cts: build/lane/cts.odb
 lane-route: build/lane/finished.odb
@@ -104,3 +104,13 @@ lane-cell-kinds: build/lane/place_cells.txt build/lane/detail_cells.txt build/la
 build/lane/%_cells.txt: THREADS := 1
 build/lane/%_cells.txt: build/lane/%.odb flow/tile/cell_kinds.tcl
 	IN_DB=$< REPORT=$@ $(call layout,$(@:.txt=.log),flow/tile/cell_kinds.tcl)
+
+# Map of the spare islands over the routed lane's logic, for the integration notes
+KIT_LEFS = $(foreach lef,asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a \
+  fakeram7_64x256 fakeregfile_64x64 fakeregfile_128x64,--lef $(FLOW_HOME)/platforms/asap7/lef/$(lef).lef)
+
+build/lane/spare_map.svg: build/lane/final.odb scripts/spare_map.py
+	python3 scripts/spare_map.py build/lane/final.def $@ $(KIT_LEFS)
+
+lane-spare-image: build/lane/spare_map.svg
+	convert -font DejaVu-Sans $< +dither -colors 16 doc/images/lane_spares.png
