@@ -7,7 +7,14 @@ source $flow_dir/common/platform.tcl
 source $flow_dir/common/results.tcl
 source $flow_dir/common/repair.tcl
 source $flow_dir/common/clock.tcl
+source $flow_dir/tile/tree_aim.tcl
 set_thread_count 8
+
+# Offsets of the tree loop
+# Each place aims its offset earlier than its target on this estimate. The offsets come from the previous
+# pass's figures on sign-off's extraction, and the first pass aims at the plain estimate.
+set tree_offsets [read_tree_offsets [expr {[info exists ::env(TREE_OFFSETS)] ? $::env(TREE_OFFSETS) : ""}]]
+puts "tree offsets (ps): $tree_offsets"
 
 # Lane views for the tree builder
 # The routed lane's view runs its clock tree path to the latest clock pin, a memory's, about 100 ps after the
@@ -80,18 +87,11 @@ source $flow_dir/tile/scan_clock.tcl
 # much before the top's flops. That delay is the flops' mean at zero slew plus what the view's clock tree
 # path gains with the slew at the pin. The builder gets within about 40 ps of it. A pin that is late is
 # moved up its branch past buffers that drive it alone, and a pin that is early gets buffers in front of
-# it, one at a time, until it is within the tolerance.
+# it, one at a time, each sized for the nearest arrival, until it is within 3 ps or a buffer no longer helps.
 
-# The estimate here reads the top's tree slower than extraction does, more than the short nets into the lane
-# pins. On the tile of release 1.0 the top flops' mean came 50 ps earlier once routed and the lane pins 4 to
-# 23 ps earlier, so flat timing at sign-off found the lanes' flops 8 to 38 ps after the top's (21 ps more
-# than this stage had left them on average). The pins therefore aim that much earlier.
-set lane_estimate_bias 21.0
-proc lane_pin_target {pin flop_mean lane_mean} {
-  set slew [get_property $pin slew_max]
-  set insertion [expr {$lane_mean + [view_tree_path $::env(LANE_LIB) clk $slew] \
-    - [view_tree_path $::env(LANE_LIB) clk 0]}]
-  return [expr {$flop_mean - $insertion - $::lane_estimate_bias}]
+proc lane_pin_target {pin flop_mean lane_mean offset} {
+  set insertion [lane_insertion $::env(LANE_LIB) $lane_mean [get_property $pin slew_max]]
+  return [expr {$flop_mean - $insertion - $offset}]
 }
 set flop_pins {}
 foreach pin [all_registers -clock clk -clock_pins] {
@@ -103,15 +103,31 @@ lassign [arrival_summary $flop_pins] flop_mean flop_low flop_high flop_count
 puts [format "top flops on clk: %d, arrival %.1f to %.1f ps, mean %.1f ps" \
   $flop_count $flop_low $flop_high $flop_mean]
 set tolerance 10.0
+set fine_tolerance 3.0
 set units [$block getDbUnitsPerMicron]
-set delay_buffer BUFx12f_ASAP7_75t_R
+# The buffers that drive a lane pin alone, the delay buffers and the trim take LVT, so that the route stage
+# can move each of them either way by its threshold voltage.
+set delay_buffer BUFx12f_ASAP7_75t_L
+set delay_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+  BUFx12f_ASAP7_75t_L}
+set trim_masters [concat $delay_masters BUFx16f_ASAP7_75t_L]
+set trim_slew 55.0
+# A buffer at the end of a long span is left alone. Changing the driver and the load of the span over u_lane2
+# moved u_lane3/clk 27 ps on sign-off's extraction and 8 ps on this estimate.
+set trim_reach 40.0
 set lane_pin_slew 150.0
 foreach index {0 1 2 3} {
   set pin [get_pins u_lane$index/clk]
-  set arrival [get_property $pin arrival_max_rise]
   set iterm [[$block findInst u_lane$index] findITerm clk]
+  foreach inst [lane_pin_chain $iterm 1e9] {
+    regsub {_(R|L|SL)$} [[$inst getMaster] getName] _L twin
+    $inst swapMaster [[ord::get_db] findMaster $twin]
+  }
+  estimate_parasitics -placement
+  set arrival [get_property $pin arrival_max_rise]
   set bypassed 0
-  set lane_target [lane_pin_target $pin $flop_mean $lane_mean(SS)]
+  set offset [dict get $tree_offsets u_lane$index]
+  set lane_target [lane_pin_target $pin $flop_mean $lane_mean(SS) $offset]
   while {$arrival > $lane_target + $tolerance} {
     set net [$iterm getNet]
     set driver ""
@@ -131,7 +147,7 @@ foreach index {0 1 2 3} {
     incr bypassed
     estimate_parasitics -placement
     set arrival [get_property $pin arrival_max_rise]
-    set lane_target [lane_pin_target $pin $flop_mean $lane_mean(SS)]
+    set lane_target [lane_pin_target $pin $flop_mean $lane_mean(SS) $offset]
     # A bypass lengthens the wire into the pin. After four on the way to u_lane3, its clock pin read
     # 725 ps of slew here and 331 ps at SS once routed (limit 320 ps), so a bypass that takes the slew past
     # half the limit is undone by a buffer at the pin.
@@ -147,21 +163,96 @@ foreach index {0 1 2 3} {
     }
   }
   set added 0
-  while {$arrival < $lane_target - $tolerance && $added < 8} {
+  while {$arrival < $lane_target - $fine_tolerance && $added < 8} {
     lassign [$iterm getAvgXY] found x y
     insert_buffer -buffer_cell $delay_buffer -load_pins $pin \
       -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
       -buffer_name u_lane${index}_clk_delay_$added -net_name u_lane${index}_clk_delay_$added
-    incr added
     estimate_parasitics -placement
+    set buffer [[net_driver [$iterm getNet]] getInst]
+    set best_error [expr {abs($arrival - $lane_target)}]
+    set best_master ""
+    foreach master $delay_masters {
+      $buffer swapMaster [[ord::get_db] findMaster $master]
+      estimate_parasitics -placement
+      set error [expr {abs([get_property $pin arrival_max_rise] - $lane_target)}]
+      if {$error < $best_error} {
+        set best_error $error
+        set best_master $master
+      }
+    }
+    if {$best_master eq ""} {
+      set upstream [[$buffer findITerm A] getNet]
+      set delay_net [$iterm getNet]
+      $iterm disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $delay_net
+      $iterm connect $upstream
+      estimate_parasitics -placement
+      break
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $best_master]
+    estimate_parasitics -placement
+    incr added
     set arrival [get_property $pin arrival_max_rise]
-    set lane_target [lane_pin_target $pin $flop_mean $lane_mean(SS)]
+    set lane_target [lane_pin_target $pin $flop_mean $lane_mean(SS) $offset]
   }
-  puts [format "u_lane%d/clk: arrival %.1f ps against %.1f ps (slew %.1f ps), %d buffers bypassed, %d delay buffers added" \
-    $index $arrival $lane_target [get_property $pin slew_max] $bypassed $added]
+
+  # Fine trim
+  # One buffer moves a pin by 15 to 25 ps. The buffers that drive the pin alone, up to the one at the end of
+  # a span, then take one at a time, over two rounds, the master that brings the pin nearest its target, as
+  # long as no clock pin on the way gets a slew over the tree's aim, or over what it had if that was more.
+  set chain [lane_pin_chain $iterm $trim_reach]
+  set trims 0
+  set slew_allowed [tcl::mathfunc::max $trim_slew [get_property $pin slew_max] \
+    {*}[lmap other $chain {get_property [get_pins [$other getName]/A] slew_max}]]
+  for {set round 0} {$round < 2} {incr round} {
+    foreach inst $chain {
+      set start_master [[$inst getMaster] getName]
+      set best_master $start_master
+      set best_error [expr {abs([get_property $pin arrival_max_rise] - $lane_target)}]
+      foreach master $trim_masters {
+        if {$master eq $start_master} {
+          continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        estimate_parasitics -placement
+        set error [expr {abs([get_property $pin arrival_max_rise] - $lane_target)}]
+        set slew [tcl::mathfunc::max [get_property $pin slew_max] \
+          {*}[lmap other $chain {get_property [get_pins [$other getName]/A] slew_max}]]
+        if {$error < $best_error - 0.2 && $slew <= $slew_allowed} {
+          set best_error $error
+          set best_master $master
+        }
+      }
+      $inst swapMaster [[ord::get_db] findMaster $best_master]
+      estimate_parasitics -placement
+      if {$best_master ne $start_master} {
+        incr trims
+      }
+    }
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  puts [format "u_lane%d/clk: arrival %.1f ps against %.1f ps (slew %.1f ps), %d buffers bypassed, %d delay\
+    buffers added, %d of %d buffers that drive it alone resized" $index $arrival $lane_target \
+    [get_property $pin slew_max] $bypassed $added $trims [llength $chain]]
 }
 detailed_placement
 report_clock_skew -digits 1
+
+# Tree buffers fixed
+# Legalisation after setup repair pushed the tree's buffers in the channels up to 15 um aside, among the
+# repeaters it adds there, and u_lane0/clk came 16 ps later than it was balanced. The buffers therefore
+# stay where they were balanced, in this stage and the next.
+set fixed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^(clkbuf_|scan_clock_|u_lane[0-3]_clk_)} $name] || [regexp {_[wr]clk_buffer$} $name]} {
+    $inst setPlacementStatus FIRM
+    incr fixed
+  }
+}
+puts "clock tree buffers fixed in place: $fixed"
 
 # Setup repair
 estimate_parasitics -placement
@@ -207,6 +298,10 @@ report_tns -max -digits 1
 report_tns -min -digits 1
 report_slvt_share
 report_design_area
+
+# Aim of the tree
+set lane_views [dict create SS [list $::env(LANE_LIB) $lane_mean(SS)] FF [list $::env(LANE_LIB_FF) $lane_mean(FF)]]
+write_tree_figures $::env(TREE_AIM) [tree_figures $lane_views] "the tree stage's placement estimate"
 
 # Results
 write_results

@@ -5,6 +5,8 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common/platform.tcl
 source $flow_dir/common/results.tcl
 source $flow_dir/common/repair.tcl
+source $flow_dir/common/clock.tcl
+source $flow_dir/tile/tree_aim.tcl
 set_thread_count 8
 
 read_lef $::env(LANE_LEF)
@@ -288,10 +290,77 @@ foreach round {slew slew_again} {
   detailed_route -output_drc $stem.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 }
 
+# Extraction for the last changes
+read_signoff_parasitics $stem setup
+
+# Clock trim on sign-off's extraction
+# The spans over the lanes couple to whatever the router lays beside them, so the same tree read up to 22 ps
+# apart at a lane pin from one pass to the next. Each lane pin and the scan port stages are brought to their
+# targets at SS on the routed wires, here, by the threshold voltage of the buffers that drive them alone,
+# which changes no footprint and no wire. The figures before the trim tell the tree loop how far the tree
+# stage's estimate was off.
+set lane_views [dict create SS [lane_view_entry $::env(LANE_LIB)] FF [lane_view_entry $::env(LANE_LIB_FF)]]
+write_tree_figures [file rootname $::env(TREE_FIGURES)].untrimmed.tree [tree_figures $lane_views] \
+  "sign-off's extraction of the routed tile, before the clock trim"
+proc flavour_trim {insts measure target} {
+  set changed 0
+  for {set round 0} {$round < 2} {incr round} {
+    foreach inst $insts {
+      set start_master [[$inst getMaster] getName]
+      if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $start_master -> stem_name vt]} {
+        continue
+      }
+      set best_master $start_master
+      set best_error [expr {abs([{*}$measure] - $target)}]
+      foreach flavour {R L SL} {
+        set master $stem_name$flavour
+        if {$master eq $start_master} {
+          continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        set error [expr {abs([{*}$measure] - $target)}]
+        if {$error < $best_error - 0.2} {
+          set best_error $error
+          set best_master $master
+        }
+      }
+      $inst swapMaster [[ord::get_db] findMaster $best_master]
+      if {$best_master ne $start_master} {
+        incr changed
+      }
+    }
+  }
+  return $changed
+}
+set flop_mean [corner_mean_arrival [top_flop_pins] SS]
+lassign [dict get $lane_views SS] lane_lib lane_mean
+foreach index {0 1 2 3} {
+  set pin [get_pins u_lane$index/clk]
+  set target [expr {$flop_mean - [lane_insertion $lane_lib $lane_mean [corner_slew $pin SS]]}]
+  set before [corner_arrival $pin SS]
+  set chain [lane_pin_chain [[$block findInst u_lane$index] findITerm clk] 1e9]
+  set changed [flavour_trim $chain [list corner_arrival $pin SS] $target]
+  puts [format "clock trim, u_lane%d/clk: %+.1f to %+.1f ps from its target, %d of %d buffers changed" $index \
+    [expr {$before - $target}] [expr {[corner_arrival $pin SS] - $target}] $changed [llength $chain]]
+}
+set stage_pins [scan_stage_pins]
+set port_mean [corner_mean_arrival [port_register_pins clk] SS]
+set branch {}
+foreach inst [$block getInsts] {
+  if {[string match scan_clock_* [$inst getName]]} {
+    lappend branch $inst
+  }
+}
+set before [corner_mean_arrival $stage_pins SS]
+set changed [flavour_trim $branch [list corner_mean_arrival $stage_pins SS] $port_mean]
+puts [format "clock trim, scan port stages: %+.1f to %+.1f ps from the port registers' mean, %d of %d buffers\
+  changed" [expr {$before - $port_mean}] [expr {[corner_mean_arrival $stage_pins SS] - $port_mean}] $changed \
+  [llength $branch]]
+report_corner_slacks {SS FF}
+
 # Threshold voltage for the last setup misses
 # SLVT cells have the same footprint and pins, so a cell on a path under the aim at SS changes to its SLVT
 # twin without new wires, where all its pins keep 25 ps of hold.
-read_signoff_parasitics $stem setup
 set setup_aim 15.0
 set hold_room_floor 25.0
 set swapped 0
@@ -385,3 +454,9 @@ report_checks -path_delay min -corner FF -group_path_count 10 -sort_by_slack -di
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stem.electrical.rpt
 report_slvt_share
 report_design_area
+
+# Tree on sign-off's extraction
+# The tree loop compares these figures with the tree stage's aim.
+read_signoff_parasitics $stem tree
+set lane_views [dict create SS [lane_view_entry $::env(LANE_LIB)] FF [lane_view_entry $::env(LANE_LIB_FF)]]
+write_tree_figures $::env(TREE_FIGURES) [tree_figures $lane_views] "sign-off's extraction of the routed tile"

@@ -5,12 +5,13 @@
 # channel between u_lane0 and u_lane1, where the builder brings the clock for u_lane0, crosses u_lane0 to a
 # driver in the strip, and leaf buffers along the strip. No cell can stand over a lane, so the span over
 # u_lane0 is driven by a BUFx16f. The tap in the channel and delay buffers behind it then bring the stages to
-# the port registers' mean.
+# the port registers' mean. The branch is LVT, so that the route stage can move it either way by the
+# threshold voltage of its buffers.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-set trunk_buffer BUFx16f_ASAP7_75t_R
-set leaf_buffer BUFx8_ASAP7_75t_R
-set stage_delay_buffer BUFx2_ASAP7_75t_R
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set leaf_buffer BUFx8_ASAP7_75t_L
+set stage_delay_buffer BUFx2_ASAP7_75t_L
 set stages_per_leaf 10
 set scan_tolerance 6.0
 
@@ -154,37 +155,13 @@ estimate_parasitics -placement
 
 # Target
 # The stages' clock runs over two lanes, so much of its delay is wire, whose delay does not shrink at FF as
-# the cells' does. The error tuned here is the mean of the SS and FF differences against the port
-# registers' mean, from the capture clock of paths into the D pins. On the tile of release 1.0 this estimate
-# read -34 ps at SS and +38 ps at FF (a mean of +2 ps), and sign-off read the routed stages at -75 ps and
-# +7 ps, because the estimate takes the two spans over the lanes about 36 ps slower than extraction does.
-# With 84 ps between the corners the stages stand best near -30 ps at SS and +30 ps at FF, which is a
-# mean of 0 at sign-off, so the branch aims 36 ps above it here.
-set scan_offset 36.0
-proc corner_mean {clock_pins corner} {
-  set data_pins [get_pins -of_objects [get_cells -of_objects $clock_pins] -filter "name == D"]
-  set total 0.0
-  set count 0
-  foreach end [find_timing_paths -to $data_pins -corner $corner -path_delay max -group_path_count 100000 \
-      -endpoint_path_count 1] {
-    set total [expr {$total + [$end target_clk_delay]}]
-    incr count
-  }
-  if {!$count} {
-    error "no timed path into the registers at $corner"
-  }
-  return [expr {$total / $count * 1e12}]
-}
-foreach corner {SS FF} {
-  set port_mean($corner) [corner_mean $port_pins $corner]
-}
+# the cells' does, and one branch can meet the port registers' mean at one corner only. It aims at SS, its
+# offset earlier than that mean on this estimate, and FF is reported.
+set scan_aim [expr {-[dict get $tree_offsets scan_stages]}]
+set port_mean(SS) [corner_mean_arrival $port_pins SS]
+set port_mean(FF) [corner_mean_arrival $port_pins FF]
 proc scan_error {} {
-  set error 0.0
-  foreach corner {SS FF} {
-    set stage_mean($corner) [corner_mean $::stage_pins $corner]
-    set error [expr {$error + ($stage_mean($corner) - $::port_mean($corner)) / 2.0}]
-  }
-  return $error
+  return [expr {[corner_mean_arrival $::stage_pins SS] - $::port_mean(SS)}]
 }
 set tap_arrival [get_property [get_pins scan_clock_tap/A] arrival_max_rise]
 set branch_error [scan_error]
@@ -198,11 +175,11 @@ puts [format "scan port stages: %d on clk, %d leaves; port registers: %d, mean %
 set chosen [lindex $taps end]
 foreach tap $taps {
   lassign $tap arrival net x y
-  if {$arrival - $tap_arrival + $branch_error > $scan_offset + $scan_tolerance} {
+  if {$arrival - $tap_arrival + $branch_error > $scan_aim + $scan_tolerance} {
     continue
   }
   move_tap $tap_buffer $net $x $y
-  if {[scan_error] <= $scan_offset + $scan_tolerance} {
+  if {[scan_error] <= $scan_aim + $scan_tolerance} {
     set chosen $tap
     break
   }
@@ -213,7 +190,8 @@ puts [format "scan clock tap: %s at %.1f ps, stages %+.1f ps" [$net getName] $ar
 
 # Delay buffers between the tap and the trunk take up what is left, one at a time, while each brings the
 # stages nearer the target. A buffer adds about 30 ps at SS, so the last is then sized among a few, or taken
-# out, for the nearest mean.
+# out, for the nearest mean. They are LVT, so that the route stage can move each either way by its threshold
+# voltage.
 proc add_delay_buffer {index x y} {
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   insert_buffer -buffer_cell $::stage_delay_buffer -load_pins [get_pins scan_clock_tap/A] \
@@ -236,14 +214,14 @@ proc remove_delay_buffer {buffer} {
 }
 set added 0
 set error_now [scan_error]
-while {$error_now < $scan_offset - $scan_tolerance && $added < 12} {
+while {$error_now < $scan_aim - $scan_tolerance && $added < 12} {
   set buffer [add_delay_buffer $added $x $y]
-  set best_error [expr {abs($error_now - $scan_offset)}]
+  set best_error [expr {abs($error_now - $scan_aim)}]
   set best_master ""
-  foreach master {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R} {
+  foreach master {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {
     $buffer swapMaster [[ord::get_db] findMaster $master]
     estimate_parasitics -placement
-    set error [expr {abs([scan_error] - $scan_offset)}]
+    set error [expr {abs([scan_error] - $scan_aim)}]
     if {$error < $best_error} {
       set best_error $error
       set best_master $master
@@ -261,15 +239,7 @@ while {$error_now < $scan_offset - $scan_tolerance && $added < 12} {
 }
 
 foreach corner {SS FF} {
-  set low 1e9
-  set high -1e9
-  set data_pins [get_pins -of_objects [get_cells -of_objects $stage_pins] -filter "name == D"]
-  foreach end [find_timing_paths -to $data_pins -corner $corner -path_delay max -group_path_count 100 \
-      -endpoint_path_count 1] {
-    set latency [expr {[$end target_clk_delay] * 1e12}]
-    set low [expr {min($low, $latency)}]
-    set high [expr {max($high, $latency)}]
-  }
+  set arrivals [lmap pin $stage_pins {corner_arrival $pin $corner}]
   puts [format "scan port stages at %s: %d delay buffers, %.1f to %.1f ps against the port registers' mean of\
-    %.1f ps" $corner $added $low $high $port_mean($corner)]
+    %.1f ps" $corner $added [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $port_mean($corner)]
 }

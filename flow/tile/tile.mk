@@ -28,7 +28,7 @@ TILE_LANE_VIEWS := LANE_LEF=build/lane/btl_lane.lef LANE_LIB=$(TILE_LANE_SS) LAN
 .PHONY: tile-lane-views tile-cts tile-clock-report tile-route tile-gds tile-signoff tile-route-image tile-cell-kinds
 
 tile-lane-views: $(TILE_LANE_PREREQUISITES)
-tile-cts: build/tile/cts.odb
+tile-cts: build/tile/cts_1.odb
 tile-clock-report: build/tile/clock_report_ss.log build/tile/clock_report_tt.log build/tile/clock_report_ff.log \
   build/tile/final_clock_report_ss.log build/tile/final_clock_report_tt.log
 tile-route: build/tile/final.odb
@@ -51,14 +51,50 @@ build/tile/lane_views/btl_lane_tt.lib: build/tile/lane_views.stamp
 build/tile/lane_views/btl_lane_ff.lib: build/tile/lane_views.stamp
 	$(call lane_tree_view,build/lane/placed/btl_lane_ff.lib,$(LANE_TREE_FF))
 
-# Clock tree, with setup and hold repaired after it
-build/tile/cts.stamp: build/tile/hold.odb $(TILE_LANE_PREREQUISITES) FORCE
-	$(call stamp,build/tile/hold.def build/lane/btl_lane.lef $(TILE_LANE_SS) $(TILE_LANE_FF) flow/tile/cts.tcl \
-	  flow/tile/scan_clock.tcl flow/tile/scan_order.tcl $(TILE_SDC) $(TILE_FLOW),$(LAYOUT_VERSION))
+# Tree loop
+# Each pass builds the tree, with setup and hold repaired after it, and routes the tile. The tree stage aims
+# each lane pin and the scan port stages by offsets that the previous pass measured on sign-off's extraction
+# (none in the first pass), and tree_loop.py judges each routed pass, asks for the next or stops the build.
+# Every pass keeps its own databases and reports. The pass that ships is copied to cts.* and final.*.
+TREE_FILES := flow/tile/cts.tcl flow/tile/scan_clock.tcl flow/tile/scan_order.tcl flow/tile/tree_aim.tcl
+tree_offsets = $(if $(filter-out 1,$(1)),build/tile/tree_offsets_$(1).txt)
 
-build/tile/cts.odb: build/tile/cts.stamp
-	SDC=$(TILE_SDC) $(TILE_LANE_VIEWS) IN_DB=build/tile/hold.odb OUT_DB=$@ OUT_DEF=$(@:.odb=.def) \
-	  OUT_NETLIST=$(@:.odb=.v) $(call layout,$(@:.odb=.log),flow/tile/cts.tcl)
+define tree_pass
+build/tile/cts_$(1).stamp: build/tile/hold.odb $$(TILE_LANE_PREREQUISITES) $(call tree_offsets,$(1)) FORCE
+	$$(call stamp,build/tile/hold.def build/lane/btl_lane.lef $$(TILE_LANE_SS) $$(TILE_LANE_FF) $(TREE_FILES) \
+	  $(call tree_offsets,$(1)) $$(TILE_SDC) $$(TILE_FLOW),$$(LAYOUT_VERSION))
+
+build/tile/cts_$(1).odb: build/tile/cts_$(1).stamp
+	SDC=$$(TILE_SDC) $$(TILE_LANE_VIEWS) IN_DB=build/tile/hold.odb OUT_DB=$$@ OUT_DEF=$$(@:.odb=.def) \
+	  OUT_NETLIST=$$(@:.odb=.v) TREE_AIM=build/tile/cts_$(1).tree \
+	  $(if $(call tree_offsets,$(1)),TREE_OFFSETS=$(call tree_offsets,$(1))) \
+	  $$(call layout,$$(@:.odb=.log),flow/tile/cts.tcl)
+
+build/tile/route_$(1).stamp: build/tile/cts_$(1).odb FORCE
+	$$(call stamp,build/tile/cts_$(1).def $$(TILE_LANE_SS) $$(TILE_LANE_FF) flow/tile/route.tcl flow/tile/extract.tcl \
+	  flow/tile/tree_aim.tcl $$(TILE_SDC) $$(TILE_FLOW),$$(LAYOUT_VERSION))
+
+build/tile/final_$(1).odb: build/tile/route_$(1).stamp
+	SDC=$$(TILE_SDC) $$(TILE_LANE_VIEWS) IN_DB=build/tile/cts_$(1).odb OUT_DB=$$@ OUT_DEF=$$(@:.odb=.def) \
+	  OUT_NETLIST=$$(@:.odb=.v) TREE_FIGURES=build/tile/final_$(1).tree \
+	  $$(call layout,build/tile/route_$(1).log,flow/tile/route.tcl)
+endef
+$(foreach pass,1 2 3,$(eval $(call tree_pass,$(pass))))
+
+build/tile/final.odb build/tile/final.def build/tile/final.v build/tile/final.spef build/tile/cts.odb \
+  build/tile/cts.def &: build/tile/final_1.odb flow/tile/tree_loop.py
+	@rm -f build/tile/final.odb build/tile/final.def build/tile/final.v build/tile/final.spef build/tile/cts.odb \
+	  build/tile/cts.def; \
+	pass=1; while :; do \
+	  python3 flow/tile/tree_loop.py build/tile $$pass; status=$$?; \
+	  [ $$status -eq 0 ] && break; \
+	  [ $$status -eq 3 ] || { cat build/tile/tree_loop.txt 2>/dev/null; exit 1; }; \
+	  pass=$$((pass + 1)); \
+	  $(MAKE) --no-print-directory build/tile/final_$$pass.odb || exit 1; \
+	done; \
+	shipped=$$(cat build/tile/tree_loop.pass); cat build/tile/tree_loop.txt; \
+	for suffix in odb def v spef; do cp build/tile/final_$$shipped.$$suffix build/tile/final.$$suffix; done; \
+	for suffix in odb def; do cp build/tile/cts_$$shipped.$$suffix build/tile/cts.$$suffix; done
 
 tile_clock_report = CORNER=$(1) SDC=$(TILE_SDC) LANE_LEF=build/lane/btl_lane.lef LANE_LIB=$(2) \
   IN_DB=build/tile/cts.odb $(call layout,$@,flow/tile/clock_report.tcl)
@@ -81,14 +117,6 @@ build/tile/final_clock_report_ss.log: build/tile/final.odb flow/tile/clock_repor
 
 build/tile/final_clock_report_tt.log: build/tile/final.odb flow/tile/clock_report.tcl
 	$(call tile_final_clock_report,TT,$(TILE_LANE_TT))
-
-# Routing, antenna check and fill
-build/tile/route.stamp: build/tile/cts.odb FORCE
-	$(call stamp,build/tile/cts.def $(TILE_LANE_SS) $(TILE_LANE_FF) flow/tile/route.tcl flow/tile/extract.tcl $(TILE_SDC) $(TILE_FLOW),$(LAYOUT_VERSION))
-
-build/tile/final.odb: build/tile/route.stamp
-	SDC=$(TILE_SDC) $(TILE_LANE_VIEWS) IN_DB=build/tile/cts.odb OUT_DB=$@ OUT_DEF=$(@:.odb=.def) \
-	  OUT_NETLIST=$(@:.odb=.v) $(call layout,build/tile/route.log,flow/tile/route.tcl)
 
 # GDS with the lanes' own GDS merged in
 # The memories have no layout in the kit, so the merge allows them empty.
