@@ -1,7 +1,7 @@
 # The project's own sign-off checks, included by the top Makefile
 
 .PHONY: scan-shift-lane scan-shift-tile four-state flat-timing check-targets check-targets-moved-macro checks \
-        checks-self-test spares-lane spares-lane-moved
+        checks-self-test spares-lane spares-lane-moved spares-tile spares-tile-moved
 
 # Inputs
 # Each check takes the routed views once they exist and the placed ones until then.
@@ -43,6 +43,22 @@ spares-lane-moved:
 	  --array '$(SPARE_ARRAY_LANE)' > $(CHECK_DIR)/spare_moved.log 2>&1
 	grep "^MISS: spare_i00_inv moved" $(CHECK_DIR)/spare_moved.log
 
+# Spare cells of the top, with islands of their own for the tracker and each crossbar
+SPARE_ARRAYS_TILE := --array 'u_tracker.*' --array 'u_step_xbar.*' --array 'u_reply_xbar.*'
+
+spares-tile:
+	python3 scripts/spare_report.py $(CHECK_TILE_DEF) --placed build/tile/place.def $(SPARE_ARRAYS_TILE) \
+	  --lef build/lane/btl_lane.lef --report build/tile/spares.txt
+
+# The tile with one spare inverter a site east of its place must fail the placement part of the check.
+spares-tile-moved:
+	@mkdir -p $(CHECK_DIR)
+	awk '$$2 ~ /^spare_i00_inv$$/ { for (i = 3; i < NF; i++) if ($$i == "(") { $$(i + 1) += 54; break } } { print }' \
+	  $(CHECK_TILE_DEF) > $(CHECK_DIR)/spare_tile_moved.def
+	! python3 scripts/spare_report.py $(CHECK_DIR)/spare_tile_moved.def --placed build/tile/place.def \
+	  $(SPARE_ARRAYS_TILE) --lef build/lane/btl_lane.lef > $(CHECK_DIR)/spare_tile_moved.log 2>&1
+	grep "^MISS: spare_i00_inv moved" $(CHECK_DIR)/spare_tile_moved.log
+
 four-state:
 	python3 scripts/four_state.py --simulator '$(FOUR_STATE_SIM)' --out $(CHECK_DIR)/four_state \
 	  $(CHECK_TILE_NETLIST) $(CHECK_LANE_NETLIST)
@@ -82,7 +98,7 @@ check-targets-moved-macro:
 # Every check, each run to its end so that one miss hides no other
 checks:
 	@failed=""; \
-	for target in scan-shift-lane scan-shift-tile four-state flat-timing check-targets spares-lane; do \
+	for target in scan-shift-lane scan-shift-tile four-state flat-timing check-targets spares-lane spares-tile; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi
@@ -96,6 +112,7 @@ checks-self-test:
 	  --lane-lef build/lane/btl_lane.lef --bench-report $(CHECK_BENCH_REPORT) $(CHECK_FROZEN)
 	$(MAKE) --no-print-directory check-targets-moved-macro
 	$(MAKE) --no-print-directory spares-lane-moved
+	$(MAKE) --no-print-directory spares-tile-moved
 	! FLAT_MODE=func FLAT_CORNER=FF TILE_NETLIST=$(FLAT_TILE_NETLIST) LANE_NETLIST=$(FLAT_LANE_NETLIST) \
 	  TILE_PARASITICS=$(FLAT_TILE_PARASITICS) LANE_PARASITICS=$(FLAT_TILE_PARASITICS) \
 	  sta -no_init -exit -threads 4 scripts/flat_timing.tcl > $(CHECK_DIR)/flat_timing_bad.log 2>&1

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Report a level's spare cell islands and hold them to their rules.
 
-usage: spare_report.py FINAL_DEF [--placed DEF] [--report FILE] [--array PATTERN] [--lef LEF ...]
+usage: spare_report.py FINAL_DEF [--placed DEF] [--report FILE] [--array PATTERN ...] [--lef LEF ...]
 
 Exits 1 and names each miss: an incomplete island, a spare input off its island's tie, a logic cell too
 far from every complete island, too few spare cells, an array without islands of its own, or a spare
@@ -67,7 +67,8 @@ def main():
     parser.add_argument("layout")
     parser.add_argument("--placed", help="DEF of the stage that placed the spares, which the layout must keep")
     parser.add_argument("--report")
-    parser.add_argument("--array", help="cells of a block that needs islands of its own")
+    parser.add_argument("--array", action="append", default=[],
+                        help="cells of a block that needs islands of its own (may be given for several blocks)")
     parser.add_argument("--lef", action="append", default=[])
     args = parser.parse_args()
 
@@ -172,25 +173,25 @@ def main():
     if share < SHARE:
         misses.append(f"{spare_count} spare cells are under {100 * SHARE:.0f}% of {len(logic)} logic cells")
 
-    # The array's own islands: the one nearest its centroid within reach, and at least two within reach of
+    # Each array's own islands: the one nearest its centroid within reach, and at least two within reach of
     # its cells
-    if args.array:
-        members = [point for name, point in logic.items() if fnmatch.fnmatchcase(name, args.array)]
+    for array in args.array:
+        members = [point for name, point in logic.items() if fnmatch.fnmatchcase(name, array)]
         if not members:
-            misses.append(f"no cell matches {args.array}")
-        else:
-            cx = sum(p[0] for p in members) / len(members)
-            cy = sum(p[1] for p in members) / len(members)
-            distance, spare = nearest((cx, cy))
-            near = sorted({SPARE_NAME.match(nearest(point)[1]).group(1) for point in members
-                           if nearest(point)[0] <= REACH_UM})
-            lines.append(f"array {args.array}: {len(members)} cells, centroid ({cx:.1f}, {cy:.1f}) um, "
-                         f"nearest spare {spare} at {distance:.1f} um; islands nearest to its cells: "
-                         f"{' '.join(near)}")
-            if distance > REACH_UM:
-                misses.append(f"no island within {REACH_UM:.0f} um of the centroid of {args.array}")
-            if len(near) < 2:
-                misses.append(f"{args.array} has {len(near)} islands of its own, at least 2 are needed")
+            misses.append(f"no cell matches {array}")
+            continue
+        cx = sum(p[0] for p in members) / len(members)
+        cy = sum(p[1] for p in members) / len(members)
+        distance, spare = nearest((cx, cy))
+        near = sorted({SPARE_NAME.match(nearest(point)[1]).group(1) for point in members
+                       if nearest(point)[0] <= REACH_UM})
+        lines.append(f"array {array}: {len(members)} cells, centroid ({cx:.1f}, {cy:.1f}) um, "
+                     f"nearest spare {spare} at {distance:.1f} um; islands nearest to its cells: "
+                     f"{' '.join(near)}")
+        if distance > REACH_UM:
+            misses.append(f"no island within {REACH_UM:.0f} um of the centroid of {array}")
+        if len(near) < 2:
+            misses.append(f"{array} has {len(near)} islands of its own, at least 2 are needed")
 
     # Placement against the stage that made the spares
     if args.placed:

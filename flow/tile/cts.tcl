@@ -7,6 +7,7 @@ source $flow_dir/common/platform.tcl
 source $flow_dir/common/results.tcl
 source $flow_dir/common/repair.tcl
 source $flow_dir/common/clock.tcl
+source $flow_dir/common/spares.tcl
 source $flow_dir/tile/tree_aim.tcl
 set_thread_count 8
 
@@ -52,6 +53,33 @@ set block [ord::get_db_block]
 set regfile_clocks [detach_clock_pins fakeregfile_128x64 {wclk rclk}]
 puts "regfile clock pins taken off the tree: [llength $regfile_clocks]"
 
+# Spare flops in the channels off the tree
+# The builder gave the spare flops in a channel a subtree of their own on the branch to the lane pin there,
+# and bypassing the late pin then left it on a net shared with that subtree, with nothing of its own in
+# front of it to trim. Their clock pins are taken off here and get buffers of their own below.
+proc lane_x_range {index} {
+  set box [[[ord::get_db_block] findInst u_lane$index] getBBox]
+  return [list [$box xMin] [$box xMax]]
+}
+set channels [list 0 [list [lindex [lane_x_range 0] 1] [lindex [lane_x_range 1] 0]] \
+  3 [list [lindex [lane_x_range 2] 1] [lindex [lane_x_range 3] 0]]]
+set channel_spare_clocks [dict create]
+foreach inst [$block getInsts] {
+  if {![string match spare_*_flop [$inst getName]]} {
+    continue
+  }
+  set x [[$inst getBBox] xCenter]
+  dict for {index span} $channels {
+    if {$x > [lindex $span 0] && $x < [lindex $span 1]} {
+      set iterm [$inst findITerm CLK]
+      $iterm disconnect
+      dict lappend channel_spare_clocks $index $iterm
+    }
+  }
+}
+puts "spare flop clock pins in the channels taken off the tree:\
+  [llength [concat {*}[dict values $channel_spare_clocks]]]"
+
 # Clock tree
 # The lanes stay on the clock net as sinks, and the builder reads their insertion delay from the view's
 # clock tree path. The slew aim at SS leaves room for the 60 ps limit at TT.
@@ -62,12 +90,55 @@ clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP
 # Regfile clock pins on the register tree
 set copies [hang_on_leaf_copies $regfile_clocks]
 puts "regfile clock pins on copies of leaf buffers: $copies"
+
+# Spare flops in the channels on the span into the channel
+# Each channel's spare flops are split into a north and a south pair, and each pair gets a buffer between
+# its flops, fed from the span that brings the clock over the inner lane, where the lane pin's own branch
+# starts.
+set units [$block getDbUnitsPerMicron]
+dict for {index iterms} $channel_spare_clocks {
+  set net [[[$block findInst u_lane$index] findITerm clk] getNet]
+  lassign [dict get $channels $index] channel_low channel_high
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set x [[[$driver getInst] getBBox] xCenter]
+    if {$x < $channel_low || $x > $channel_high} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  set iterms [lsort -command {apply {{a b} {expr {[lindex [$a getAvgXY] 2] - [lindex [$b getAvgXY] 2]}}}} $iterms]
+  set half [expr {([llength $iterms] + 1) / 2}]
+  foreach side {south north} group [list [lrange $iterms 0 [expr {$half - 1}]] [lrange $iterms $half end]] {
+    if {![llength $group]} {
+      continue
+    }
+    set x 0.0
+    set y 0.0
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set x [expr {$x + $pin_x / double($units) / [llength $group]}]
+      set y [expr {$y + $pin_y / double($units) / [llength $group]}]
+    }
+    set spare_net [place_clock_buffer BUFx4_ASAP7_75t_R u_lane${index}_clk_spares_$side $x $y $net]
+    foreach iterm $group {
+      $iterm connect $spare_net
+    }
+  }
+  puts "spare flops in the channel beside u_lane$index: [llength $iterms], fed from [$net getName]"
+}
 global_connect
 detailed_placement
 
 # Scan chains by clock gate and leaf
 source $flow_dir/tile/scan_order.tcl
 order_chains_by_leaf
+
+# The spare flops are on their leaves and chains now, and join the other spares out of every repair.
+lock_spare_flops
 
 # Constraints again
 # The port budgets count from the mean clock arrival at the registers, which is known only now. The

@@ -4,6 +4,7 @@ set ::env(CORNER) FF
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common/platform.tcl
 source $flow_dir/common/results.tcl
+source $flow_dir/common/spares.tcl
 set_thread_count 8
 
 read_lef $::env(LANE_LEF)
@@ -20,7 +21,12 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 # placement to global route estimates.
 estimate_parasitics -placement
 report_worst_slack -min
+# The spare flops are kept out of this repair, and freed again after it, because the tree builder must
+# reconnect their clock pins.
+set spare_flops [get_cells -quiet spare_*_flop]
+set_dont_touch $spare_flops
 repair_timing -hold -hold_margin 5
+unset_dont_touch $spare_flops
 detailed_placement
 check_placement -verbose
 

@@ -4,6 +4,7 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common/platform.tcl
 source $flow_dir/common/results.tcl
 source $flow_dir/common/scan.tcl
+source $flow_dir/common/spares.tcl
 source $flow_dir/tile/scan.tcl
 set_thread_count 8
 
@@ -66,6 +67,71 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cells moved into the top region: $moved"
+
+# Spare cells
+# Islands stand on a 40 um grid over the top's logic and wherever a cell is left more than 24 um from one,
+# and the tracker and each crossbar get islands of their own. From this point to the routed top of release
+# 1.1 the logic grew by 11% (42,500 to 47,000 cells without hold buffers), and the count allows for 25%.
+# Repair later fills the two channels and the west strip with repeaters (4,800 in release 1.1), so each
+# gets four islands along it. The soft blockages over the lanes would count those columns as taken, so
+# they are lifted while the islands are placed. The spare flops are on clk and join the chains below.
+set lane_blockages {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend lane_blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbBlockage_destroy $blockage
+  }
+}
+set spare_islands [place_spare_islands -clock [[[$block findBTerm clk] getNet] getName] -scan_enable scan_en \
+  -pitch 40 -reach 24 -share 0.01 -growth 0.25 -array {u_tracker.*} -halo {1.08 0.54}]
+
+# Two islands for a unit, at the centroids of the halves of its cells along its longer side
+proc unit_islands {list_name pattern} {
+  upvar 1 $list_name islands
+  set members {}
+  foreach point [spare_logic_points] {
+    if {[string match $pattern [lindex $point 2]]} {
+      lappend members $point
+    }
+  }
+  if {[llength $members] < 2} {
+    error "only [llength $members] cells match $pattern"
+  }
+  set by_x [lsort -real -index 0 $members]
+  set by_y [lsort -real -index 1 $members]
+  set sorted [expr {[lindex $by_x end 0] - [lindex $by_x 0 0] >= [lindex $by_y end 1] - [lindex $by_y 0 1] ? \
+    $by_x : $by_y}]
+  set half [expr {[llength $sorted] / 2}]
+  foreach group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+    lassign [spare_centroid $group] x y
+    spare_add_island islands $x $y "[llength $group] cells of $pattern"
+  }
+}
+unit_islands spare_islands {u_step_xbar.*}
+unit_islands spare_islands {u_reply_xbar.*}
+
+set units [$block getDbUnitsPerMicron]
+set lane_boxes {}
+foreach index {0 1 2 3} {
+  set box [[$block findInst u_lane$index] getBBox]
+  lappend lane_boxes [list [expr {[$box xMin] / double($units)}] [expr {[$box xMax] / double($units)}]]
+}
+set columns [list [expr {[lindex $lane_boxes 0 0] / 2.0}] \
+  [expr {([lindex $lane_boxes 0 1] + [lindex $lane_boxes 1 0]) / 2.0}] \
+  [expr {([lindex $lane_boxes 2 1] + [lindex $lane_boxes 3 0]) / 2.0}]]
+set die_height [expr {[[$block getDieArea] dy] / double($units)}]
+foreach x $columns {
+  foreach eighth {1 3 5 7} {
+    spare_add_island spare_islands $x [expr {$die_height * $eighth / 8.0}] "column at x $x um"
+  }
+}
+foreach box $lane_blockages {
+  set blockage [odb::dbBlockage_create $block {*}$box]
+  $blockage setSoft
+}
+global_connect
+puts "spare islands in the top: [llength $spare_islands]"
 
 # Scan chains
 # Chains 16 to 19 take the top's clk flops and chain 20 its cfg_clk flops, each from its input stage to its
@@ -171,6 +237,8 @@ foreach inst [$block getInsts] {
   if {$x < $top_region_low || $x > $top_region_high} {
     if {[scan_stage_port [$inst getName]] ne ""} {
       dict incr outside "scan stages"
+    } elseif {[string match spare_* [$inst getName]]} {
+      dict incr outside "spare cells"
     } elseif {[string match {BUF*} [$master getName]]} {
       dict incr outside repeaters
     } else {

@@ -6,6 +6,7 @@ source $flow_dir/common/platform.tcl
 source $flow_dir/common/results.tcl
 source $flow_dir/common/repair.tcl
 source $flow_dir/common/clock.tcl
+source $flow_dir/common/spares.tcl
 source $flow_dir/tile/tree_aim.tcl
 set_thread_count 8
 
@@ -151,12 +152,27 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
-set kept {weak 0 FF 0 SS 0}
+set kept {weak 0 FF 0 SS 0 spare 0}
 set taken_out 0
 foreach candidate [lsort -real -decreasing -index 1 $candidates] {
   set name [lindex $candidate 0]
   set pin [get_pins $name/Y]
-  set upstream [[[[$block findInst $name] findITerm A] getNet] getFirstDriverInst]
+  set inst [$block findInst $name]
+
+  # A buffer next to a spare stays, since taking it out would reconnect the spare's pin.
+  set beside_spare 0
+  foreach side_net [concat [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]] {
+    foreach load [$side_net getITerms] {
+      if {[is_spare [[$load getInst] getName]]} {
+        set beside_spare 1
+      }
+    }
+  }
+  if {$beside_spare} {
+    dict incr kept spare
+    continue
+  }
+  set upstream [[[$inst findITerm A] getNet] getFirstDriverInst]
   if {$upstream ne "NULL" && [string match HB* [[$upstream getMaster] getName]]
       && [get_property [get_nets -of_objects $pin] capacitance] > 4.0} {
     dict incr kept weak
@@ -259,7 +275,13 @@ foreach round {slew slew_again} {
       continue
     }
     set driver [$net getFirstOutput]
-    if {[llength [$net getITerms]] != 2 || $driver eq "NULL" || ![$iterm isInputSignal]} {
+    set on_spare 0
+    foreach other [$net getITerms] {
+      if {[is_spare [[$other getInst] getName]]} {
+        set on_spare 1
+      }
+    }
+    if {[llength [$net getITerms]] != 2 || $driver eq "NULL" || ![$iterm isInputSignal] || $on_spare} {
       lappend left_alone $inst_name/$pin_name
       continue
     }
@@ -376,7 +398,7 @@ for {set round 0} {$round < 30} {incr round} {
       }
       set master [get_property $cell ref_name]
       if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem_name vt]
-          || [regexp {^(DFF|SDF|ICG|DHL|DLL|TIE)} $master]} {
+          || [regexp {^(DFF|SDF|ICG|DHL|DLL|TIE)} $master] || [is_spare [get_full_name $cell]]} {
         continue
       }
       set inst [$block findInst [string map {\\ {}} [get_full_name $cell]]]
