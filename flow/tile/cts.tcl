@@ -157,8 +157,8 @@ source $flow_dir/tile/scan_clock.tcl
 # A lane's flops are clocked its insertion delay after its clock pin, so the pin must see the clock that
 # much before the top's flops. That delay is the flops' mean at zero slew plus what the view's clock tree
 # path gains with the slew at the pin. The builder gets within about 40 ps of it. A pin that is late is
-# moved up its branch past buffers that drive it alone, and a pin that is early gets buffers in front of
-# it, one at a time, each sized for the nearest arrival, until it is within 3 ps or a buffer no longer helps.
+# fed anew from further up its branch, and a pin that is early gets buffers in front of it, one at a time,
+# each sized for the nearest arrival, until it is within 3 ps or a buffer no longer helps.
 
 proc lane_pin_target {pin flop_mean lane_mean offset} {
   set insertion [lane_insertion $::env(LANE_LIB) $lane_mean [get_property $pin slew_max]]
@@ -186,7 +186,8 @@ set trim_slew 55.0
 # A buffer at the end of a long span is left alone. Changing the driver and the load of the span over u_lane2
 # moved u_lane3/clk 27 ps on sign-off's extraction and 8 ps on this estimate.
 set trim_reach 40.0
-set lane_pin_slew 150.0
+set tap_buffer BUFx12f_ASAP7_75t_L
+set tap_delay 45.0
 foreach index {0 1 2 3} {
   set pin [get_pins u_lane$index/clk]
   set iterm [[$block findInst u_lane$index] findITerm clk]
@@ -196,42 +197,41 @@ foreach index {0 1 2 3} {
   }
   estimate_parasitics -placement
   set arrival [get_property $pin arrival_max_rise]
-  set bypassed 0
   set offset [dict get $tree_offsets u_lane$index]
   set lane_target [lane_pin_target $pin $flop_mean $lane_mean(SS) $offset]
-  while {$arrival > $lane_target + $tolerance} {
-    set net [$iterm getNet]
-    set driver ""
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver [$other getInst]
-      }
-    }
-    if {$driver eq "" || [llength [$net getITerms]] != 2 || ![string match BUF* [[$driver getMaster] getName]]} {
+
+  # A late pin gets a buffer of its own, fed from the nearest net up its branch that leaves it early and
+  # placed beside the load of that net that it passes by, and the buffers that drove the pin alone go.
+  set retapped ""
+  set net [$iterm getNet]
+  while {$arrival > $lane_target + $fine_tolerance} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       break
     }
-    set upstream [[$driver findITerm A] getNet]
-    $iterm disconnect
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    $iterm connect $upstream
-    incr bypassed
+    set through [$driver getInst]
+    set net [[$through findITerm A] getNet]
+    if {[get_property [get_pins [$through getName]/A] arrival_max_rise] + $tap_delay > $lane_target} {
+      continue
+    }
+    lassign [$through getLocation] x y
+    if {$retapped eq ""} {
+      set old_net [$iterm getNet]
+      set tap_net [place_clock_buffer $tap_buffer u_lane${index}_clk_tap [expr {$x / double($units)}] \
+        [expr {$y / double($units)}] $net]
+      $iterm disconnect
+      $iterm connect $tap_net
+    } else {
+      set tap [$block findInst u_lane${index}_clk_tap]
+      set old_net [[$tap findITerm A] getNet]
+      [$tap findITerm A] disconnect
+      [$tap findITerm A] connect $net
+      $tap setLocation $x $y
+    }
+    remove_unloaded_buffers $old_net
+    set retapped [$net getName]
     estimate_parasitics -placement
     set arrival [get_property $pin arrival_max_rise]
-    set lane_target [lane_pin_target $pin $flop_mean $lane_mean(SS) $offset]
-    # A bypass lengthens the wire into the pin. After four on the way to u_lane3, its clock pin read
-    # 725 ps of slew here and 331 ps at SS once routed (limit 320 ps), so a bypass that takes the slew past
-    # half the limit is undone by a buffer at the pin.
-    if {[get_property $pin slew_max] > $lane_pin_slew} {
-      lassign [$iterm getAvgXY] found x y
-      insert_buffer -buffer_cell $delay_buffer -load_pins $pin \
-        -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
-        -buffer_name u_lane${index}_clk_drive -net_name u_lane${index}_clk_drive
-      incr bypassed -1
-      estimate_parasitics -placement
-      set arrival [get_property $pin arrival_max_rise]
-      break
-    }
   }
   set added 0
   while {$arrival < $lane_target - $fine_tolerance && $added < 8} {
@@ -304,9 +304,9 @@ foreach index {0 1 2 3} {
     }
   }
   set arrival [get_property $pin arrival_max_rise]
-  puts [format "u_lane%d/clk: arrival %.1f ps against %.1f ps (slew %.1f ps), %d buffers bypassed, %d delay\
+  puts [format "u_lane%d/clk: arrival %.1f ps against %.1f ps (slew %.1f ps), fed anew from %s, %d delay\
     buffers added, %d of %d buffers that drive it alone resized" $index $arrival $lane_target \
-    [get_property $pin slew_max] $bypassed $added $trims [llength $chain]]
+    [get_property $pin slew_max] [expr {$retapped eq "" ? "none" : $retapped}] $added $trims [llength $chain]]
 }
 detailed_placement
 report_clock_skew -digits 1
