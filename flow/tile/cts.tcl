@@ -22,10 +22,12 @@ puts "tree offsets (ps): $tree_offsets"
 # lane's flops at SS. The builder balances the lanes by that path, so it gets a copy of each view whose path
 # is the flops' mean insertion delay, written beside the view, plus a margin. The copies differ in that path
 # alone, which no timing arc reads. The margin lets the builder err early, because an early lane pin is
-# mended below by a buffer in front of it and a late one hardly at all. Views of the placed lane carry the
-# mean in their path already.
+# mended below by buffers in front of it, while a late one must be fed anew from further up. The builder
+# answers the margin in steps: on the spared lane's views 50 ps gave a tree about 160 ps longer (the top
+# flops' mean at 794 ps at SS against 635 ps with 35), which cost 40 ps of setup at the inputs once routed,
+# and 25 ps left u_lane3 out of reach. Views of the placed lane carry the mean in their path already.
 set work_dir [file dirname $::env(OUT_DB)]
-set lane_margin 50.0
+set lane_margin 35.0
 foreach {corner lib} [list SS $::env(LANE_LIB) FF $::env(LANE_LIB_FF)] {
   set insertion_file [file rootname $lib].insertion
   if {[file exists $insertion_file]} {
