@@ -93,10 +93,10 @@ clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP
 set copies [hang_on_leaf_copies $regfile_clocks]
 puts "regfile clock pins on copies of leaf buffers: $copies"
 
-# Spare flops in the channels on the span into the channel
+# Spare flops in the channels behind the span into the channel
 # Each channel's spare flops are split into a north and a south pair, and each pair gets a buffer between
-# its flops, fed from the span that brings the clock over the inner lane, where the lane pin's own branch
-# starts.
+# its flops, fed from the buffer at the end of the span that brings the clock over the inner lane. Fed
+# from the span itself, their clock pins read 231 ps of slew at TT (limit 60 ps).
 set units [$block getDbUnitsPerMicron]
 dict for {index iterms} $channel_spare_clocks {
   set net [[[$block findInst u_lane$index] findITerm clk] getNet]
@@ -106,11 +106,16 @@ dict for {index iterms} $channel_spare_clocks {
     if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       break
     }
-    set x [[[$driver getInst] getBBox] xCenter]
+    set upstream [[[$driver getInst] findITerm A] getNet]
+    set source [net_driver $upstream]
+    if {$source eq ""} {
+      break
+    }
+    set x [[[$source getInst] getBBox] xCenter]
     if {$x < $channel_low || $x > $channel_high} {
       break
     }
-    set net [[[$driver getInst] findITerm A] getNet]
+    set net $upstream
   }
   set iterms [lsort -command {apply {{a b} {expr {[lindex [$a getAvgXY] 2] - [lindex [$b getAvgXY] 2]}}}} $iterms]
   set half [expr {([llength $iterms] + 1) / 2}]
@@ -125,7 +130,7 @@ dict for {index iterms} $channel_spare_clocks {
       set x [expr {$x + $pin_x / double($units) / [llength $group]}]
       set y [expr {$y + $pin_y / double($units) / [llength $group]}]
     }
-    set spare_net [place_clock_buffer BUFx4_ASAP7_75t_R u_lane${index}_clk_spares_$side $x $y $net]
+    set spare_net [place_clock_buffer BUFx8_ASAP7_75t_R u_lane${index}_clk_spares_$side $x $y $net]
     foreach iterm $group {
       $iterm connect $spare_net
     }

@@ -231,6 +231,9 @@ detailed_route -output_drc $stem.drc.rpt -bottom_routing_layer M2 -top_routing_l
 # of its own: a stack at the driver, M6 straight across, and M5 in the channel to the load. A second round
 # takes the wires that the first round's routing pushed aside.
 set slew_aim 280.0
+set split_span 100.0
+set split_buffer BUFx12f_ASAP7_75t_R
+set units [$block getDbUnitsPerMicron]
 set gcell [lindex [[$block getGCellGrid] getGridX] 1]
 proc gcell_box {x y} {
   global gcell
@@ -262,6 +265,7 @@ foreach round {slew slew_again} {
   close $report
   set straightened {}
   set left_alone {}
+  set violations {}
   foreach line $slew_lines {
     if {![string match "*(VIOLATED)" $line]} {
       continue
@@ -281,13 +285,65 @@ foreach round {slew slew_again} {
         set on_spare 1
       }
     }
+    lappend violations [list $inst_name $pin_name $iterm $net $driver $on_spare]
+  }
+
+  # A load across a lane on a net with other loads near the driver gets a buffer of its own beside the
+  # driver, so that the next round can route it straight. One such net (a fill_in_data input of u_lane2
+  # and the repeater beyond u_lane2) read 316 ps at sign-off.
+  set split 0
+  foreach violation $violations {
+    lassign $violation inst_name pin_name iterm net driver on_spare
+    if {[llength [$net getITerms]] <= 2 || $driver eq "NULL" || ![$iterm isInputSignal] || $on_spare} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    lassign [$iterm getAvgXY] found load_x load_y
+    if {abs($load_x - $driver_x) < $split_span * $units} {
+      continue
+    }
+    if {!$split} {
+      set locations [dict create]
+      foreach inst [$block getInsts] {
+        dict set locations [$inst getName] [$inst getLocation]
+      }
+      global_route -start_incremental
+    }
+    insert_buffer -buffer_cell $split_buffer -load_pins [get_pins $inst_name/$pin_name] \
+      -location [list [expr {$driver_x / double($units)}] [expr {$driver_y / double($units)}]] \
+      -buffer_name wire -net_name wire_net
+    incr split
+  }
+  if {$split} {
+    detailed_placement
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $locations $name] && [dict get $locations $name] ne [$inst getLocation]} {
+        foreach moved_iterm [$inst getITerms] {
+          set moved_net [$moved_iterm getNet]
+          if {$moved_net ne "NULL" && [$moved_net getSigType] eq "SIGNAL" && [$moved_net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$moved_net getWire]
+          }
+        }
+      }
+    }
+    global_route -end_incremental -allow_congestion
+  }
+
+  foreach violation $violations {
+    lassign $violation inst_name pin_name iterm net driver on_spare
+    if {[$net getName] in $straightened} {
+      continue
+    }
     if {[llength [$net getITerms]] != 2 || $driver eq "NULL" || ![$iterm isInputSignal] || $on_spare} {
       lappend left_alone $inst_name/$pin_name
       continue
     }
     lassign [$driver getAvgXY] found driver_x driver_y
     lassign [$iterm getAvgXY] found load_x load_y
-    odb::dbWire_destroy [$net getWire]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
     $net clearGuides
     set driver_box [gcell_box $driver_x $driver_y]
     set turn_box [gcell_box $load_x $driver_y]
@@ -304,9 +360,9 @@ foreach round {slew slew_again} {
     add_stack $net $load_box M5
     lappend straightened [$net getName]
   }
-  puts "$round: nets routed straight across: [llength $straightened]"
+  puts "$round: nets routed straight across: [llength $straightened], loads split off: $split"
   puts "$round: pins over $slew_aim ps left alone: $left_alone"
-  if {![llength $straightened]} {
+  if {![llength $straightened] && !$split} {
     break
   }
   detailed_route -output_drc $stem.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
@@ -318,8 +374,8 @@ read_signoff_parasitics $stem setup
 # Clock trim on sign-off's extraction
 # The spans over the lanes couple to whatever the router lays beside them, so the same tree read up to 22 ps
 # apart at a lane pin from one pass to the next. Each lane pin and the scan port stages are brought to their
-# targets at SS on the routed wires, here, by the threshold voltage of the buffers that drive them alone,
-# which changes no footprint and no wire. The figures before the trim tell the tree loop how far the tree
+# aims on the routed wires, here, by the threshold voltage of the buffers that drive them alone, which
+# changes no footprint and no wire. The figures before the trim tell the tree loop how far the tree
 # stage's estimate was off.
 set lane_views [dict create SS [lane_view_entry $::env(LANE_LIB)] FF [lane_view_entry $::env(LANE_LIB_FF)]]
 write_tree_figures [file rootname $::env(TREE_FIGURES)].untrimmed.tree [tree_figures $lane_views] \
@@ -365,19 +421,29 @@ foreach index {0 1 2 3} {
   puts [format "clock trim, u_lane%d/clk: %+.1f to %+.1f ps from its target, %d of %d buffers changed" $index \
     [expr {$before - $target}] [expr {[corner_arrival $pin SS] - $target}] $changed [llength $chain]]
 }
+# The stages are aimed, as in the tree stage, at the mean of their SS and FF errors.
 set stage_pins [scan_stage_pins]
-set port_mean [corner_mean_arrival [port_register_pins clk] SS]
+set port_pins [port_register_pins clk]
+foreach corner {SS FF} {
+  set port_mean($corner) [corner_mean_arrival $port_pins $corner]
+}
+proc stage_error {} {
+  set error 0.0
+  foreach corner {SS FF} {
+    set error [expr {$error + ([corner_mean_arrival $::stage_pins $corner] - $::port_mean($corner)) / 2.0}]
+  }
+  return $error
+}
 set branch {}
 foreach inst [$block getInsts] {
   if {[string match scan_clock_* [$inst getName]]} {
     lappend branch $inst
   }
 }
-set before [corner_mean_arrival $stage_pins SS]
-set changed [flavour_trim $branch [list corner_mean_arrival $stage_pins SS] $port_mean]
-puts [format "clock trim, scan port stages: %+.1f to %+.1f ps from the port registers' mean, %d of %d buffers\
-  changed" [expr {$before - $port_mean}] [expr {[corner_mean_arrival $stage_pins SS] - $port_mean}] $changed \
-  [llength $branch]]
+set before [stage_error]
+set changed [flavour_trim $branch stage_error 0.0]
+puts [format "clock trim, scan port stages: %+.1f to %+.1f ps from the port registers' mean over SS and FF, %d of\
+  %d buffers changed" $before [stage_error] $changed [llength $branch]]
 report_corner_slacks {SS FF}
 
 # Threshold voltage for the last setup misses

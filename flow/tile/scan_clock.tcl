@@ -155,13 +155,18 @@ estimate_parasitics -placement
 
 # Target
 # The stages' clock runs over two lanes, so much of its delay is wire, whose delay does not shrink at FF as
-# the cells' does, and one branch can meet the port registers' mean at one corner only. It aims at SS, its
-# offset earlier than that mean on this estimate, and FF is reported.
+# the cells' does, and one branch can meet the port registers' mean at one corner only. Sign-off holds the
+# stages within 50 ps of the mean at every corner, so the branch aims at the mean of its SS and FF errors,
+# its offset earlier on this estimate.
 set scan_aim [expr {-[dict get $tree_offsets scan_stages]}]
 set port_mean(SS) [corner_mean_arrival $port_pins SS]
 set port_mean(FF) [corner_mean_arrival $port_pins FF]
 proc scan_error {} {
-  return [expr {[corner_mean_arrival $::stage_pins SS] - $::port_mean(SS)}]
+  set error 0.0
+  foreach corner {SS FF} {
+    set error [expr {$error + ([corner_mean_arrival $::stage_pins $corner] - $::port_mean($corner)) / 2.0}]
+  }
+  return $error
 }
 set tap_arrival [get_property [get_pins scan_clock_tap/A] arrival_max_rise]
 set branch_error [scan_error]

@@ -6,7 +6,9 @@ from pathlib import Path
 
 PLACES = ["u_lane0", "u_lane1", "u_lane2", "u_lane3", "scan_stages"]
 CORNERS = ["SS", "FF"]
-AIMED = "SS"
+# The lane pins are aimed at SS. The scan port stages are aimed at the mean of their SS and FF figures,
+# since sign-off holds them within 50 ps of the port registers' mean at every corner.
+AIMED = {"u_lane0": "SS", "u_lane1": "SS", "u_lane2": "SS", "u_lane3": "SS", "scan_stages": "mean"}
 TOLERANCE = 10.0
 LAST_PASS = 3
 
@@ -64,11 +66,17 @@ def load_pass(build, number):
     untrimmed = read_figures(build / f"final_{number}.untrimmed.tree")
     routed = read_figures(build / f"final_{number}.tree")
     offsets = read_offsets(offsets_path(build, number))
-    off = {key: routed[key][0] - routed[key][1] for key in routed}
-    misses = {key: abs(value) - TOLERANCE for key, value in off.items() if abs(value) > TOLERANCE}
-    untrimmed_off = {key: untrimmed[key][0] - untrimmed[key][1] for key in untrimmed}
+    leads = {}
+    for name, figures in (("aim", aim), ("untrimmed", untrimmed), ("off", routed)):
+        lead = {key: arrival - target for key, (arrival, target) in figures.items()}
+        for place in PLACES:
+            lead[(place, "mean")] = (lead[(place, "SS")] + lead[(place, "FF")]) / 2
+        leads[name] = lead
+    off = leads["off"]
+    misses = {key: abs(value) - TOLERANCE for key, value in off.items()
+              if abs(value) > TOLERANCE and (key[1] in CORNERS or AIMED[key[0]] == key[1])}
     return {"number": number, "aim": aim, "routed": routed, "offsets": offsets, "off": off, "misses": misses,
-            "untrimmed_off": untrimmed_off}
+            "untrimmed_off": leads["untrimmed"], "aim_off": leads["aim"]}
 
 
 def total_miss(result):
@@ -76,14 +84,14 @@ def total_miss(result):
 
 
 def aimed_met(result):
-    return not any(corner == AIMED for _, corner in result["misses"])
+    return not any(corner == AIMED[place] for place, corner in result["misses"])
 
 
-def estimate_error(result, place, corner=AIMED):
+def estimate_error(result, place, corner=None):
     """How much sign-off reads a place later against its target than the estimate does, before the route
     stage's clock trim."""
-    arrival, target = result["aim"][(place, corner)]
-    return result["untrimmed_off"][(place, corner)] - (arrival - target)
+    corner = corner or AIMED[place]
+    return result["untrimmed_off"][(place, corner)] - result["aim_off"][(place, corner)]
 
 
 def next_offsets(results):
@@ -93,14 +101,17 @@ def next_offsets(results):
     return {place: sum(estimate_error(result, place) for result in results) / len(results) for place in PLACES}
 
 
-def describe_misses(result):
+def describe_misses(result, aimed=None):
+    """Misses of a pass, all of them or only those at (True) or away from (False) each place's aim."""
     return ", ".join(f"{place} at {corner} {result['off'][(place, corner)]:+.1f} ps"
-                     for place in PLACES for corner in CORNERS if (place, corner) in result["misses"])
+                     for place in PLACES for corner in CORNERS + ["mean"] if (place, corner) in result["misses"]
+                     and (aimed is None or (corner == AIMED[place]) == aimed))
 
 
 def report(results, verdict):
     lines = ["Tile tree loop: clk arrival against target (ps, latest rising edge)",
-             f"Each pass aims at {AIMED}; a place is met within {TOLERANCE:.0f} ps at each corner.",
+             f"The lane pins are aimed at SS, the scan port stages at the mean of SS and FF; a place is met",
+             f"within {TOLERANCE:.0f} ps.",
              "est: the tree stage's placement estimate; untrim: sign-off's extraction of the routed pass before",
              "the clock trim; error: untrim less est off, the estimate's error; so: sign-off's extraction of the",
              "pass as it ships.", ""]
@@ -110,16 +121,19 @@ def report(results, verdict):
     lines.append("-" * len(header))
     for result in results:
         for place in PLACES:
-            for corner in CORNERS:
-                est_arrival, est_target = result["aim"][(place, corner)]
-                so_arrival, so_target = result["routed"][(place, corner)]
+            for corner in CORNERS + (["mean"] if AIMED[place] == "mean" else []):
+                if corner in CORNERS:
+                    est_arrival, est_target = (f"{value:>8.1f}" for value in result["aim"][(place, corner)])
+                    so_arrival, so_target = (f"{value:>8.1f}" for value in result["routed"][(place, corner)])
+                else:
+                    est_arrival = est_target = so_arrival = so_target = f"{'':>8}"
                 off = result["off"][(place, corner)]
                 mark = "  miss" if (place, corner) in result["misses"] else ""
                 lines.append(f"{result['number']:>4}  {place:<11} {result['offsets'][place]:>+7.1f}  {corner:<6} "
-                             f"{est_arrival:>8.1f} {est_target:>8.1f} {est_arrival - est_target:>+8.1f} "
+                             f"{est_arrival} {est_target} {result['aim_off'][(place, corner)]:>+8.1f} "
                              f"{result['untrimmed_off'][(place, corner)]:>+7.1f} "
                              f"{estimate_error(result, place, corner):>+7.1f}  "
-                             f"{so_arrival:>8.1f} {so_target:>8.1f} {off:>+8.1f}{mark}")
+                             f"{so_arrival} {so_target} {off:>+8.1f}{mark}")
         lines.append(f"      pass {result['number']}: misses {total_miss(result):.1f} ps beyond the tolerance"
                      + (f" ({describe_misses(result)})" if result["misses"] else ""))
     lines += ["", verdict]
@@ -146,23 +160,23 @@ def main():
         offsets = next_offsets(results)
         text = "".join(f"{place} {offsets[place]:.1f}\n" for place in PLACES)
         path = offsets_path(build, number + 1)
-        path.write_text(f"# offsets (ps) of pass {number + 1}, from pass {number}: sign-off's lead over the target "
-                        f"at {AIMED} less the estimate's, over passes 1 to {number}\n" + text)
+        path.write_text(f"# offsets (ps) of pass {number + 1}: sign-off's lead over the target at each place's aim "
+                        f"less the estimate's, over passes 1 to {number}\n" + text)
         verdict = f"pass {number}: {describe_misses(last)}; pass {number + 1} runs with offsets from pass {number}"
         (build / "tree_loop.txt").write_text(report(results, verdict))
         print(verdict)
         sys.exit(3)
 
-    # A pass whose misses lie only at the corner that the tree is not aimed at ships, and those stay open.
+    # A pass whose misses lie only away from each place's aim ships, and those stay open.
     shippable = [result for result in results if aimed_met(result)]
     if not shippable:
-        stop = "; ".join(f"pass {result['number']}: {describe_misses(result)}" for result in results)
-        verdict = f"STOP: no pass meets its aim at {AIMED}: {stop}"
+        stop = "; ".join(f"pass {result['number']}: {describe_misses(result, True)}" for result in results)
+        verdict = f"STOP: no pass meets every place's aim: {stop}"
         (build / "tree_loop.txt").write_text(report(results, verdict))
         fail(verdict)
     chosen = min(shippable, key=total_miss)
     if chosen["misses"]:
-        verdict = (f"pass {chosen['number']} ships, met at {AIMED}; open at FF: {describe_misses(chosen)}")
+        verdict = f"pass {chosen['number']} ships, every place met at its aim; open: {describe_misses(chosen)}"
     else:
         verdict = f"pass {chosen['number']} ships, every place met at {' and '.join(CORNERS)}"
     (build / "tree_loop.txt").write_text(report(results, verdict))
