@@ -208,7 +208,9 @@ foreach index {0 1 2 3} {
   set lane_target [lane_pin_target $pin $flop_mean $lane_mean(SS) $offset]
 
   # A late pin gets a buffer of its own, fed from the nearest net up its branch that leaves it early and
-  # placed beside the load of that net that it passes by, and the buffers that drove the pin alone go.
+  # placed beside the load of that net that it passes by, and the buffers that drove the pin alone go. If
+  # that buffer stands away from the pin, a second one at the pin takes the span's slow edge, since one that
+  # drove a span straight into u_lane3/clk left it 280 ps of slew.
   set retapped ""
   set net [$iterm getNet]
   while {$arrival > $lane_target + $fine_tolerance} {
@@ -226,6 +228,11 @@ foreach index {0 1 2 3} {
       set old_net [$iterm getNet]
       set tap_net [place_clock_buffer $tap_buffer u_lane${index}_clk_tap [expr {$x / double($units)}] \
         [expr {$y / double($units)}] $net]
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      if {abs($pin_x - $x) + abs($pin_y - $y) > $trim_reach * $units} {
+        set tap_net [place_clock_buffer $tap_buffer u_lane${index}_clk_receiver [expr {$pin_x / double($units)}] \
+          [expr {$pin_y / double($units)}] $tap_net]
+      }
       $iterm disconnect
       $iterm connect $tap_net
     } else {
@@ -234,6 +241,14 @@ foreach index {0 1 2 3} {
       [$tap findITerm A] disconnect
       [$tap findITerm A] connect $net
       $tap setLocation $x $y
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      if {[$block findInst u_lane${index}_clk_receiver] eq "NULL"
+          && abs($pin_x - $x) + abs($pin_y - $y) > $trim_reach * $units} {
+        set tap_net [[$tap findITerm Y] getNet]
+        $iterm disconnect
+        $iterm connect [place_clock_buffer $tap_buffer u_lane${index}_clk_receiver \
+          [expr {$pin_x / double($units)}] [expr {$pin_y / double($units)}] $tap_net]
+      }
     }
     remove_unloaded_buffers $old_net
     set retapped [$net getName]
