@@ -7,17 +7,27 @@ source $flow_dir/common/platform.tcl
 source $flow_dir/common/results.tcl
 source $flow_dir/common/repair.tcl
 source $flow_dir/common/clock.tcl
+source $flow_dir/common/spares.tcl
+source $flow_dir/tile/tree_aim.tcl
 set_thread_count 8
+
+# Offsets of the tree loop
+# Each place aims its offset earlier than its target on this estimate. The offsets come from the previous
+# pass's figures on sign-off's extraction, and the first pass aims at the plain estimate.
+set tree_offsets [read_tree_offsets [expr {[info exists ::env(TREE_OFFSETS)] ? $::env(TREE_OFFSETS) : ""}]]
+puts "tree offsets (ps): $tree_offsets"
 
 # Lane views for the tree builder
 # The routed lane's view runs its clock tree path to the latest clock pin, a memory's, about 100 ps after the
 # lane's flops at SS. The builder balances the lanes by that path, so it gets a copy of each view whose path
 # is the flops' mean insertion delay, written beside the view, plus a margin. The copies differ in that path
 # alone, which no timing arc reads. The margin lets the builder err early, because an early lane pin is
-# mended below by a buffer in front of it and a late one hardly at all. Views of the placed lane carry the
-# mean in their path already.
+# mended below by buffers in front of it, while a late one must be fed anew from further up. The builder
+# answers the margin in steps: on the spared lane's views 50 ps gave a tree about 160 ps longer (the top
+# flops' mean at 794 ps at SS against 635 ps with 35), which cost 40 ps of setup at the inputs once routed,
+# and 25 ps left u_lane3 out of reach. Views of the placed lane carry the mean in their path already.
 set work_dir [file dirname $::env(OUT_DB)]
-set lane_margin 50.0
+set lane_margin 35.0
 foreach {corner lib} [list SS $::env(LANE_LIB) FF $::env(LANE_LIB_FF)] {
   set insertion_file [file rootname $lib].insertion
   if {[file exists $insertion_file]} {
@@ -45,6 +55,33 @@ set block [ord::get_db_block]
 set regfile_clocks [detach_clock_pins fakeregfile_128x64 {wclk rclk}]
 puts "regfile clock pins taken off the tree: [llength $regfile_clocks]"
 
+# Spare flops in the channels off the tree
+# The builder gave the spare flops in a channel a subtree of their own on the branch to the lane pin there,
+# and bypassing the late pin then left it on a net shared with that subtree, with nothing of its own in
+# front of it to trim. Their clock pins are taken off here and get buffers of their own below.
+proc lane_x_range {index} {
+  set box [[[ord::get_db_block] findInst u_lane$index] getBBox]
+  return [list [$box xMin] [$box xMax]]
+}
+set channels [list 0 [list [lindex [lane_x_range 0] 1] [lindex [lane_x_range 1] 0]] \
+  3 [list [lindex [lane_x_range 2] 1] [lindex [lane_x_range 3] 0]]]
+set channel_spare_clocks [dict create]
+foreach inst [$block getInsts] {
+  if {![string match spare_*_flop [$inst getName]]} {
+    continue
+  }
+  set x [[$inst getBBox] xCenter]
+  dict for {index span} $channels {
+    if {$x > [lindex $span 0] && $x < [lindex $span 1]} {
+      set iterm [$inst findITerm CLK]
+      $iterm disconnect
+      dict lappend channel_spare_clocks $index $iterm
+    }
+  }
+}
+puts "spare flop clock pins in the channels taken off the tree:\
+  [llength [concat {*}[dict values $channel_spare_clocks]]]"
+
 # Clock tree
 # The lanes stay on the clock net as sinks, and the builder reads their insertion delay from the view's
 # clock tree path. The slew aim at SS leaves room for the 60 ps limit at TT.
@@ -55,12 +92,60 @@ clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP
 # Regfile clock pins on the register tree
 set copies [hang_on_leaf_copies $regfile_clocks]
 puts "regfile clock pins on copies of leaf buffers: $copies"
+
+# Spare flops in the channels behind the span into the channel
+# Each channel's spare flops are split into a north and a south pair, and each pair gets a buffer between
+# its flops, fed from the buffer at the end of the span that brings the clock over the inner lane. Fed
+# from the span itself, their clock pins read 231 ps of slew at TT (limit 60 ps).
+set units [$block getDbUnitsPerMicron]
+dict for {index iterms} $channel_spare_clocks {
+  set net [[[$block findInst u_lane$index] findITerm clk] getNet]
+  lassign [dict get $channels $index] channel_low channel_high
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set upstream [[[$driver getInst] findITerm A] getNet]
+    set source [net_driver $upstream]
+    if {$source eq ""} {
+      break
+    }
+    set x [[[$source getInst] getBBox] xCenter]
+    if {$x < $channel_low || $x > $channel_high} {
+      break
+    }
+    set net $upstream
+  }
+  set iterms [lsort -command {apply {{a b} {expr {[lindex [$a getAvgXY] 2] - [lindex [$b getAvgXY] 2]}}}} $iterms]
+  set half [expr {([llength $iterms] + 1) / 2}]
+  foreach side {south north} group [list [lrange $iterms 0 [expr {$half - 1}]] [lrange $iterms $half end]] {
+    if {![llength $group]} {
+      continue
+    }
+    set x 0.0
+    set y 0.0
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set x [expr {$x + $pin_x / double($units) / [llength $group]}]
+      set y [expr {$y + $pin_y / double($units) / [llength $group]}]
+    }
+    set spare_net [place_clock_buffer BUFx8_ASAP7_75t_R u_lane${index}_clk_spares_$side $x $y $net]
+    foreach iterm $group {
+      $iterm connect $spare_net
+    }
+  }
+  puts "spare flops in the channel beside u_lane$index: [llength $iterms], fed from [$net getName]"
+}
 global_connect
 detailed_placement
 
 # Scan chains by clock gate and leaf
 source $flow_dir/tile/scan_order.tcl
 order_chains_by_leaf
+
+# The spare flops are on their leaves and chains now, and join the other spares out of every repair.
+lock_spare_flops
 
 # Constraints again
 # The port budgets count from the mean clock arrival at the registers, which is known only now. The
@@ -79,19 +164,12 @@ source $flow_dir/tile/scan_clock.tcl
 # A lane's flops are clocked its insertion delay after its clock pin, so the pin must see the clock that
 # much before the top's flops. That delay is the flops' mean at zero slew plus what the view's clock tree
 # path gains with the slew at the pin. The builder gets within about 40 ps of it. A pin that is late is
-# moved up its branch past buffers that drive it alone, and a pin that is early gets buffers in front of
-# it, one at a time, until it is within the tolerance.
+# fed anew from further up its branch, and a pin that is early gets buffers in front of it, one at a time,
+# each sized for the nearest arrival, until it is within 3 ps or a buffer no longer helps.
 
-# The estimate here reads the top's tree slower than extraction does, more than the short nets into the lane
-# pins. On the tile of release 1.0 the top flops' mean came 50 ps earlier once routed and the lane pins 4 to
-# 23 ps earlier, so flat timing at sign-off found the lanes' flops 8 to 38 ps after the top's (21 ps more
-# than this stage had left them on average). The pins therefore aim that much earlier.
-set lane_estimate_bias 21.0
-proc lane_pin_target {pin flop_mean lane_mean} {
-  set slew [get_property $pin slew_max]
-  set insertion [expr {$lane_mean + [view_tree_path $::env(LANE_LIB) clk $slew] \
-    - [view_tree_path $::env(LANE_LIB) clk 0]}]
-  return [expr {$flop_mean - $insertion - $::lane_estimate_bias}]
+proc lane_pin_target {pin flop_mean lane_mean offset} {
+  set insertion [lane_insertion $::env(LANE_LIB) $lane_mean [get_property $pin slew_max]]
+  return [expr {$flop_mean - $insertion - $offset}]
 }
 set flop_pins {}
 foreach pin [all_registers -clock clk -clock_pins] {
@@ -103,65 +181,171 @@ lassign [arrival_summary $flop_pins] flop_mean flop_low flop_high flop_count
 puts [format "top flops on clk: %d, arrival %.1f to %.1f ps, mean %.1f ps" \
   $flop_count $flop_low $flop_high $flop_mean]
 set tolerance 10.0
+set fine_tolerance 3.0
 set units [$block getDbUnitsPerMicron]
-set delay_buffer BUFx12f_ASAP7_75t_R
-set lane_pin_slew 150.0
+# The buffers that drive a lane pin alone, the delay buffers and the trim take LVT, so that the route stage
+# can move each of them either way by its threshold voltage.
+set delay_buffer BUFx12f_ASAP7_75t_L
+set delay_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+  BUFx12f_ASAP7_75t_L}
+set trim_masters [concat $delay_masters BUFx16f_ASAP7_75t_L]
+set trim_slew 55.0
+# A buffer at the end of a long span is left alone. Changing the driver and the load of the span over u_lane2
+# moved u_lane3/clk 27 ps on sign-off's extraction and 8 ps on this estimate.
+set trim_reach 40.0
+set tap_buffer BUFx12f_ASAP7_75t_L
+set tap_delay 45.0
 foreach index {0 1 2 3} {
   set pin [get_pins u_lane$index/clk]
-  set arrival [get_property $pin arrival_max_rise]
   set iterm [[$block findInst u_lane$index] findITerm clk]
-  set bypassed 0
-  set lane_target [lane_pin_target $pin $flop_mean $lane_mean(SS)]
-  while {$arrival > $lane_target + $tolerance} {
-    set net [$iterm getNet]
-    set driver ""
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver [$other getInst]
+  foreach inst [lane_pin_chain $iterm 1e9] {
+    regsub {_(R|L|SL)$} [[$inst getMaster] getName] _L twin
+    $inst swapMaster [[ord::get_db] findMaster $twin]
+  }
+  estimate_parasitics -placement
+  set arrival [get_property $pin arrival_max_rise]
+  set offset [dict get $tree_offsets u_lane$index]
+  set lane_target [lane_pin_target $pin $flop_mean $lane_mean(SS) $offset]
+
+  # A late pin gets a buffer of its own, fed from the nearest net up its branch that leaves it early and
+  # placed beside the load of that net that it passes by, and the buffers that drove the pin alone go. If
+  # that buffer stands away from the pin, a second one at the pin takes the span's slow edge, since one that
+  # drove a span straight into u_lane3/clk left it 280 ps of slew.
+  set retapped ""
+  set net [$iterm getNet]
+  while {$arrival > $lane_target + $fine_tolerance} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set through [$driver getInst]
+    set net [[$through findITerm A] getNet]
+    if {[get_property [get_pins [$through getName]/A] arrival_max_rise] + $tap_delay > $lane_target} {
+      continue
+    }
+    lassign [$through getLocation] x y
+    if {$retapped eq ""} {
+      set old_net [$iterm getNet]
+      set tap_net [place_clock_buffer $tap_buffer u_lane${index}_clk_tap [expr {$x / double($units)}] \
+        [expr {$y / double($units)}] $net]
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      if {abs($pin_x - $x) + abs($pin_y - $y) > $trim_reach * $units} {
+        set tap_net [place_clock_buffer $tap_buffer u_lane${index}_clk_receiver [expr {$pin_x / double($units)}] \
+          [expr {$pin_y / double($units)}] $tap_net]
+      }
+      $iterm disconnect
+      $iterm connect $tap_net
+    } else {
+      set tap [$block findInst u_lane${index}_clk_tap]
+      set old_net [[$tap findITerm A] getNet]
+      [$tap findITerm A] disconnect
+      [$tap findITerm A] connect $net
+      $tap setLocation $x $y
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      if {[$block findInst u_lane${index}_clk_receiver] eq "NULL"
+          && abs($pin_x - $x) + abs($pin_y - $y) > $trim_reach * $units} {
+        set tap_net [[$tap findITerm Y] getNet]
+        $iterm disconnect
+        $iterm connect [place_clock_buffer $tap_buffer u_lane${index}_clk_receiver \
+          [expr {$pin_x / double($units)}] [expr {$pin_y / double($units)}] $tap_net]
       }
     }
-    if {$driver eq "" || [llength [$net getITerms]] != 2 || ![string match BUF* [[$driver getMaster] getName]]} {
-      break
-    }
-    set upstream [[$driver findITerm A] getNet]
-    $iterm disconnect
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    $iterm connect $upstream
-    incr bypassed
+    remove_unloaded_buffers $old_net
+    set retapped [$net getName]
     estimate_parasitics -placement
     set arrival [get_property $pin arrival_max_rise]
-    set lane_target [lane_pin_target $pin $flop_mean $lane_mean(SS)]
-    # A bypass lengthens the wire into the pin. After four on the way to u_lane3, its clock pin read
-    # 725 ps of slew here and 331 ps at SS once routed (limit 320 ps), so a bypass that takes the slew past
-    # half the limit is undone by a buffer at the pin.
-    if {[get_property $pin slew_max] > $lane_pin_slew} {
-      lassign [$iterm getAvgXY] found x y
-      insert_buffer -buffer_cell $delay_buffer -load_pins $pin \
-        -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
-        -buffer_name u_lane${index}_clk_drive -net_name u_lane${index}_clk_drive
-      incr bypassed -1
-      estimate_parasitics -placement
-      set arrival [get_property $pin arrival_max_rise]
-      break
-    }
   }
   set added 0
-  while {$arrival < $lane_target - $tolerance && $added < 8} {
+  while {$arrival < $lane_target - $fine_tolerance && $added < 8} {
     lassign [$iterm getAvgXY] found x y
     insert_buffer -buffer_cell $delay_buffer -load_pins $pin \
       -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
       -buffer_name u_lane${index}_clk_delay_$added -net_name u_lane${index}_clk_delay_$added
-    incr added
     estimate_parasitics -placement
+    set buffer [[net_driver [$iterm getNet]] getInst]
+    set best_error [expr {abs($arrival - $lane_target)}]
+    set best_master ""
+    foreach master $delay_masters {
+      $buffer swapMaster [[ord::get_db] findMaster $master]
+      estimate_parasitics -placement
+      set error [expr {abs([get_property $pin arrival_max_rise] - $lane_target)}]
+      if {$error < $best_error} {
+        set best_error $error
+        set best_master $master
+      }
+    }
+    if {$best_master eq ""} {
+      set upstream [[$buffer findITerm A] getNet]
+      set delay_net [$iterm getNet]
+      $iterm disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $delay_net
+      $iterm connect $upstream
+      estimate_parasitics -placement
+      break
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $best_master]
+    estimate_parasitics -placement
+    incr added
     set arrival [get_property $pin arrival_max_rise]
-    set lane_target [lane_pin_target $pin $flop_mean $lane_mean(SS)]
+    set lane_target [lane_pin_target $pin $flop_mean $lane_mean(SS) $offset]
   }
-  puts [format "u_lane%d/clk: arrival %.1f ps against %.1f ps (slew %.1f ps), %d buffers bypassed, %d delay buffers added" \
-    $index $arrival $lane_target [get_property $pin slew_max] $bypassed $added]
+
+  # Fine trim
+  # One buffer moves a pin by 15 to 25 ps. The buffers that drive the pin alone, up to the one at the end of
+  # a span, then take one at a time, over two rounds, the master that brings the pin nearest its target, as
+  # long as no clock pin on the way gets a slew over the tree's aim, or over what it had if that was more.
+  set chain [lane_pin_chain $iterm $trim_reach]
+  set trims 0
+  set slew_allowed [tcl::mathfunc::max $trim_slew [get_property $pin slew_max] \
+    {*}[lmap other $chain {get_property [get_pins [$other getName]/A] slew_max}]]
+  for {set round 0} {$round < 2} {incr round} {
+    foreach inst $chain {
+      set start_master [[$inst getMaster] getName]
+      set best_master $start_master
+      set best_error [expr {abs([get_property $pin arrival_max_rise] - $lane_target)}]
+      foreach master $trim_masters {
+        if {$master eq $start_master} {
+          continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        estimate_parasitics -placement
+        set error [expr {abs([get_property $pin arrival_max_rise] - $lane_target)}]
+        set slew [tcl::mathfunc::max [get_property $pin slew_max] \
+          {*}[lmap other $chain {get_property [get_pins [$other getName]/A] slew_max}]]
+        if {$error < $best_error - 0.2 && $slew <= $slew_allowed} {
+          set best_error $error
+          set best_master $master
+        }
+      }
+      $inst swapMaster [[ord::get_db] findMaster $best_master]
+      estimate_parasitics -placement
+      if {$best_master ne $start_master} {
+        incr trims
+      }
+    }
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  puts [format "u_lane%d/clk: arrival %.1f ps against %.1f ps (slew %.1f ps), fed anew from %s, %d delay\
+    buffers added, %d of %d buffers that drive it alone resized" $index $arrival $lane_target \
+    [get_property $pin slew_max] [expr {$retapped eq "" ? "none" : $retapped}] $added $trims [llength $chain]]
 }
 detailed_placement
 report_clock_skew -digits 1
+
+# Tree buffers fixed
+# Legalisation after setup repair pushed the tree's buffers in the channels up to 15 um aside, among the
+# repeaters it adds there, and u_lane0/clk came 16 ps later than it was balanced. The buffers therefore
+# stay where they were balanced, in this stage and the next.
+set fixed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^(clkbuf_|scan_clock_|u_lane[0-3]_clk_)} $name] || [regexp {_[wr]clk_buffer$} $name]} {
+    $inst setPlacementStatus FIRM
+    incr fixed
+  }
+}
+puts "clock tree buffers fixed in place: $fixed"
 
 # Setup repair
 estimate_parasitics -placement
@@ -207,6 +391,10 @@ report_tns -max -digits 1
 report_tns -min -digits 1
 report_slvt_share
 report_design_area
+
+# Aim of the tree
+set lane_views [dict create SS [list $::env(LANE_LIB) $lane_mean(SS)] FF [list $::env(LANE_LIB_FF) $lane_mean(FF)]]
+write_tree_figures $::env(TREE_AIM) [tree_figures $lane_views] "the tree stage's placement estimate"
 
 # Results
 write_results

@@ -5,6 +5,9 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common/platform.tcl
 source $flow_dir/common/results.tcl
 source $flow_dir/common/repair.tcl
+source $flow_dir/common/clock.tcl
+source $flow_dir/common/spares.tcl
+source $flow_dir/tile/tree_aim.tcl
 set_thread_count 8
 
 read_lef $::env(LANE_LEF)
@@ -149,12 +152,27 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
-set kept {weak 0 FF 0 SS 0}
+set kept {weak 0 FF 0 SS 0 spare 0}
 set taken_out 0
 foreach candidate [lsort -real -decreasing -index 1 $candidates] {
   set name [lindex $candidate 0]
   set pin [get_pins $name/Y]
-  set upstream [[[[$block findInst $name] findITerm A] getNet] getFirstDriverInst]
+  set inst [$block findInst $name]
+
+  # A buffer next to a spare stays, since taking it out would reconnect the spare's pin.
+  set beside_spare 0
+  foreach side_net [concat [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]] {
+    foreach load [$side_net getITerms] {
+      if {[is_spare [[$load getInst] getName]]} {
+        set beside_spare 1
+      }
+    }
+  }
+  if {$beside_spare} {
+    dict incr kept spare
+    continue
+  }
+  set upstream [[[$inst findITerm A] getNet] getFirstDriverInst]
   if {$upstream ne "NULL" && [string match HB* [[$upstream getMaster] getName]]
       && [get_property [get_nets -of_objects $pin] capacitance] > 4.0} {
     dict incr kept weak
@@ -213,6 +231,9 @@ detailed_route -output_drc $stem.drc.rpt -bottom_routing_layer M2 -top_routing_l
 # of its own: a stack at the driver, M6 straight across, and M5 in the channel to the load. A second round
 # takes the wires that the first round's routing pushed aside.
 set slew_aim 280.0
+set split_span 100.0
+set split_buffer BUFx12f_ASAP7_75t_R
+set units [$block getDbUnitsPerMicron]
 set gcell [lindex [[$block getGCellGrid] getGridX] 1]
 proc gcell_box {x y} {
   global gcell
@@ -244,6 +265,7 @@ foreach round {slew slew_again} {
   close $report
   set straightened {}
   set left_alone {}
+  set violations {}
   foreach line $slew_lines {
     if {![string match "*(VIOLATED)" $line]} {
       continue
@@ -257,13 +279,71 @@ foreach round {slew slew_again} {
       continue
     }
     set driver [$net getFirstOutput]
-    if {[llength [$net getITerms]] != 2 || $driver eq "NULL" || ![$iterm isInputSignal]} {
+    set on_spare 0
+    foreach other [$net getITerms] {
+      if {[is_spare [[$other getInst] getName]]} {
+        set on_spare 1
+      }
+    }
+    lappend violations [list $inst_name $pin_name $iterm $net $driver $on_spare]
+  }
+
+  # A load across a lane on a net with other loads near the driver gets a buffer of its own beside the
+  # driver, so that the next round can route it straight. One such net (a fill_in_data input of u_lane2
+  # and the repeater beyond u_lane2) read 316 ps at sign-off.
+  set split 0
+  foreach violation $violations {
+    lassign $violation inst_name pin_name iterm net driver on_spare
+    if {[llength [$net getITerms]] <= 2 || $driver eq "NULL" || ![$iterm isInputSignal] || $on_spare} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    lassign [$iterm getAvgXY] found load_x load_y
+    if {abs($load_x - $driver_x) < $split_span * $units} {
+      continue
+    }
+    if {!$split} {
+      set locations [dict create]
+      foreach inst [$block getInsts] {
+        dict set locations [$inst getName] [$inst getLocation]
+      }
+      global_route -start_incremental
+    }
+    insert_buffer -buffer_cell $split_buffer -load_pins [get_pins $inst_name/$pin_name] \
+      -location [list [expr {$driver_x / double($units)}] [expr {$driver_y / double($units)}]] \
+      -buffer_name wire -net_name wire_net
+    incr split
+  }
+  if {$split} {
+    detailed_placement
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $locations $name] && [dict get $locations $name] ne [$inst getLocation]} {
+        foreach moved_iterm [$inst getITerms] {
+          set moved_net [$moved_iterm getNet]
+          if {$moved_net ne "NULL" && [$moved_net getSigType] eq "SIGNAL" && [$moved_net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$moved_net getWire]
+          }
+        }
+      }
+    }
+    global_route -end_incremental -allow_congestion
+  }
+
+  foreach violation $violations {
+    lassign $violation inst_name pin_name iterm net driver on_spare
+    if {[$net getName] in $straightened} {
+      continue
+    }
+    if {[llength [$net getITerms]] != 2 || $driver eq "NULL" || ![$iterm isInputSignal] || $on_spare} {
       lappend left_alone $inst_name/$pin_name
       continue
     }
     lassign [$driver getAvgXY] found driver_x driver_y
     lassign [$iterm getAvgXY] found load_x load_y
-    odb::dbWire_destroy [$net getWire]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
     $net clearGuides
     set driver_box [gcell_box $driver_x $driver_y]
     set turn_box [gcell_box $load_x $driver_y]
@@ -280,18 +360,95 @@ foreach round {slew slew_again} {
     add_stack $net $load_box M5
     lappend straightened [$net getName]
   }
-  puts "$round: nets routed straight across: [llength $straightened]"
+  puts "$round: nets routed straight across: [llength $straightened], loads split off: $split"
   puts "$round: pins over $slew_aim ps left alone: $left_alone"
-  if {![llength $straightened]} {
+  if {![llength $straightened] && !$split} {
     break
   }
   detailed_route -output_drc $stem.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 }
 
+# Extraction for the last changes
+read_signoff_parasitics $stem setup
+
+# Clock trim on sign-off's extraction
+# The spans over the lanes couple to whatever the router lays beside them, so the same tree read up to 22 ps
+# apart at a lane pin from one pass to the next. Each lane pin and the scan port stages are brought to their
+# aims on the routed wires, here, by the threshold voltage of the buffers that drive them alone, which
+# changes no footprint and no wire. The figures before the trim tell the tree loop how far the tree
+# stage's estimate was off.
+set lane_views [dict create SS [lane_view_entry $::env(LANE_LIB)] FF [lane_view_entry $::env(LANE_LIB_FF)]]
+write_tree_figures [file rootname $::env(TREE_FIGURES)].untrimmed.tree [tree_figures $lane_views] \
+  "sign-off's extraction of the routed tile, before the clock trim"
+proc flavour_trim {insts measure target} {
+  set changed 0
+  for {set round 0} {$round < 2} {incr round} {
+    foreach inst $insts {
+      set start_master [[$inst getMaster] getName]
+      if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $start_master -> stem_name vt]} {
+        continue
+      }
+      set best_master $start_master
+      set best_error [expr {abs([{*}$measure] - $target)}]
+      foreach flavour {R L SL} {
+        set master $stem_name$flavour
+        if {$master eq $start_master} {
+          continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        set error [expr {abs([{*}$measure] - $target)}]
+        if {$error < $best_error - 0.2} {
+          set best_error $error
+          set best_master $master
+        }
+      }
+      $inst swapMaster [[ord::get_db] findMaster $best_master]
+      if {$best_master ne $start_master} {
+        incr changed
+      }
+    }
+  }
+  return $changed
+}
+set flop_mean [corner_mean_arrival [top_flop_pins] SS]
+lassign [dict get $lane_views SS] lane_lib lane_mean
+foreach index {0 1 2 3} {
+  set pin [get_pins u_lane$index/clk]
+  set target [expr {$flop_mean - [lane_insertion $lane_lib $lane_mean [corner_slew $pin SS]]}]
+  set before [corner_arrival $pin SS]
+  set chain [lane_pin_chain [[$block findInst u_lane$index] findITerm clk] 1e9]
+  set changed [flavour_trim $chain [list corner_arrival $pin SS] $target]
+  puts [format "clock trim, u_lane%d/clk: %+.1f to %+.1f ps from its target, %d of %d buffers changed" $index \
+    [expr {$before - $target}] [expr {[corner_arrival $pin SS] - $target}] $changed [llength $chain]]
+}
+# The stages are aimed, as in the tree stage, at the mean of their SS and FF errors.
+set stage_pins [scan_stage_pins]
+set port_pins [port_register_pins clk]
+foreach corner {SS FF} {
+  set port_mean($corner) [corner_mean_arrival $port_pins $corner]
+}
+proc stage_error {} {
+  set error 0.0
+  foreach corner {SS FF} {
+    set error [expr {$error + ([corner_mean_arrival $::stage_pins $corner] - $::port_mean($corner)) / 2.0}]
+  }
+  return $error
+}
+set branch {}
+foreach inst [$block getInsts] {
+  if {[string match scan_clock_* [$inst getName]]} {
+    lappend branch $inst
+  }
+}
+set before [stage_error]
+set changed [flavour_trim $branch stage_error 0.0]
+puts [format "clock trim, scan port stages: %+.1f to %+.1f ps from the port registers' mean over SS and FF, %d of\
+  %d buffers changed" $before [stage_error] $changed [llength $branch]]
+report_corner_slacks {SS FF}
+
 # Threshold voltage for the last setup misses
 # SLVT cells have the same footprint and pins, so a cell on a path under the aim at SS changes to its SLVT
 # twin without new wires, where all its pins keep 25 ps of hold.
-read_signoff_parasitics $stem setup
 set setup_aim 15.0
 set hold_room_floor 25.0
 set swapped 0
@@ -307,7 +464,7 @@ for {set round 0} {$round < 30} {incr round} {
       }
       set master [get_property $cell ref_name]
       if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem_name vt]
-          || [regexp {^(DFF|SDF|ICG|DHL|DLL|TIE)} $master]} {
+          || [regexp {^(DFF|SDF|ICG|DHL|DLL|TIE)} $master] || [is_spare [get_full_name $cell]]} {
         continue
       }
       set inst [$block findInst [string map {\\ {}} [get_full_name $cell]]]
@@ -385,3 +542,9 @@ report_checks -path_delay min -corner FF -group_path_count 10 -sort_by_slack -di
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $stem.electrical.rpt
 report_slvt_share
 report_design_area
+
+# Tree on sign-off's extraction
+# The tree loop compares these figures with the tree stage's aim.
+read_signoff_parasitics $stem tree
+set lane_views [dict create SS [lane_view_entry $::env(LANE_LIB)] FF [lane_view_entry $::env(LANE_LIB_FF)]]
+write_tree_figures $::env(TREE_FIGURES) [tree_figures $lane_views] "sign-off's extraction of the routed tile"
