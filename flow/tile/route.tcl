@@ -228,8 +228,9 @@ detailed_route -output_drc $stem.drc.rpt -bottom_routing_layer M2 -top_routing_l
 # Global route's rip-up passes lead some wires across the inner lanes up and down between M6 tracks, up to
 # 2.5 times their span, and a repeater can't stand over a lane to mend the slew at the far end. Each
 # two-pin net whose load reads more than 280 ps at SS on the extracted wires is routed again along guides
-# of its own: a stack at the driver, M6 straight across, and M5 in the channel to the load. A second round
-# takes the wires that the first round's routing pushed aside.
+# of its own: a stack at the driver, M6 straight across, and M5 in the channel to the load. Further rounds
+# take the wires that the earlier rounds' routing pushed aside. After two, one wire still read 350 ps at
+# sign-off when the first had routed 376 nets straight.
 set slew_aim 280.0
 set split_span 100.0
 set split_buffer BUFx12f_ASAP7_75t_R
@@ -255,7 +256,7 @@ proc add_stack {net box top} {
   }
   add_guide $net $top [lindex $layers [expr {$index - 1}]] $box
 }
-foreach round {slew slew_again} {
+foreach round {slew slew_again slew_last} {
   read_signoff_parasitics $stem $round
   set_max_transition $slew_aim [current_design]
   report_check_types -max_slew -violators -digits 1 > $stem.$round.rpt
