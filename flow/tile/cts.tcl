@@ -94,9 +94,9 @@ set copies [hang_on_leaf_copies $regfile_clocks]
 puts "regfile clock pins on copies of leaf buffers: $copies"
 
 # Spare flops in the channels behind the span into the channel
-# Each channel's spare flops are split into a north and a south pair, and each pair gets a buffer between
-# its flops, fed from the buffer at the end of the span that brings the clock over the inner lane. Fed
-# from the span itself, their clock pins read 231 ps of slew at TT (limit 60 ps).
+# Each of a channel's spare flops gets a buffer of its own beside it, fed from the buffer at the end of the
+# span that brings the clock over the inner lane. Fed from the span itself their clock pins read 231 ps of
+# slew at TT, and with one buffer for two or three flops 167 ps (limit 60 ps).
 set units [$block getDbUnitsPerMicron]
 dict for {index iterms} $channel_spare_clocks {
   set net [[[$block findInst u_lane$index] findITerm clk] getNet]
@@ -117,23 +117,13 @@ dict for {index iterms} $channel_spare_clocks {
     }
     set net $upstream
   }
-  set iterms [lsort -command {apply {{a b} {expr {[lindex [$a getAvgXY] 2] - [lindex [$b getAvgXY] 2]}}}} $iterms]
-  set half [expr {([llength $iterms] + 1) / 2}]
-  foreach side {south north} group [list [lrange $iterms 0 [expr {$half - 1}]] [lrange $iterms $half end]] {
-    if {![llength $group]} {
-      continue
-    }
-    set x 0.0
-    set y 0.0
-    foreach iterm $group {
-      lassign [$iterm getAvgXY] found pin_x pin_y
-      set x [expr {$x + $pin_x / double($units) / [llength $group]}]
-      set y [expr {$y + $pin_y / double($units) / [llength $group]}]
-    }
-    set spare_net [place_clock_buffer BUFx8_ASAP7_75t_R u_lane${index}_clk_spares_$side $x $y $net]
-    foreach iterm $group {
-      $iterm connect $spare_net
-    }
+  set count 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set spare_net [place_clock_buffer BUFx4_ASAP7_75t_R u_lane${index}_clk_spare_$count \
+      [expr {$pin_x / double($units)}] [expr {$pin_y / double($units)}] $net]
+    $iterm connect $spare_net
+    incr count
   }
   puts "spare flops in the channel beside u_lane$index: [llength $iterms], fed from [$net getName]"
 }
