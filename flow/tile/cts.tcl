@@ -97,6 +97,65 @@ puts "regfile clock pins on copies of leaf buffers: $copies"
 # Each of a channel's spare flops gets a buffer of its own beside it, fed from the buffer at the end of the
 # span that brings the clock over the inner lane. Fed from the span itself their clock pins read 231 ps of
 # slew at TT, and with one buffer for two or three flops 167 ps (limit 60 ps).
+# The channel lies under the soft blockage over the lanes, so legalisation moved a buffer that stood on
+# its flop out of the blockage, 184 um away to the edge of the top region, and its flop's clock pin read
+# 260 ps of slew at TT. Each buffer is therefore put into the nearest free gap of a row in the channel and
+# fixed there.
+proc place_in_channel_gap {inst x y x_low x_high} {
+  set block [ord::get_db_block]
+  set width [[$inst getMaster] getWidth]
+  set near {}
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {$other ne $inst && [$other_box xMax] > $x_low && [$other_box xMin] < $x_high \
+        && abs([$other_box yMin] - $y) < 6 * [$block getDbUnitsPerMicron]} {
+      lappend near [list [$other_box xMin] [$other_box xMax] [$other_box yMin] [$other_box yMax]]
+    }
+  }
+  set candidates {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] <= $x_low || [$box xMin] >= $x_high || abs([$box yMin] - $y) > 5 * [$block getDbUnitsPerMicron]} {
+      continue
+    }
+    lappend candidates [list [expr {abs([$box yMin] - $y)}] $row]
+  }
+  foreach candidate [lsort -real -index 0 $candidates] {
+    set row [lindex $candidate 1]
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set origin [$box xMin]
+    set taken {}
+    foreach other $near {
+      lassign $other low high bottom top
+      if {$bottom < [$box yMax] && $top > [$box yMin]} {
+        lappend taken [list $low $high]
+      }
+    }
+    set best ""
+    for {set left [expr {$origin + max(0, ($x_low - $origin + $site - 1) / $site) * $site}]} \
+        {$left + $width <= min($x_high, [$box xMax])} {incr left $site} {
+      set free 1
+      foreach span $taken {
+        if {[lindex $span 0] < $left + $width && [lindex $span 1] > $left} {
+          set free 0
+          break
+        }
+      }
+      if {$free && ($best eq "" || abs($left - $x) < abs($best - $x))} {
+        set best $left
+      }
+    }
+    if {$best ne ""} {
+      $inst setOrient [$row getOrient]
+      $inst setLocation $best [$box yMin]
+      $inst setPlacementStatus FIRM
+      return
+    }
+  }
+  error "no free gap in the channel for [$inst getName] near ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) um"
+}
+
 set units [$block getDbUnitsPerMicron]
 dict for {index iterms} $channel_spare_clocks {
   set net [[[$block findInst u_lane$index] findITerm clk] getNet]
@@ -122,6 +181,8 @@ dict for {index iterms} $channel_spare_clocks {
     lassign [$iterm getAvgXY] found pin_x pin_y
     set spare_net [place_clock_buffer BUFx4_ASAP7_75t_R u_lane${index}_clk_spare_$count \
       [expr {$pin_x / double($units)}] [expr {$pin_y / double($units)}] $net]
+    place_in_channel_gap [$block findInst u_lane${index}_clk_spare_$count] $pin_x $pin_y $channel_low \
+      $channel_high
     $iterm connect $spare_net
     incr count
   }

@@ -197,32 +197,36 @@ detailed_route -output_drc $stem.drc.rpt -bottom_routing_layer M2 -top_routing_l
 # The trim reads each merged wire without its parasitics, and global route's estimate left some input
 # ports short at FF, so the routed tile is extracted again and the ends under 10 ps get their buffers.
 # Cells that legalisation moves lose their wires, so that the router connects them again.
-read_signoff_parasitics $stem repair
-set locations {}
-foreach inst [$block getInsts] {
-  dict set locations [$inst getName] [$inst getLocation]
-}
-global_route -start_incremental
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 10
-set_dont_use $delay_cells
-detailed_placement
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $locations $name] && [dict get $locations $name] ne [$inst getLocation]} {
-    incr moved
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+proc repair_hold_routed {stem round} {
+  global block delay_cells
+  read_signoff_parasitics $stem $round
+  set locations {}
+  foreach inst [$block getInsts] {
+    dict set locations [$inst getName] [$inst getLocation]
+  }
+  global_route -start_incremental
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin 10
+  set_dont_use $delay_cells
+  detailed_placement
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $locations $name] && [dict get $locations $name] ne [$inst getLocation]} {
+      incr moved
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
       }
     }
   }
+  puts "cells moved by legalisation after hold repair ($round): $moved"
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $stem.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 }
-puts "cells moved by legalisation after hold repair: $moved"
-global_route -end_incremental -allow_congestion
-detailed_route -output_drc $stem.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+repair_hold_routed $stem repair
 
 # Straight crossings
 # Global route's rip-up passes lead some wires across the inner lanes up and down between M6 tracks, up to
@@ -446,6 +450,12 @@ set changed [flavour_trim $branch stage_error 0.0]
 puts [format "clock trim, scan port stages: %+.1f to %+.1f ps from the port registers' mean over SS and FF, %d of\
   %d buffers changed" $before [stage_error] $changed [llength $branch]]
 report_corner_slacks {SS FF}
+
+# Hold repair after the trim
+# A later clock at the scan port stages costs their input paths hold at FF (+3.3 ps at scan_in_q[4] when
+# the trim moved them 45.7 ps), so the ends under 10 ps get buffers once more on the trimmed clock.
+repair_hold_routed $stem trimmed
+read_signoff_parasitics $stem setup_trimmed
 
 # Threshold voltage for the last setup misses
 # SLVT cells have the same footprint and pins, so a cell on a path under the aim at SS changes to its SLVT
