@@ -163,3 +163,10 @@ tile scan chains by gate and leaf with leaves by place within 10 ps,btl_tile,rou
 "route stage trial F1c, slack and electrical at sign-off (worst slew 293.1 ps)",btl_tile,sign-off partial,,0.0142,,0.0159,,,,runs/tile_hold_buffers.rst
 "route stage trial RC1: release 1.1 tile flow on the trimmed lane's views (5,303 hold cells; 3 pins over 300 ps)",btl_tile,route,,-0.0260,,0.0153,,,,runs/lane_hold_trim.rst
 make handoff of commit 738577d: tile package timed alone (func; setup at SS and hold at FF; both revisions),btl_tile,handoff,,0.0005,,0.0126,,,,runs/handoff_constraints.rst
+"tree loop run A, release lane: offsets only, two passes, stopped (SS off by up to 52.5 ps at the scan port stages)",btl_tile,route,,,,,,,,runs/tile_tree_loop.rst
+"tree loop run B, release lane: tree buffers fixed and pins sized, three passes, stopped (SS off by up to 53.7 ps at the scan port stages)",btl_tile,route,,,,,,,,runs/tile_tree_loop.rst
+"tree loop run C, release lane: spares and clock trim, pass 3 (stopped, u_lane3/clk 10.9 ps off at SS)",btl_tile,route,,0.0283,,0.0127,,,,runs/tile_tree_loop.rst
+"tree loop run D, spared lane, builder margin 50 ps: pass 2 shipped at SS, tree 160 ps longer, setup missed at inputs; not kept",btl_tile,route,,-0.0391,,0.0141,,,,runs/tile_tree_loop.rst
+"tree loop run E, spared lane, builder margin 35 ps, stages aimed at SS: sign-off slack and electrical pass, clocks fail (port skew 57.2 ps at FF, spare flop clock slew 231 ps at TT); not kept",btl_tile,sign-off partial,52353,0.0338,,0.0126,,0,,runs/tile_tree_loop.rst
+"tree loop run F, spared lane, stages aimed at the mean of SS and FF: pass 2 shipped; sign-off electrical fails (350.1 ps across u_lane2), clocks fail (spare flop clock slew 167 ps at TT); not kept",btl_tile,sign-off partial,,0.0210,,0.0152,,,,runs/tile_tree_loop.rst
+"tree loop run H, spared lane: pass 1 ships, lane pins within 2.8 ps at SS, stages 0.0 ps on the mean; sign-off slack and electrical pass, hold at FF 3.5 ps under the aim of 8 ps, worst slew 304.2 ps; 793 spare cells, 3735 hold cells",btl_tile,sign-off partial,52254,0.0156,,0.0035,,,,runs/tile_tree_loop.rst
