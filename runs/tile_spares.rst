@@ -139,6 +139,7 @@ spares cost from what the new lane moved.
 
 Open: the clock pin of ``spare_i53_flop`` in the channel beside ``u_lane0`` reads 304.2 ps at SS and
 260.5 ps at TT at sign-off, so the clocks group fails (four such pins over 60 ps at TT) and the tile's worst
-slew is over the aim of 300 ps. The five clock buffers of that channel's spare flops hang
-on one net behind the end of the span into the channel, spread over 135 um, and the route stage's straight
-crossings leave nets with a spare on them alone.
+slew is over the aim of 300 ps. The four clock buffers of that channel's column islands were put beside
+their flops, but the tree stage's legalisation moved them 184 um east to the edge of the top region (x =
+368 um), so each drives a wire of 184 um over ``u_lane1`` to its flop. They must be placed on free sites in
+the channel and fixed there, and that was not done for lack of time.

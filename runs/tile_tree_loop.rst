@@ -165,9 +165,8 @@ Sign-off's slack, electrical and clocks groups on the shipped pass (``build/sign
 
 Hold at FF misses because the route stage's clock trim runs after its hold repair. It moved the stages 45.7
 ps later on the mean (from their routed figures), and the scan input paths, repaired to 10 ps before,
-lost that much at FF. The worst slew is the clock pin of a spare flop in the channel beside ``u_lane0``:
-the five buffers of the channel's spare flops hang on one net behind the span's end, 135 um long, and the
-straight crossings leave nets with a spare on them alone. IR drop was not run.
+lost that much at FF. The worst slew is the clock pin of a spare flop in the channel beside ``u_lane0``,
+whose clock buffer legalisation had moved 184 um away. IR drop was not run.
 
 Development
 -----------
@@ -337,10 +336,11 @@ Open
 ----
 
 * Sign-off's clocks group fails on the shipped pass: four spare flops in the channel beside ``u_lane0``
-  read up to 260.5 ps of clock slew at TT against 60 ps. Hold at FF is +3.5 ps against the aim of +8 ps,
-  and the worst slew 304.2 ps against 300 ps (above). The clock trim should come before the route stage's
-  last hold repair, and the channels' spare flop buffers should each be fed from a short branch of their
-  own. Neither was run for lack of time.
+  read up to 260.5 ps of clock slew at TT against 60 ps, because legalisation moved their clock buffers
+  184 um away to the edge of the top region (run record "Spare cells in the top"). Hold at FF is +3.5 ps
+  against the aim of +8 ps, and the worst slew 304.2 ps against 300 ps (above). The clock trim should come
+  before the route stage's last hold repair, and those buffers must be fixed on free sites in the channel.
+  Neither was run for lack of time.
 * FF: the tree ships met at its aim, with the outer lanes 25.9 and 24.9 ps late at FF and the stages 33.2
   ps off at both corners. One tree can meet its target at one corner only where its branch has the top
   tree's mix of wire and cells, and these branches cross a lane. The done condition (within 10 ps at SS
