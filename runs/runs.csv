@@ -179,3 +179,10 @@ tile package of the base revision on lane views written from sign-off's extracti
 spare cells with hold trim and floor: whole sign-off (record check failed on the cell area),btl_lane,sign-off,30561,0.0218,,0.0089,,0,14690,runs/lane_spares.rst
 spare cells with hold trim and floor: whole sign-off with --record,btl_lane,sign-off,30561,0.0218,,0.0089,,0,14690,runs/lane_spares.rst
 "spare cells with hold trim and floor: whole sign-off after the record (SIGNOFF PASS, 28 checks)",btl_lane,sign-off,30561,0.0218,,0.0089,,0,14690,runs/lane_spares.rst
+"tree loop run A, release lane: offsets only, two passes, stopped (SS off by up to 52.5 ps at the scan port stages)",btl_tile,route,,,,,,,,runs/tile_tree_loop.rst
+"tree loop run B, release lane: tree buffers fixed and pins sized, three passes, stopped (SS off by up to 53.7 ps at the scan port stages)",btl_tile,route,,,,,,,,runs/tile_tree_loop.rst
+"tree loop run C, release lane: spares and clock trim, pass 3 (stopped, u_lane3/clk 10.9 ps off at SS)",btl_tile,route,,0.0283,,0.0127,,,,runs/tile_tree_loop.rst
+"tree loop run D, spared lane, builder margin 50 ps: pass 2 shipped at SS, tree 160 ps longer, setup missed at inputs; not kept",btl_tile,route,,-0.0391,,0.0141,,,,runs/tile_tree_loop.rst
+"tree loop run E, spared lane, builder margin 35 ps, stages aimed at SS: sign-off slack and electrical pass, clocks fail (port skew 57.2 ps at FF, spare flop clock slew 231 ps at TT); not kept",btl_tile,sign-off partial,52353,0.0338,,0.0126,,0,,runs/tile_tree_loop.rst
+"tree loop run F, spared lane, stages aimed at the mean of SS and FF: pass 2 shipped; sign-off electrical fails (350.1 ps across u_lane2), clocks fail (spare flop clock slew 167 ps at TT); not kept",btl_tile,sign-off partial,,0.0210,,0.0152,,,,runs/tile_tree_loop.rst
+"tree loop run H, spared lane: pass 1 ships, lane pins within 2.8 ps at SS, stages 0.0 ps on the mean; sign-off slack and electrical pass, hold at FF 3.5 ps under the aim of 8 ps, worst slew 304.2 ps; 793 spare cells, 3735 hold cells",btl_tile,sign-off partial,52254,0.0156,,0.0035,,,,runs/tile_tree_loop.rst
