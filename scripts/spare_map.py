@@ -118,7 +118,7 @@ def main():
         half = max(2.0, (right - left) / 2, (top - bottom) / 2)
         bx, by, bw, bh = box(centre_x - half, centre_y - half, 2 * half, 2 * half)
         out.append(f'<rect x="{bx:.1f}" y="{by:.1f}" width="{bw:.1f}" height="{bh:.1f}" fill="red" stroke="darkred"/>')
-        out.append(f'<text x="{bx + bw + 2:.1f}" y="{by + bh:.1f}" font-size="{3 * scale:.0f}" fill="darkred">{island}</text>')
+        out.append(f'<text x="{bx + bw + 2:.1f}" y="{by + bh:.1f}" font-size="{max(10.0, 3 * scale):.0f}" fill="darkred">{island}</text>')
     out.append("</svg>")
     with open(args.svg, "w") as svg:
         svg.write("\n".join(out) + "\n")

@@ -25,7 +25,8 @@ TILE_LANE_PREREQUISITES := $(TILE_LANE_SS) $(TILE_LANE_TT) $(TILE_LANE_FF)
 endif
 TILE_LANE_VIEWS := LANE_LEF=build/lane/btl_lane.lef LANE_LIB=$(TILE_LANE_SS) LANE_LIB_FF=$(TILE_LANE_FF)
 
-.PHONY: tile-lane-views tile-cts tile-clock-report tile-route tile-gds tile-signoff tile-route-image tile-cell-kinds
+.PHONY: tile-lane-views tile-cts tile-clock-report tile-route tile-gds tile-signoff tile-route-image tile-cell-kinds \
+  tile-spare-image
 
 tile-lane-views: $(TILE_LANE_PREREQUISITES)
 tile-cts: build/tile/cts_1.odb
@@ -144,3 +145,10 @@ tile-cell-kinds: build/tile/place_cells.txt build/tile/hold_cells.txt build/tile
 build/tile/%_cells.txt: THREADS := 1
 build/tile/%_cells.txt: build/tile/%.odb flow/tile/cell_kinds.tcl
 	IN_DB=$< LANE_LEF=build/lane/btl_lane.lef REPORT=$@ $(call layout,$(@:.txt=.log),flow/tile/cell_kinds.tcl)
+
+# Map of the spare islands over the routed top, for the integration notes
+build/tile/spare_map.svg: build/tile/final.odb scripts/spare_map.py
+	python3 scripts/spare_map.py build/tile/final.def $@ --scale 2 $(KIT_LEFS) --lef build/lane/btl_lane.lef
+
+tile-spare-image: build/tile/spare_map.svg
+	convert -font DejaVu-Sans $< +dither -colors 16 doc/images/tile_spares.png
