@@ -476,14 +476,280 @@ ECO revision
 ------------
 
 The ECO revision adds lower-bound descent (opcode bit 1), as given in
-"Interface of the B+tree lookup tile". Its tile has the same outline, pins,
-power straps, clock tree and placement as the base tile, and only the lanes'
-layout differs, in a few cells next to the comparator array. The integrator
-takes it in by replacing the GDS, the Liberty views and the SPEF of the lanes
-and of the tile with those of ``build/handoff/eco``. The LEF and the SDC are
-the same in both revisions, so the chip's floorplan, power grid and
-constraints are unchanged. A host that never sets opcode bit 1 sees the same
-results from both revisions.
+"Interface of the B+tree lookup tile". It is made on the routed base lane
+from spare cells, in metal and via layers alone, so both revisions share
+every layer below the first metal: the same cells in the same places, fill
+included. Wafers of the base revision can be held before metal and finished
+as either revision. The ECO tile has the same outline, pins, power straps,
+clock tree and placement as the base tile, and only the wiring of the lanes
+differs, next to the comparator array. The integrator takes it in by
+replacing the GDS, the Liberty views and the SPEF of the lanes and of the
+tile with those of ``build/handoff/eco``. The LEF and the SDC are the same in
+both revisions, so the chip's floorplan, power grid and constraints are
+unchanged. A host that never sets opcode bit 1 sees the same results from
+both revisions.
+
+Spare cells
+-----------
+
+Both levels carry islands of spare cells for later changes in metal (plan,
+section "Spare cells"). Every island holds one cell of each kind below, with
+all inputs tied low by the island's ``TIELOx1`` and every output open. Cells
+are named ``spare_<island>_<kind>``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+   * - ``inv``, ``buf``
+     - ``INVx4_ASAP7_75t_L``, ``BUFx4_ASAP7_75t_L``
+   * - ``nand2``, ``nor2``, ``and2``, ``or2``
+     - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2`` (``_ASAP7_75t_L``)
+   * - ``aoi21``, ``oai21``, ``aoi22``, ``oai22``, ``ao22``
+     - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``, ``AO22x1`` (``_ASAP7_75t_L``)
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_R``, on the nearest clock leaf and a scan chain
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_R``
+
+The lane has 27 islands, 351 spare cells in all, 1.18% of its 29,729
+logic cells, and no logic cell lies more than 24.0 um from an island
+(``make spares-lane``, on the lane of release 1.2). Islands i00 and i01 serve
+the comparator array, i00 beside its centroid in the east strip and i01 in
+the compare channel. Red squares in the map mark the islands over the lane's
+memories (grey) and its logic (blue, darker where denser), with north up.
+
+.. image:: images/lane_spares.png
+   :alt: map of the lane's 27 spare islands over its memories and logic
+
+.. list-table:: spare islands of the lane, centre of their cells (um)
+   :header-rows: 1
+
+   * - island
+     - x, y
+     - island
+     - x, y
+     - island
+     - x, y
+   * - i00
+     - 136.9, 40.8
+     - i09
+     - 120.9, 161.5
+     - i18
+     - 45.1, 73.5
+   * - i01
+     - 51.6, 48.9
+     - i10
+     - 150.3, 62.6
+     - i19
+     - 136.9, 3.5
+   * - i02
+     - 43.6, 19.7
+     - i11
+     - 148.2, 99.9
+     - i20
+     - 136.9, 80.2
+   * - i03
+     - 45.1, 140.9
+     - i12
+     - 148.2, 140.1
+     - i21
+     - 133.2, 120.7
+   * - i04
+     - 21.6, 164.2
+     - i13
+     - 154.2, 165.0
+     - i22
+     - 87.0, 119.6
+   * - i05
+     - 60.4, 98.0
+     - i14
+     - 165.8, 20.5
+     - i23
+     - 95.8, 170.4
+   * - i06
+     - 63.9, 164.2
+     - i15
+     - 165.2, 60.0
+     - i24
+     - 101.5, 105.3
+   * - i07
+     - 111.0, 109.4
+     - i16
+     - 161.3, 99.1
+     - i25
+     - 58.9, 118.5
+   * - i08
+     - 112.1, 136.9
+     - i17
+     - 161.1, 140.7
+     - i26
+     - 161.5, 119.6
+
+The top has 61 islands, 793 spare cells in all, 1.67% of its 47,414 logic
+cells, and no logic cell lies more than 22.9 um from an island
+(``make spares-tile``, on the tile of release 1.2). The fetch tracker and
+both crossbars have islands at their centroids and in each half, and the west
+strip and the two channels four each. In the ECO revision no spare of the top
+is used. The map shows the top's islands over the whole tile, with the lanes
+and regfiles in grey.
+
+.. image:: images/tile_spares.png
+   :alt: map of the top's 61 spare islands over the tile, lanes and regfiles in grey
+
+.. list-table:: spare islands of the top, centre of their cells (um)
+   :header-rows: 1
+
+   * - island
+     - x, y
+     - island
+     - x, y
+     - island
+     - x, y
+     - island
+     - x, y
+   * - i00
+     - 413.6, 48.9
+     - i16
+     - 528.4, 60.0
+     - i32
+     - 481.7, 41.6
+     - i48
+     - 513.5, 68.6
+   * - i01
+     - 432.4, 104.5
+     - i17
+     - 532.5, 101.5
+     - i33
+     - 479.9, 158.0
+     - i49
+     - 4.3, 22.4
+   * - i02
+     - 405.8, 25.7
+     - i18
+     - 531.0, 139.3
+     - i34
+     - 365.9, 2.2
+     - i50
+     - 4.3, 67.2
+   * - i03
+     - 2.9, 18.4
+     - i19
+     - 529.1, 175.8
+     - i35
+     - 401.6, 116.9
+     - i51
+     - 4.3, 112.1
+   * - i04
+     - 420.9, 140.7
+     - i20
+     - 383.2, 20.0
+     - i36
+     - 483.6, 75.6
+     - i52
+     - 4.3, 156.9
+   * - i05
+     - 419.3, 167.7
+     - i21
+     - 385.9, 54.3
+     - i37
+     - 1.7, 90.7
+     - i53
+     - 186.4, 22.4
+   * - i06
+     - 461.7, 22.7
+     - i22
+     - 374.5, 101.0
+     - i38
+     - 405.7, 0.6
+     - i54
+     - 186.4, 67.2
+   * - i07
+     - 460.4, 55.9
+     - i23
+     - 378.9, 139.3
+     - i39
+     - 476.6, 123.7
+     - i55
+     - 186.4, 112.1
+   * - i08
+     - 453.1, 140.9
+     - i24
+     - 381.8, 168.2
+     - i40
+     - 183.8, 15.9
+     - i56
+     - 186.4, 156.9
+   * - i09
+     - 455.5, 167.7
+     - i25
+     - 428.8, 73.7
+     - i41
+     - 366.9, 38.9
+     - i57
+     - 716.5, 22.4
+   * - i10
+     - 498.9, 22.4
+     - i26
+     - 432.6, 13.0
+     - i42
+     - 719.2, 15.7
+     - i58
+     - 716.5, 67.2
+   * - i11
+     - 502.2, 58.3
+     - i27
+     - 438.6, 40.8
+     - i43
+     - 513.5, 4.1
+     - i59
+     - 716.5, 112.1
+   * - i12
+     - 505.6, 98.8
+     - i28
+     - 404.0, 84.0
+     - i44
+     - 537.1, 1.1
+     - i60
+     - 716.5, 156.9
+   * - i13
+     - 499.3, 140.4
+     - i29
+     - 479.5, 3.0
+     - i45
+     - 446.6, 40.8
+     - 
+     - 
+   * - i14
+     - 498.7, 175.8
+     - i30
+     - 468.8, 99.6
+     - i46
+     - 496.8, 33.5
+     - 
+     - 
+   * - i15
+     - 529.3, 23.2
+     - i31
+     - 368.1, 75.1
+     - i47
+     - 422.6, 68.3
+     - 
+     - 
+
+A metal-only ECO takes the free spare of each kind nearest to where the
+patch is needed. A spare is free while its inputs hang on its tie and its
+output drives nothing. The ECO disconnects the spare's inputs from the tie,
+connects them and the output to the patch's nets, removes the wires of every
+net that it touched and routes those nets again incrementally. No cell is
+added, moved or resized, and no threshold voltage changes, since each has
+implant layers of its own. A wire longer than about 130 um gets a spare
+buffer as a repeater. A spare flop already sits on a clock leaf and a scan
+chain, so a state bit that an ECO adds shifts with the chain it stands on,
+and the chain's length and order at the ports stay the same. The lower-bound
+ECO used three spares of the lane (run record "Lower-bound ECO in metal
+only").
 
 Estimates
 ---------
@@ -496,19 +762,26 @@ specification's assumed values, not measured ones.
 Known limits
 ------------
 
-The design is signed off at both levels in both revisions. The tile's
-clock branch to the scan port stages at the west end runs on wire over two
-lanes, so those stages move against the other port registers between SS and
-FF. They stand 42.6 ps early at SS and 24 ps late at FF, inside the 50 ps port
-skew limit at both corners. The stages carry data only while the chains
-shift at 100 MHz, where the budget is 3.0 ns.
+The design is signed off at both levels in both revisions (release 1.2).
+The tile's clock branch to the scan port stages at the west end runs on
+wire over two lanes, so those stages move against the other port registers
+between SS and FF. In release 1.2 they stand 28.0 ps early at SS and 25.8
+ps late at FF against the port registers' mean, and port skew on ``clk`` at
+sign-off is 29.9, 18.9 and 31.1 ps at SS, TT and FF, inside the 50 ps limit.
+The stages carry data only while the chains shift at 100 MHz, where the
+budget is 3.0 ns.
 
-The tile's worst slew at SS is 293.1 ps against 320 ps, at the far end of a
+For the same reason the clock reaches ``u_lane0`` and ``u_lane3`` 29.2 and
+19.7 ps later at FF than the tree aims, while every lane pin is within 5.3
+ps at SS. Paths from the top into those lanes lose that much hold margin at
+FF. Flat timing of the tile with its four lanes reads hold at FF +8.9 ps in
+functional mode and +10.5 ps in shift mode, and setup at SS +18.9 ps.
+
+The tile's worst slew at SS is 278.5 ps against 320 ps, at the far end of a
 repeater wire across an inner lane. Such wires cannot take a repeater over
 the lane, and the route stage routes any of them that reads over 280 ps
 straight across on M6.
 
-The lane's input ports keep +9.1 ps of setup at SS, the least of the lane's
-paths. The tile's registers that drive them are balanced to the lane's
-flops, so flat timing of the tile with its lanes finds these paths with
-margin.
+The lane's worst setup at SS is +21.8 ps, at its input ``fill_in_data[60]``,
+and its worst hold at FF +8.9 ps, at a scan input. The tile's registers that
+drive the lane's inputs are balanced to the lane's flops.

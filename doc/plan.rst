@@ -495,10 +495,23 @@ puts the spans over the lanes.
 
 Even so, the tree stage's estimate stays 10 to 32 ps from sign-off at the lane pins and the scan port
 stages, because sign-off's extraction lumps the coupling of a long span at one end, which no value per um
-can follow (run record "Wire values correlated with sign-off's extraction"). The layout stages therefore keep the
-platform's values, and the tree stage keeps its two measured offsets (the lane pins 21 ps early and the scan
-port branch 36 ps above the port registers' mean). Where timing on extracted wires decides a change, as
-when the route stage takes hold buffers out, the routed tile is extracted as sign-off extracts it.
+can follow (run record "Wire values correlated with sign-off's extraction"). The layout stages therefore keep
+the platform's values. Where timing on extracted wires decides a change, as when the route stage takes hold
+buffers out, the routed tile is extracted as sign-off extracts it.
+
+The tile's tree is aimed from its own layout. The tree stage aims each lane pin, and the scan port stages,
+by an offset that the previous pass measured (none in the first pass). After routing, the route stage times
+the tile on sign-off's extraction, sets the threshold voltage of the few buffers that drive each lane pin
+and the stages' branch alone so that each meets its aim, and writes how far the estimate was off. The
+spans over the lanes couple to whatever the router lays beside them, so the same tree reads up to 22 ps
+apart at a lane pin from one pass to the next, and this trim on the routed wires does what no offset can.
+A second pass runs with the measured offsets, and a third only if the second came nearer. The pass nearest
+its aims ships, and the build stops if none meets its aims at SS (run record "Tile clock tree aimed from its
+own layout"). A lane pin is aimed at SS and the stages at the mean of SS and FF. The branches to the outer
+lanes and to the stages cross a lane on wire, whose delay shrinks less at FF than the cells' delay in the
+lanes' own trees, so one tree cannot meet both corners there. In release 1.2 the outer lane pins stand
+19.7 and 29.2 ps late at FF and the stages 25.8 ps, and hold at FF is met with the margin that the route
+stage's last hold repair leaves (+16.4 ps at sign-off).
 
 Power plan
 ----------
@@ -560,7 +573,86 @@ comparator and adds no flop.
 
 The ECO is a script on the routed lane database, with the RTL change as a
 patch applied to a copy. Macros, clock tree, power grid and pins stay frozen,
-and at most 200 cells may be added or moved in each partition.
+and at most 200 cells may be added or moved in each partition. Since release
+1.2 the script adds and moves none. It wires spare cells into the patch and
+changes only metal and via layers, so both revisions share every layer below
+the first metal (section "Spare cells").
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a change of logic found after the base
+layers are made can be finished in metal and via layers alone. Wafers of the
+base revision can then be held before metal, and either revision is finished
+from the same base layers.
+
+The mix follows the changes that this design is likely to need. The
+lower-bound patch needs an AND or an OR gate at the comparators' carry-in, an
+inverter or buffer at the lower-bound register and a repeater on the wire of
+about 235 um between them. A fix in control logic needs NAND, NOR and
+AND-OR-invert gates, a 2:1 mux and sometimes a flop. The kit has no mux cell,
+so an ``AO22x1`` with the island's inverter serves as one. Each island
+therefore holds one of each of these cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - serves
+   * - ``inv``
+     - ``INVx4_ASAP7_75t_L``
+     - polarity, mux select, a short repeater
+   * - ``buf``
+     - ``BUFx4_ASAP7_75t_L``
+     - repeater, driver of a long wire
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``
+     - control terms
+   * - ``and2``, ``or2``
+     - ``AND2x2_ASAP7_75t_L``, ``OR2x2_ASAP7_75t_L``
+     - a term added on a data path without inversion
+   * - ``aoi21``, ``oai21``, ``aoi22``, ``oai22``
+     - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1`` (``_ASAP7_75t_L``)
+     - two-level control terms
+   * - ``ao22``
+     - ``AO22x1_ASAP7_75t_L``
+     - a 2:1 mux with the inverter
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_R``
+     - a state bit, on a clock leaf and a scan chain
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_R``
+     - holds every spare input of its island low
+
+The gates are LVT like most of the logic they would join, and the flop is the
+scan flop that the chains use. Every spare input is tied low through the
+island's tie cell, and every output is left open. The spare flop's clock pin
+is on the ungated clock before the tree is built, so the tree builder hangs
+it on the nearest leaf, and the flop is stitched into the scan chain that
+passes its place. Scan shift therefore runs through every spare flop, and a
+flop that an ECO takes joins an existing leaf and chain.
+
+Each level holds at least 1% of its placed logic cells as spares (hold
+buffers and physical cells aside). The islands are spread over the placed
+logic so that no logic cell lies more than 30 um from a complete island, a
+distance that one spare gate drives without a repeater. The comparator array
+beside the key memories, where the lower-bound patch sits, gets islands of its
+own, and so do the crossbars and the fetch tracker in the top.
+
+The spares are made after global placement, legalized with the other cells,
+and then fixed. From there on no stage removes, moves, resizes or changes the
+flavour of a spare, so the base layers of every revision stay the same. An ECO
+then disconnects a spare's inputs from its tie, connects them and its output
+to the nets of the patch, and routes only the nets that it touched.
+
+The islands are placed from the placed logic by query: one on every square of a 40 um grid that holds at
+least 20 cells, one wherever a cell is still more than 24 um from an island (the other 6 um are left for
+what later stages move), and more until the spares reach 1% of the logic cells with a quarter of growth
+still to come. In release 1.2 the lane holds 27 islands, 351 spare cells or 1.18% of its 29,729 logic
+cells, with every logic cell within 24.0 um of an island. The top holds 61 islands, 793 spare cells or
+1.67% of its 47,414 logic cells, within 22.9 um. An island takes 1.69 um2, so the lane's spares add
+45.6 um2, 0.16% of its core, and stay within the utilization of the section "Levels and sizes".
 
 RTL freeze
 ----------
