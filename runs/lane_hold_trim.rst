@@ -162,3 +162,9 @@ under), so the figures were recorded again, and the next whole run passed all 28
 ``fill_data_q[338]``. The lane's abstract equals the
 release's, and the mean clock arrival at its flops is 9.7 ps later at SS and 7.6 ps later at FF, with the
 27 spare flops on the tree. The tile was not built on these views.
+
+The release 1.2 run rebuilt this lane from an empty build folder with the same figures, and built the tile
+on its views: the tile signed off with setup at SS +16.4 ps and hold at FF +16.4 ps, and flat timing of the
+tile with its four lanes read setup at SS +18.9 ps and hold at FF +8.9 ps in functional mode (run record
+"Release 1.0", section "Release 1.2"). The target of this third attempt, lane setup at SS at least +20 ps
+and hold at FF at least +8 ps, is met (+21.8 and +8.9 ps), so ``lane_port_setup`` left the pending list.

@@ -138,7 +138,7 @@ under them; the rows were removed. Two checks stay open::
 
 An ECO round on the routed database that resized for setup and slew and added hold buffers only where hold
 failed (1 buffer, 46 and 21 cells resized, 34 slew buffers, 172 nets routed again) had not closed its
-reroute when the session's time ran short: the router still left between 76 and 202 same-net markers at the
+reroute when it was stopped: the router still left between 76 and 202 same-net markers at the
 top of the pointer column. The open slack and slew stand in the pending list.
 
 Run again on the same layout with the stale rows removed and ``--record``, the verdict was::

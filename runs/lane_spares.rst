@@ -323,10 +323,12 @@ wrote the lane's figures again, and the next whole run passed every check::
 
     SIGNOFF PASS btl_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-Not done here
--------------
+Release run
+-----------
 
-The tile was not built on these views, so how the later clock arrival and the new views move the top's
-tree is not known. The previous trimmed lane moved it by 60 ps (run record "Lane hold trim on sign-off's
-extraction", section "The tile on the trimmed lane"). The lower-bound ECO still adds new cells and has not
-been moved onto the spares, and the ECO revision was not built.
+The release 1.2 run (``make signoff`` of commit 82691ea, run record "Release 1.0", section "Release 1.2")
+rebuilt this lane from an empty build folder. Its spare report (``build/lane/spares.txt``) and its routed
+cells by kind are the same as above, and its sign-off figures are those of the run record "Lane hold trim
+on sign-off's extraction", section "Third attempt". In the same run the tile was built on its views, and the
+lower-bound ECO was made on its spares in metal alone (run records "Tile clock tree aimed from its own
+layout" and "Lower-bound ECO in metal only").

@@ -130,6 +130,73 @@ its totals are given.
      - 51,626
      - 52,254
 
+Release run
+-----------
+
+The release 1.2 run (``make signoff`` of commit 82691ea, run record "Release 1.0", section "Release 1.2")
+built the top with the tree stage's fix for the channels' spare flops: each one's clock buffer goes into
+the nearest free gap of a channel row and is fixed there (run record "Tile clock tree aimed from its own
+layout", section "Release run"). Sign-off's clocks group then passed, with the worst clock pin slew at TT
+49.1 ps (at a flop of the step crossbar) against 60 ps, and the tile's worst slew at SS was 278.5 ps. The
+spare check in the same run (``build/tile/spares.txt``)::
+
+    coverage: worst distance 22.9 um, from rebuffer39890 to spare_i07_and2; 0 of 47414 logic cells beyond 30 um
+    count: 793 spare cells in 61 islands for 47414 logic cells (1.67%, at least 1%)
+    array u_tracker.*: 2235 cells, centroid (413.7, 49.0) um, nearest spare spare_i00_aoi22 at 0.1 um
+    array u_step_xbar.*: 6276 cells, centroid (471.7, 37.3) um, nearest spare spare_i32_and2 at 9.7 um
+    array u_reply_xbar.*: 488 cells, centroid (468.4, 68.5) um, nearest spare spare_i07_ao22 at 14.2 um
+    placement: 793 spare cells in build/tile/place.def, 793 here
+    build/tile/final.def: spare cell rules met
+
+The routed top by kind in that build (``flow/tile/cell_kinds.tcl`` on ``build/tile/final.odb``), against
+run H above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - run H
+     - release 1.2
+   * - spare cells and their ties
+     - 793
+     - 793
+   * - hold buffers
+     - 3,735
+     - 4,183
+   * - clock tree buffers
+     - 612
+     - 608
+   * - logic from synthesis
+     - 26,129
+     - 25,959
+   * - logic rebuilt by setup repair
+     - 1,471
+     - 1,620
+   * - timing repeaters
+     - 9,466
+     - 8,920
+   * - slew and length repeaters
+     - 7,531
+     - 7,762
+   * - port buffers
+     - 1,094
+     - 1,121
+   * - scan enable tree
+     - 619
+     - 620
+   * - tie cells
+     - 757
+     - 757
+   * - scan port stages
+     - 47
+     - 47
+   * - top cells without fill
+     - 52,254
+     - 52,390
+
+The top has 448 more hold buffers than in run H. The route stage's hold repair after the clock trim, which
+run H did not have, inserted 490. At most 6,700 hold cells are allowed in the top.
+
 Not done
 --------
 
@@ -137,9 +204,4 @@ The release lane's tile with spares was routed (runs of the tree loop's developm
 kind, and no tile without spares was built on the spared lane, so the table does not separate what the
 spares cost from what the new lane moved.
 
-Open: the clock pin of ``spare_i53_flop`` in the channel beside ``u_lane0`` reads 304.2 ps at SS and
-260.5 ps at TT at sign-off, so the clocks group fails (four such pins over 60 ps at TT) and the tile's worst
-slew is over the aim of 300 ps. The four clock buffers of that channel's column islands were put beside
-their flops, but the tree stage's legalisation moved them 184 um east to the edge of the top region (x =
-368 um), so each drives a wire of 184 um over ``u_lane1`` to its flop. They must be placed on free sites in
-the channel and fixed there, and that was not done for lack of time.
+The clock slew of the channels' spare flops, open after run H, is closed by the fix above (release 1.2).

@@ -321,6 +321,117 @@ What we found on the way:
   with other loads near the driver now get a buffer of their own beside the driver, so that they can be
   routed straight (one such wire read 316 ps in run E).
 
+Release run
+-----------
+
+Two changes followed run H (commit 98d840f):
+
+* The clock buffers of the spare flops in the channels. The tree stage gives each spare flop in a channel
+  a clock buffer of its own beside it, but legalisation had taken four of them out of the soft blockage over
+  the lanes to the edge of the top region, 184 um away, and their flops' clock pins read 260.5 ps of slew at
+  TT. Each such buffer now goes into the nearest free gap of a channel row and is fixed there before the
+  tree is legalised.
+* Hold after the clock trim. The trim moves the scan port stages, so the route stage now repairs hold on
+  sign-off's extraction once more after it, with every other cell locked. In run H the trim had left
+  ``scan_in[4]`` into ``scan_in_q[4]`` at +3.3 ps at FF.
+
+The release run (``make signoff`` of commit 82691ea, from an empty build folder, run record "Release 1.0",
+section "Release 1.2") built the tile on the release lane (spare cells, hold trim and hold floor: run record
+"Lane hold trim on sign-off's extraction", section "Third attempt"). Pass 1 met every place at its aim,
+pass 2 ran for the misses at FF and did not cut them, and pass 1 ships. Figures in ps from
+``build/tile/tree_loop.txt`` of that run, with the columns as above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - place
+     - offset
+     - corner
+     - estimate
+     - routed
+     - shipped
+   * - 1
+     - ``u_lane0``
+     - 0.0
+     - SS / FF
+     - +1.6 / +27.6
+     - +8.3 / +31.5
+     - +1.7 / +29.2 (miss)
+   * - 1
+     - ``u_lane1``
+     - 0.0
+     - SS / FF
+     - -4.2 / -2.1
+     - +11.6 / +11.9
+     - -4.2 / +6.8
+   * - 1
+     - ``u_lane2``
+     - 0.0
+     - SS / FF
+     - -0.6 / -0.2
+     - +13.0 / +12.7
+     - +2.5 / +9.5
+   * - 1
+     - ``u_lane3``
+     - 0.0
+     - SS / FF
+     - -4.7 / +19.9
+     - -5.1 / +19.8
+     - -5.3 / +19.7 (miss)
+   * - 1
+     - scan port stages
+     - 0.0
+     - mean (SS / FF)
+     - +14.5 (-25.8 / +54.7)
+     - -32.6 (-73.0 / +7.8)
+     - -1.1 (-28.0 / +25.8)
+   * - 2
+     - ``u_lane0``
+     - +6.7
+     - SS / FF
+     - +1.4 / +27.5
+     - +14.4 / +37.3
+     - -1.8 / +31.8 (miss)
+   * - 2
+     - ``u_lane1``
+     - +15.8
+     - SS / FF
+     - -13.8 / -3.4
+     - +0.3 / +9.5
+     - +0.5 / +9.6
+   * - 2
+     - ``u_lane2``
+     - +13.6
+     - SS / FF
+     - -13.1 / -7.2
+     - -0.5 / +5.3
+     - -0.4 / +5.3
+   * - 2
+     - ``u_lane3``
+     - -0.4
+     - SS / FF
+     - -4.4 / +20.2
+     - +3.1 / +27.0
+     - +3.3 / +27.0 (miss)
+   * - 2
+     - scan port stages
+     - -47.1
+     - mean (SS / FF)
+     - +57.9 (+28.8 / +87.0)
+     - +34.8 (+7.8 / +61.8)
+     - +7.0 (-34.8 / +48.9)
+
+The shipped tree is within 5.3 ps of its aim at every lane pin at SS, and the stages within 1.1 ps on the
+mean of SS and FF. At FF ``u_lane1`` and ``u_lane2`` are within 9.5 ps, ``u_lane0`` and ``u_lane3`` 29.2
+and 19.7 ps late, and the stages 28.0 ps early at SS and 25.8 ps late at FF. Pass 2 moved every miss the
+wrong way (the total beyond the tolerance rose from 62.7 to 102.5 ps), so no third pass ran.
+
+On the shipped pass the route stage's clock trim changed 1, 2, 2 and 0 buffers on the four lane pins and
+10 on the stages' branch. The hold repair after it inserted 490 hold buffers and took hold at FF on
+sign-off's extraction from +11.9 to +16.4 ps, with setup at SS +17.7 ps before and after. The sign-off
+figures of this tile are in the run record "Release 1.0", section "Release 1.2".
+
 Tried and not kept
 ------------------
 
@@ -335,20 +446,18 @@ Tried and not kept
 Open
 ----
 
-* Sign-off's clocks group fails on the shipped pass: four spare flops in the channel beside ``u_lane0``
-  read up to 260.5 ps of clock slew at TT against 60 ps, because legalisation moved their clock buffers
-  184 um away to the edge of the top region (run record "Spare cells in the top"). Hold at FF is +3.5 ps
-  against the aim of +8 ps, and the worst slew 304.2 ps against 300 ps (above). The clock trim should come
-  before the route stage's last hold repair, and those buffers must be fixed on free sites in the channel.
-  Neither was run for lack of time.
-* FF: the tree ships met at its aim, with the outer lanes 25.9 and 24.9 ps late at FF and the stages 33.2
-  ps off at both corners. One tree can meet its target at one corner only where its branch has the top
-  tree's mix of wire and cells, and these branches cross a lane. The done condition (within 10 ps at SS
-  and FF everywhere) is not met, so the pending row ``tile_clock_estimate`` stays.
+* FF: the shipped tree meets its aim at SS at every lane pin and on the stages' mean, but ``u_lane0`` and
+  ``u_lane3`` stand 29.2 and 19.7 ps late at FF and the stages 28.0 and 25.8 ps off at SS and FF. One tree
+  meets its target at one corner only where its branch lacks the top tree's mix of wire and cells, and
+  these branches cross a lane. The attempts at it were offsets alone (runs A and B), offsets with the clock
+  trim (C), builder margins of 90 ps on the release 1.1 lane and of 50, 25 and 35 ps on the spared lane (D,
+  E), stages aimed at SS (E) and at the mean (F, H and the release run), receivers at far taps (G), and
+  second passes with the measured offsets, which came out worse each time. The done
+  condition (within 10 ps at SS and FF everywhere) is not met, so ``tile_clock_estimate`` stays in the
+  pending list with these figures. What it costs is hold margin at FF, which the route stage's hold repair
+  after the trim restores (+16.4 ps on sign-off's extraction).
 * The loop's rule runs pass 2 whenever FF misses, which it can't mend. That costs one pass.
 * ``make -n`` on ``build/tile/final.odb`` runs the loop's judgement (the recipe calls make), so it must not
   be used on that target.
-* The builder's margin of 35 ps was set on the spared lane's views. The release 1.1 lane was not run with
-  it, nor with this record's last flow.
-* No whole sign-off, IR drop, flat timing or equivalence was run on this tile. The tile's scan shift check
-  passed on run E's tile (chains of 2,716, 2,715, 2,715 and 89 stages), not on the shipped one.
+* The builder's margin of 35 ps was set on the spared lane's views in run E and was not tried again on the
+  release lane.
