@@ -294,20 +294,33 @@ and every other spare must still be on it. ``make eco-checks`` passes the list a
 ``build/lane_eco/spares.txt``. On the ECO lane the check passes with the list, reports the four rewired
 inputs without it, and fails when a tied spare (``spare_i00_nand2``) is added to the list.
 
+Release run
+-----------
+
+The release 1.2 run (``make signoff`` of commit 82691ea, run record "Release 1.0", section "Release 1.2")
+made the ECO on the release lane, the same layout as above, with the same spares (``spare_i05_or2``,
+``spare_i14_inv``, ``spare_i20_buf``) and the same figures: sign-off setup at SS +19.2 ps and hold at FF
++8.9 ps, ``eco_cells_changed`` 0, and the frozen group's seven items, ``base_layers`` and ``placement``
+among them, at 0 changes. The ECO tile signed off with setup at SS +16.4 ps and hold at FF +16.4 ps, the
+base tile's figures. ``make eco-checks`` in the same run::
+
+    METAL-ONLY PASS lane: every layer below M1 equals the base
+    METAL-ONLY PASS tile: every layer below M1 equals the base
+    METAL-ONLY PASS lane (as built): every layer below M1 equals the base
+    METAL-ONLY FAIL lane (moved_cell): 14 misses
+    METAL-ONLY FAIL lane (changed_diffusion): 1 misses
+    METAL-ONLY SELF-TEST PASS lane: both planted faults fail the check
+
 Open
 ----
 
-* The lane flow's lane may still change, and the stage has to run again on the lane that the release
-  takes.
-* The whole sign-off of the ECO lane and tile was not run here, nor the parts of ``make eco-checks`` that
-  read its results (flat timing, four-state, the tile's scan shift, and the target check on the ECO
-  tile's own bench report).
-* The base tile in this build was laid out again by the tile flow from its clock tree stage on the new
-  lane's views, so that both tile GDS files share one DEF. Its route stage ends at -17.1 ps of setup at SS
-  in its own timing. That is the base tile's, since the ECO tile reuses its layout unchanged.
 * Only the OR branch of the stage ran on a real lane. The AND branch (inverted flag at the chain's last
   cell, AND2 and BUF spares) ran once on the stand-in lane with the polarity forced, which makes the logic
   wrong and only shows that the choice, rewiring and routing work there: 3 spares, no cell changed, router
   clean, patched nets under 212 ps of slew.
-* The worst setup at SS fell by 2.6 ps at sign-off through the port reference register, as described
-  above. At +19.2 ps it is 0.8 ps under the lane's aim of +20 ps, which the base met by 1.8 ps.
+* The worst setup at SS falls by 2.6 ps at sign-off through the port reference register, as described
+  above. At +19.2 ps the ECO lane is 0.8 ps under the lane's aim of +20 ps, which the base meets by 1.8 ps.
+  It stays above release 1.1's ECO lane (+9.6 ps) and the lane's figure of release 1.1 (+9.1 ps).
+* The instance list of each lane (name, master, location, orientation) is held to the base by sign-off's
+  frozen group (``base_layers``, ``placement``), which the project does not repeat. The project's own
+  checks compare the GDS below M1 at both levels, and the ECO tile's DEF with the base tile's.
