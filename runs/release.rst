@@ -217,3 +217,119 @@ Figures
 modes at SS and FF (exit 0). CI (``.ci/run`` with an empty ``HOME``) passed at commit 738577d in about 19
 minutes. Two targets of release 1.1 stay open in ``signoff/pending``: the tree stage's clock estimate
 and the lane's input setup (README, "Status").
+
+Release 1.2
+===========
+
+Release 1.2 is the ``make signoff`` run of commit 82691ea, from a clean checkout with an empty build folder
+and an empty ``HOME``, on 8 threads. It started at 14:11 and ended at 15:50 (UTC, 2026-12-22). Every stage
+ran in that build: nothing was copied in or reused from another build. The lane's sign-off figures are
+those of the run record "Lane hold trim on sign-off's extraction" (section "Third attempt"). Commit 82691ea
+differs from commit 98d840f, the last change to the flow, only in run records and in the map of the top's
+spare islands (its make target and script), which no stage of ``make signoff`` runs.
+
+Verdicts
+--------
+
+::
+
+    SIGNOFF PASS btl_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS btl_tile: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS btl_lane_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS btl_tile_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The project's checks in the same run, on the base revision (``make checks``)::
+
+    SCAN SHIFT PASS btl_lane: every chain shifts its pattern
+    SCAN SHIFT PASS btl_tile: every chain shifts its pattern
+    FOUR STATE PASS: control outputs known for 200 cycles after reset
+    FOUR STATE PASS final.v: every control output known after reset
+    FLAT TIMING PASS: setup at SS and hold at FF met in both modes
+    TARGETS PASS: every target met
+    build/lane/final.def: spare cell rules met
+    build/tile/final.def: spare cell rules met
+
+and ``make eco-checks``, which gave the same lines again on the ECO revision, and::
+
+    METAL-ONLY PASS lane: every layer below M1 equals the base
+    METAL-ONLY PASS tile: every layer below M1 equals the base
+    METAL-ONLY PASS lane (as built): every layer below M1 equals the base
+    METAL-ONLY FAIL lane (moved_cell): 14 misses
+    METAL-ONLY FAIL lane (changed_diffusion): 1 misses
+    METAL-ONLY SELF-TEST PASS lane: both planted faults fail the check
+
+``make signoff`` ended with exit status 0.
+
+The metal-only check's self-test plants two faults in a copy of the ECO lane's GDS (one cell moved by one
+site, one gate shape changed) and passes only if the check fails on each.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - lane setup at SS, hold at SS, hold at FF
+     - +9.1, +16.4, +8.1 ps
+     - +21.8, +17.0, +8.9 ps
+   * - lane worst slew at SS, port skew at SS
+     - 305 ps, 12.9 ps
+     - 302 ps, 12.7 ps
+   * - lane placed cells, hold cells, utilization
+     - 32,192, 1,985, 50.3%
+     - 30,561, 481, 49.9%
+   * - lane static IR drop (VDD), power at TT
+     - 0.66%, 69.9 mW
+     - 0.56%, 69.8 mW
+   * - tile setup at SS, hold at SS, hold at FF
+     - +14.2, +28.0, +15.9 ps
+     - +16.4, +26.2, +16.4 ps
+   * - tile port skew on ``clk`` at SS, TT, FF
+     - 42.6, 25.7, 24.1 ps
+     - 29.9, 18.9, 31.1 ps
+   * - tile worst slew at SS
+     - 293.1 ps
+     - 278.5 ps
+   * - tile placed cells, hold cells in the top
+     - 51,626, 4,659
+     - 52,390, 4,183
+   * - tile wire length
+     - 1,526,896 um
+     - 1,465,831 um
+   * - tile static IR drop, VDD and VSS
+     - 1.24%, 1.13%
+     - 1.28%, 1.13%
+   * - tile power on the workload at TT
+     - 359.1 mW
+     - 359.1 mW
+   * - flat timing, func setup at SS and hold at FF; shift setup and hold
+     - +21.5, +8.1; +251.1, +8.7 ps
+     - +18.9, +8.9; +237.9, +10.5 ps
+   * - ECO lane setup at SS, hold at FF
+     - +9.6, +8.1 ps
+     - +19.2, +8.9 ps
+   * - ECO tile setup at SS, hold at FF
+     - +14.2, +15.9 ps
+     - +16.4, +16.4 ps
+   * - ECO: cells added or moved, spare cells used
+     - 3 added, 0 moved
+     - 0 added, 0 moved, 3 spares used
+
+The lane's setup at SS is the input ``fill_in_data[60]`` into ``fill_data_q[60]``, and its hold at FF the
+scan input of ``fill_data_q[338]``. The tile's setup at SS is the input ``axi_rvalid`` into
+``u_tracker.r_entry_q[3]``, and its hold at FF a scan input in the tracker (``priority_mask[3]`` into
+``preload_index[1]/SI``). The tile's tree loop shipped its first pass (run record "Tile clock tree aimed from
+its own layout", section "Release run").
+
+``make handoff`` then built both revisions' packages in the same checkout, from 15:52 to 16:02, and timed
+each alone in both modes at SS and FF (``HANDOFF CHECK PASS``, exit 0). Its figures against sign-off are in
+the integration notes, section "Package timing": setup at SS and hold at FF lie within 2 ps of sign-off's
+but for the lane's functional setup at SS (+19.1 against +21.8 ps) and the ECO lane's shift setup at SS
+(+2.6 ps), where package and sign-off take different reference registers.
+
+Open after release 1.2: ``tile_clock_estimate`` in ``signoff/pending`` (the tree misses its aim at FF by up
+to 29.2 ps at two lane pins and 25.8 ps at the scan port stages).
+

@@ -186,3 +186,13 @@ spare cells with hold trim and floor: whole sign-off with --record,btl_lane,sign
 "tree loop run E, spared lane, builder margin 35 ps, stages aimed at SS: sign-off slack and electrical pass, clocks fail (port skew 57.2 ps at FF, spare flop clock slew 231 ps at TT); not kept",btl_tile,sign-off partial,52353,0.0338,,0.0126,,0,,runs/tile_tree_loop.rst
 "tree loop run F, spared lane, stages aimed at the mean of SS and FF: pass 2 shipped; sign-off electrical fails (350.1 ps across u_lane2), clocks fail (spare flop clock slew 167 ps at TT); not kept",btl_tile,sign-off partial,,0.0210,,0.0152,,,,runs/tile_tree_loop.rst
 "tree loop run H, spared lane: pass 1 ships, lane pins within 2.8 ps at SS, stages 0.0 ps on the mean; sign-off slack and electrical pass, hold at FF 3.5 ps under the aim of 8 ps, worst slew 304.2 ps; 793 spare cells, 3735 hold cells",btl_tile,sign-off partial,52254,0.0156,,0.0035,,,,runs/tile_tree_loop.rst
+"release 1.2: tree loop pass 1 (ships; lane pins within 5.3 ps at SS, FF misses up to 29.2 ps; route stage on sign-off's extraction)",btl_tile,route,52390,0.0177,,0.0164,,0,,runs/tile_tree_loop.rst
+"release 1.2: tree loop pass 2 (misses grew from 62.7 to 102.5 ps beyond the tolerance; not shipped)",btl_tile,route,,,,,,,,runs/tile_tree_loop.rst
+release 1.2: lane whole sign-off (make signoff of commit 82691ea),btl_lane,sign-off,30561,0.0218,,0.0089,,0,4554,runs/release.rst
+release 1.2: tile whole sign-off,btl_tile,sign-off,52390,0.0164,,0.0164,,0,8441,runs/release.rst
+release 1.2: flat timing of the base revision (func; setup at SS and hold at FF),btl_tile,flat timing,,0.0189,0,0.0089,,,,runs/release.rst
+release 1.2: flat timing of the base revision (shift; setup at SS and hold at FF),btl_tile,flat timing,,0.2379,0,0.0105,,,,runs/release.rst
+"release 1.2: ECO lane whole sign-off (metal only, 3 spares used, 0 cells changed)",btl_lane_eco,sign-off,30561,0.0192,,0.0089,,0,4554,runs/release.rst
+release 1.2: ECO tile whole sign-off,btl_tile_eco,sign-off,52390,0.0164,,0.0164,,0,8441,runs/release.rst
+"release 1.2: make handoff, lane package timed alone (func; setup at SS and hold at FF; both revisions)",btl_lane,handoff,,0.0191,,0.0089,,,,runs/release.rst
+"release 1.2: make handoff, tile package timed alone (func; setup at SS and hold at FF; both revisions)",btl_tile,handoff,,0.0176,,0.0164,,,,runs/release.rst
