@@ -231,33 +231,50 @@ clock. Every input and output delay names one register's clock pin as
 the means of all registers' early and late arrivals, at SS, TT and FF alike.
 The timer reads that register's arrival from the netlist and SPEF at the
 corner it times, so one file serves all three corners. The header of each
-file lists the means and the register's own arrivals. At SS they are:
+file lists the means and the register's own arrivals. At SS, in the packages
+of release 1.2, they are:
 
 .. list-table::
    :header-rows: 1
 
    * - level
+     - mode
      - clock
      - reference register
      - mean early, late (ps)
      - register early, late (ps)
    * - lane
+     - func
      - ``clk``
-     - ``u_context_store.tag[114]$_DFFE_PP_``
-     - 301.8, 355.7
-     - 301.3, 354.4
-   * - tile
+     - ``bank_reply_data[117]$_DFF_P_``
+     - 310.3, 364.8
+     - 309.4, 365.9
+   * - lane
+     - shift
      - ``clk``
-     - ``u_step_xbar.queue_count[5]$_DFF_P_``
-     - 562.3, 650.2
-     - 562.6, 648.2
+     - ``u_bank.tag[8][9]$_DFFE_PP_``
+     - 310.3, 364.8
+     - 311.8, 363.0
    * - tile
+     - func
+     - ``clk``
+     - ``u_tracker.r_data_q[41]$_DFF_P_``
+     - 513.2, 598.0
+     - 513.6, 597.9
+   * - tile
+     - shift
+     - ``clk``
+     - ``u_tracker.entry_hold[95]$_DFFE_PP_``
+     - 513.2, 598.0
+     - 515.4, 595.4
+   * - tile
+     - both
      - ``cfg_clk``
-     - ``u_cfg_port.rdata_q[0]$_DFFE_PP_``
-     - 400.8, 455.7
-     - 400.4, 456.1
+     - ``u_cfg_port.rdata_q[9]$_DFFE_PP_``
+     - 444.4, 505.9
+     - 444.1, 506.0
 
-The reference is always a register that no clock gate drives. In shift mode
+In shift mode the reference is a register that no clock gate drives. There
 ``scan_en`` holds the test pin of every clock gate at 1, and OpenSTA then
 disables the clock arc of the kit's gate cells, which carries the condition
 ``(ENA) + (!ENA * SE)`` (``report_disabled_edges`` gives ``CLK GCLK constant
@@ -278,9 +295,15 @@ warning while the netlist links (the kit's fill, decap and tap cells, which
 have no Liberty view, aside) or while the SDC or SPEF is read, on a reference
 register without a clock, on a figure it cannot read, and on negative slack.
 
-The figures below are from ``make handoff`` of commit 738577d (package) and
-the sign-off run of the same commit (sign-off), in ps, over all paths, ports
-included.
+The package carries sign-off's extraction: ``make handoff`` extracts each
+level's routed DEF with OpenROAD, with the kit's rules file and sign-off's
+cut resistances, and the three corner files are copies of that one
+extraction, as at sign-off (run record "Hand-off parasitics from sign-off's
+extraction").
+
+The figures below are from ``make handoff`` in the build of the release 1.2
+run (package) and from that run's sign-off (sign-off), commit 82691ea, in
+ps, over all paths, ports included.
 
 .. list-table::
    :header-rows: 1
@@ -298,179 +321,180 @@ included.
      - base
      - func
      - SS
-     - +10.8
-     - +9.1
-     - +16.7
-     - +16.4
+     - +19.1
+     - +21.8
+     - +14.6
+     - +17.0
      - 0
    * - lane
      - base
      - func
      - FF
-     - +87.7
-     - +88.9
-     - +8.7
-     - +8.1
+     - +93.6
+     - +94.1
+     - +8.9
+     - +8.9
      - 0
    * - lane
      - base
      - shift
      - SS
-     - +6693.9
-     - +6694.2
-     - +24.4
-     - +16.4
-     - 5,379
-   * - lane
-     - base
-     - shift
-     - FF
-     - +6823.8
-     - +6825.0
-     - +8.7
-     - +8.1
-     - 5,379
-   * - lane
-     - eco
-     - func
-     - SS
-     - +10.8
-     - +9.6
-     - +16.7
-     - +16.9
-     - 0
-   * - lane
-     - eco
-     - func
-     - FF
-     - +87.7
-     - +88.9
-     - +8.7
-     - +8.1
-     - 0
-   * - lane
-     - eco
-     - shift
-     - SS
-     - +6693.9
      - +6694.7
-     - +24.4
-     - +16.9
+     - +6694.6
+     - +20.9
+     - +17.0
+     - 5,379
+   * - lane
+     - base
+     - shift
+     - FF
+     - +6817.7
+     - +6819.3
+     - +10.5
+     - +8.9
+     - 5,379
+   * - lane
+     - eco
+     - func
+     - SS
+     - +19.1
+     - +19.2
+     - +14.5
+     - +14.5
+     - 0
+   * - lane
+     - eco
+     - func
+     - FF
+     - +93.6
+     - +94.1
+     - +8.9
+     - +8.9
+     - 0
+   * - lane
+     - eco
+     - shift
+     - SS
+     - +6694.6
+     - +6692.0
+     - +21.0
+     - +14.5
      - 5,379
    * - lane
      - eco
      - shift
      - FF
-     - +6823.8
-     - +6825.0
-     - +8.7
-     - +8.1
+     - +6817.8
+     - +6819.3
+     - +10.5
+     - +8.9
      - 5,379
    * - tile
      - base
      - func
      - SS
-     - +0.5
-     - +14.2
-     - +19.7
-     - +28.0
+     - +17.6
+     - +16.4
+     - +26.2
+     - +26.2
      - 0
    * - tile
      - base
      - func
      - FF
-     - +230.0
-     - +229.4
-     - +12.6
-     - +15.9
+     - +233.0
+     - +232.7
+     - +16.4
+     - +16.4
      - 0
    * - tile
      - base
      - shift
      - SS
-     - +230.1
-     - +251.1
-     - +19.7
-     - +28.0
+     - +237.9
+     - +237.9
+     - +42.0
+     - +26.2
      - 13,613
    * - tile
      - base
      - shift
      - FF
-     - +635.9
-     - +644.3
-     - +12.6
-     - +15.9
+     - +631.0
+     - +631.0
+     - +16.4
+     - +16.4
      - 13,613
    * - tile
      - eco
      - func
      - SS
-     - +0.5
-     - +14.2
-     - +19.7
-     - +28.0
+     - +17.6
+     - +16.4
+     - +26.2
+     - +26.2
      - 0
    * - tile
      - eco
      - func
      - FF
-     - +230.0
-     - +229.4
-     - +12.6
-     - +15.9
+     - +233.0
+     - +232.7
+     - +16.4
+     - +16.4
      - 0
    * - tile
      - eco
      - shift
      - SS
-     - +230.1
-     - +251.1
-     - +19.7
-     - +28.0
+     - +237.9
+     - +237.9
+     - +42.0
+     - +26.2
      - 13,613
    * - tile
      - eco
      - shift
      - FF
-     - +635.9
-     - +644.3
-     - +12.6
-     - +15.9
+     - +631.0
+     - +631.0
+     - +16.4
+     - +16.4
      - 13,613
 
-Two things set the package apart from sign-off. The package's SPEF is the
-layout session's own extraction, while sign-off extracts the layout afresh
-with OpenROAD ("Tools", section "Extraction"), and the
-package's reference register is one pin for all corners, where sign-off
-takes the register nearest the mean at each corner on its own. These account
-for the differences of 2 ps or less. The larger ones have these causes:
+Setup at SS and hold at FF, in both modes, lie within 2 ps of sign-off's at
+every level of both revisions but two, and the tile's figures agree within
+1.2 ps. The differences come from three causes:
 
-* Lane hold in shift mode (+8.0 ps at SS, ECO lane +7.5 ps). Sign-off's
-  worst hold path in shift mode ends at ``fill_data_q[461]``, behind the
-  fill gate, which has no clock in the package session, as described above.
-  With the gate cells read as sign-off reads them, the package gives the
-  functional figure, +16.7 ps.
-* Tile setup in functional mode at SS (-13.7 ps). The package's worst path
-  is the scan input stage ``scan_in[12]`` to ``scan_in_q[12]`` (+0.5 ps).
-  The stages' clock runs on the branch over two lanes, which the layout
-  session's extraction reads 20 to 29 ps shorter than sign-off's
-  ("Tools", section "Extraction"), so on the package's SPEF the stage is
-  clocked earlier and its setup is smaller. At sign-off the worst path is
-  ``query_data[73]`` into a regfile (+14.2 ps).
-* Tile hold (-8.3 ps at SS, -3.3 ps at FF in both modes). The package's
-  worst hold path is the register port's scan input stage, ``scan_in[20]``
-  to ``scan_in_cfg_q``, clocked on the same branch. Sign-off's worst are
-  ``u_lane2/step_data[22]`` into the step crossbar at SS and ``query_data[11]``
-  into a regfile at FF. We did not break the difference down further.
-* Tile setup in shift mode (-21.0 ps at SS, -8.4 ps at FF). The worst path
-  is the bound between the clocks from ``u_cfg_port.hold_address[12]`` to
-  ``u_csr.base_low[7]``, whose data path the layout session's extraction
-  reads longer, since it puts 3.5 to 19% more capacitance on such nets.
+* The reference register (lane, setup at SS: base functional -2.7 ps, ECO
+  shift +2.6 ps; the lane's hold at SS alike). Sign-off picks the register
+  for the port budgets at each corner on its own: in the base lane
+  ``u_bank.select_node[22]``, whose late arrival at SS is 363.1 ps, and in
+  the ECO lane ``bank_reply_data[13]``, at 365.8 ps, although the clock arrivals at
+  both registers differ by 0.3 ps or less between the two lanes. The package takes one
+  register for all corners by its own rule, ``bank_reply_data[117]`` (365.9
+  ps) in functional mode and ``u_bank.tag[8][9]`` (base) or ``tag[8][12]``
+  (ECO), at 363.0 and 363.1 ps, in shift mode. With the mean late arrival at 364.8 ps, every choice
+  lies within 1.7 ps of it, but two choices on opposite sides differ by up
+  to 2.8 ps, and every input budget moves with them. Where the package's
+  figure is the lower one (the base lane's functional setup, +19.1 against
+  +21.8 ps), the package is the more pessimistic.
+* Clock gates in shift mode (lane hold at SS +3.9 and +6.5 ps, tile hold at
+  SS +15.8 ps, all higher in the package). Sign-off's worst hold paths at SS
+  in shift mode end at registers behind a clock gate (``fill_node_q[12]`` in
+  the lane, ``place_data[68]`` of the step crossbar in the tile), which have
+  no clock in the package's shift session, as described above. At FF the
+  lane's worst shift hold path ends behind a gate too (the scan input of
+  ``fill_data_q[338]``), and the package's worst, elsewhere, reads 1.6 ps
+  more. The tile's ends at an ungated register of the tracker, and package
+  and sign-off agree.
+* The smaller differences, up to 1.6 ps (the lane's setup at FF in shift
+  mode), were not broken down further.
 
-A chip integrator should therefore expect the package to read the tile's
-setup up to 14 ps and its hold up to 8 ps short of sign-off in functional
-mode. Every package figure is positive.
+A chip integrator should therefore expect the lane's package to read
+setup and hold at the inputs up to about 3 ps apart from sign-off, either
+way, and the tile's within 1.2 ps in functional mode. Every package figure
+is positive.
 
 ECO revision
 ------------
