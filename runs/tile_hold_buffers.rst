@@ -124,5 +124,5 @@ What was tried and not kept
   (T1, T2, T7, C1, C2).
 * Repair at 12 ps on the second extraction: it added 3,614 cells on the old chain order (F0, 11,937 hold
   cells), so the margin is 10 ps.
-* Clocking the port registers and the regfiles by their budgets and hold times, which the issue proposed,
+* Clocking the port registers and the regfiles by their budgets and hold times, proposed as an alternative,
   was not tried: the trim reached the target without it.
