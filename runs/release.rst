@@ -333,3 +333,21 @@ but for the lane's functional setup at SS (+19.1 against +21.8 ps) and the ECO l
 Open after release 1.2: ``tile_clock_estimate`` in ``signoff/pending`` (the tree misses its aim at FF by up
 to 29.2 ps at two lane pins and 25.8 ps at the scan port stages).
 
+
+Release 1.1 rebuilt
+-------------------
+
+Release 1.1 stays buildable from its commit. In a clean checkout of commit 738577d with an empty build
+folder, on 2026-12-22, ``make lane-gds lane-views`` rebuilt the lane, whose final DEF has the checksum of
+the lane of releases 1.0 to 1.1 (``9df25f20...``), and ``make tile-gds``, called after it, the tile. Sign-off's
+slack, electrical and clocks groups (``signoff run --only``) on that tile read what the release 1.1 run
+read: setup at SS +14.2 ps (``query_data[73]`` into a regfile), hold at FF +15.9 ps, worst slew at SS
+293.1 ps and port skew at SS 42.6 ps, all three groups passing. The other groups were not run.
+
+A first try called ``make lane-gds lane-views tile-gds`` in one command. The tile then took the placed
+lane's views, since the tile flow decides when make reads the makefiles whether the routed lane's views
+exist (``flow/tile/tile.mk``, "Lane views with the lane's clock tree") and never makes them itself. That
+tile missed setup at SS by 165.5 ps (``scan_in_q[11]`` into ``u_lane2/scan_in[3]``), hold by 9.4 ps and
+the slew limit at one pin. ``make signoff`` calls the lane's targets and the tile's in separate make calls,
+and so does every release run. Both revisions of release 1.2 take the same rule, so a tile target must
+follow the lane's views in a make call of its own.

@@ -196,3 +196,5 @@ release 1.2: flat timing of the base revision (shift; setup at SS and hold at FF
 release 1.2: ECO tile whole sign-off,btl_tile_eco,sign-off,52390,0.0164,,0.0164,,0,8441,runs/release.rst
 "release 1.2: make handoff, lane package timed alone (func; setup at SS and hold at FF; both revisions)",btl_lane,handoff,,0.0191,,0.0089,,,,runs/release.rst
 "release 1.2: make handoff, tile package timed alone (func; setup at SS and hold at FF; both revisions)",btl_tile,handoff,,0.0176,,0.0164,,,,runs/release.rst
+"release 1.1 rebuilt from commit 738577d: tile slack, electrical and clocks at sign-off, equal to the release 1.1 run",btl_tile,sign-off partial,,0.0142,,0.0159,,,,runs/release.rst
+"release 1.1 rebuilt, first try: lane and tile targets in one make call, tile on the placed lane's views (not kept)",btl_tile,sign-off partial,,-0.1655,-18.15,-0.0025,,,,runs/release.rst
