@@ -349,5 +349,5 @@ lane's views, since the tile flow decides when make reads the makefiles whether 
 exist (``flow/tile/tile.mk``, "Lane views with the lane's clock tree") and never makes them itself. That
 tile missed setup at SS by 165.5 ps (``scan_in_q[11]`` into ``u_lane2/scan_in[3]``), hold by 9.4 ps and
 the slew limit at one pin. ``make signoff`` calls the lane's targets and the tile's in separate make calls,
-and so does every release run. Both revisions of release 1.2 take the same rule, so a tile target must
-follow the lane's views in a make call of its own.
+and so does every release run. The flow of release 1.2 keeps that rule, so a tile target must follow the
+lane's views in a make call of its own.
