@@ -81,7 +81,9 @@ if {$top eq "btl_tile"} {
   set_dont_touch $scan_stages
 }
 
-read_sdc -read_dir /opt/signoff [file normalize constraints/$top.sdc]
+# The speed grade's constraints carry its suffix (GRADE_SUFFIX).
+set grade_suffix [expr {[info exists ::env(GRADE_SUFFIX)] ? $::env(GRADE_SUFFIX) : ""}]
+read_sdc -read_dir /opt/signoff [file normalize constraints/$top$grade_suffix.sdc]
 
 # Port budgets count from the mean clock arrival at the registers once the tree is built, so synthesis takes
 # the clock as ideal at the registers instead of adding an estimated tree to every port path.
