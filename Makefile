@@ -4,6 +4,31 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
+# Speed grade
+# GRADE=10 builds the released 1.0 GHz grade in build/, GRADE=11 the 1.1 GHz grade in build/g11/, each with
+# its own constraints, sign-off configurations and pictures (suffix _g11). The 1.1 GHz grade takes the frozen
+# RTL with the modules of rtl/g11/ in place of their 1.0 GHz versions.
+GRADE ?= 10
+ifeq ($(GRADE),10)
+B := build
+G :=
+GRADE_RTL := rtl
+GRADE_RTL_STAMP :=
+export CLK_PERIOD := 1000
+export GRADE_SUFFIX :=
+else ifeq ($(GRADE),11)
+B := build/g11
+G := _g11
+GRADE_RTL := $(B)/rtl
+GRADE_RTL_STAMP := $(B)/rtl.stamp
+export CLK_PERIOD := 909
+export GRADE_SUFFIX := $(G)
+# The lane keeps the outline of the 1.0 GHz grade's.
+export LANE_DIE := 172.368x170.640
+else
+$(error GRADE must be 10 or 11)
+endif
+
 include tools/tools.mk
 -include model/murphi/model.mk
 -include flow/lane/lane.mk
@@ -13,14 +38,16 @@ include tools/tools.mk
 -include $(wildcard eco/*.mk)
 -include flow/handoff.mk
 
-RTL := $(sort $(wildcard rtl/*.sv))
-LANE_RTL ?= rtl
-LANE_BUILD ?= build/lane
-TILE_BUILD ?= build/tile
+RTL := $(sort $(wildcard rtl/*.sv) $(if $(G),$(wildcard rtl/g11/*.sv)))
+LANE_RTL ?= $(GRADE_RTL)
+LANE_SOURCES = $(if $(filter $(GRADE_RTL),$(LANE_RTL)),$(RTL),$(sort $(wildcard $(LANE_RTL)/*.sv)))
+LANE_BUILD ?= $(B)/lane
+TILE_BUILD ?= $(B)/tile
 
 .PHONY: FORCE synth-lane synth-tile equiv-lane equiv-lane-place equiv-tile early-lane early-tile doc-image \
         lane-floorplan lane-place lane-detail lane-groute lane-check lane-image lane-lib \
-        tile-floorplan tile-place tile-hold tile-timing tile-groute tile-ir tile-image ci ci-function ci-flow signoff
+        tile-floorplan tile-place tile-hold tile-timing tile-groute tile-ir tile-image ci ci-function ci-flow signoff \
+        signoff-grade
 
 # Content stamps
 # A stamp holds the checksums of a stage's inputs and is rewritten only when they change, so a stage runs
@@ -31,161 +58,168 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# Sources of the 1.1 GHz grade
+build/g11/rtl.stamp: $(RTL)
+	rm -rf build/g11/rtl && mkdir -p build/g11/rtl
+	cp rtl/*.sv build/g11/rtl
+	$(if $(wildcard rtl/g11/*.sv),cp rtl/g11/*.sv build/g11/rtl)
+	touch $@
+
 # Synthesis
 synth-lane: $(LANE_BUILD)/synth.v
 synth-tile: $(TILE_BUILD)/synth.v
 
-$(LANE_BUILD)/synth.stamp: FORCE
-	$(call stamp,$(sort $(wildcard $(LANE_RTL)/*.sv)) tools/synth.tcl constraints/btl_lane.sdc,$(SYNTH_VERSION))
+$(LANE_BUILD)/synth.stamp: $(GRADE_RTL_STAMP) FORCE
+	$(call stamp,$(LANE_SOURCES) tools/synth.tcl constraints/btl_lane$(G).sdc,$(SYNTH_VERSION))
 
 $(LANE_BUILD)/synth.v: $(LANE_BUILD)/synth.stamp
 	$(call synth,btl_lane,$(LANE_RTL),$(LANE_BUILD))
 
-$(TILE_BUILD)/synth.stamp: FORCE
-	$(call stamp,$(RTL) tools/synth.tcl constraints/btl_tile.sdc,$(SYNTH_VERSION))
+$(TILE_BUILD)/synth.stamp: $(GRADE_RTL_STAMP) FORCE
+	$(call stamp,$(RTL) tools/synth.tcl constraints/btl_tile$(G).sdc,$(SYNTH_VERSION))
 
 $(TILE_BUILD)/synth.v: $(TILE_BUILD)/synth.stamp
-	$(call synth,btl_tile,rtl,$(TILE_BUILD))
+	$(call synth,btl_tile,$(GRADE_RTL),$(TILE_BUILD))
 
 # Lane layout
 # Each stage reads the database of the stage before it and writes its own database, DEF and reports.
-LANE_SDC := constraints/btl_lane.sdc
+LANE_SDC := constraints/btl_lane$(G).sdc
 LANE_FLOW := $(wildcard flow/common/*.tcl) flow/lane/config.tcl
 
-lane-floorplan: build/lane/floorplan.odb
-lane-place: build/lane/place.odb
-lane-detail: build/lane/detail.odb
-lane-groute: build/lane/groute.odb
+lane-floorplan: $(B)/lane/floorplan.odb
+lane-place: $(B)/lane/place.odb
+lane-detail: $(B)/lane/detail.odb
+lane-groute: $(B)/lane/groute.odb
 
-build/lane/floorplan.stamp: build/lane/synth.v FORCE
-	$(call stamp,build/lane/synth.v flow/lane/floorplan.tcl $(LANE_SDC) $(LANE_FLOW),$(LAYOUT_VERSION))
+$(B)/lane/floorplan.stamp: $(B)/lane/synth.v FORCE
+	$(call stamp,$(B)/lane/synth.v flow/lane/floorplan.tcl $(LANE_SDC) $(LANE_FLOW),$(LAYOUT_VERSION))
 
-build/lane/floorplan.odb: build/lane/floorplan.stamp
-	NETLIST=build/lane/synth.v SDC=$(LANE_SDC) OUT_DB=$@ OUT_DEF=$(@:.odb=.def) LANE_LEF=build/lane/btl_lane.lef \
+$(B)/lane/floorplan.odb: $(B)/lane/floorplan.stamp
+	NETLIST=$(B)/lane/synth.v SDC=$(LANE_SDC) OUT_DB=$@ OUT_DEF=$(@:.odb=.def) LANE_LEF=$(B)/lane/btl_lane.lef \
 	  $(call layout,$(@:.odb=.log),flow/lane/floorplan.tcl)
 
-build/lane/place.stamp: build/lane/floorplan.odb FORCE
-	$(call stamp,build/lane/floorplan.def flow/lane/place.tcl $(LANE_SDC) $(LANE_FLOW),$(LAYOUT_VERSION))
+$(B)/lane/place.stamp: $(B)/lane/floorplan.odb FORCE
+	$(call stamp,$(B)/lane/floorplan.def flow/lane/place.tcl $(LANE_SDC) $(LANE_FLOW),$(LAYOUT_VERSION))
 
-build/lane/place.odb: build/lane/place.stamp
-	SDC=$(LANE_SDC) IN_DB=build/lane/floorplan.odb OUT_DB=$@ OUT_DEF=$(@:.odb=.def) OUT_NETLIST=$(@:.odb=.v) \
+$(B)/lane/place.odb: $(B)/lane/place.stamp
+	SDC=$(LANE_SDC) IN_DB=$(B)/lane/floorplan.odb OUT_DB=$@ OUT_DEF=$(@:.odb=.def) OUT_NETLIST=$(@:.odb=.v) \
 	  $(call layout,$(@:.odb=.log),flow/lane/place.tcl)
 
-build/lane/detail.stamp: build/lane/place.odb FORCE
-	$(call stamp,build/lane/place.def flow/lane/detail.tcl $(LANE_SDC) $(LANE_FLOW),$(LAYOUT_VERSION))
+$(B)/lane/detail.stamp: $(B)/lane/place.odb FORCE
+	$(call stamp,$(B)/lane/place.def flow/lane/detail.tcl $(LANE_SDC) $(LANE_FLOW),$(LAYOUT_VERSION))
 
-build/lane/detail.odb: build/lane/detail.stamp
-	SDC=$(LANE_SDC) IN_DB=build/lane/place.odb OUT_DB=$@ OUT_DEF=$(@:.odb=.def) OUT_NETLIST=$(@:.odb=.v) \
+$(B)/lane/detail.odb: $(B)/lane/detail.stamp
+	SDC=$(LANE_SDC) IN_DB=$(B)/lane/place.odb OUT_DB=$@ OUT_DEF=$(@:.odb=.def) OUT_NETLIST=$(@:.odb=.v) \
 	  $(call layout,$(@:.odb=.log),flow/lane/detail.tcl)
 
-build/lane/groute.stamp: build/lane/detail.odb FORCE
-	$(call stamp,build/lane/detail.def flow/lane/groute.tcl $(LANE_SDC) $(LANE_FLOW),$(LAYOUT_VERSION))
+$(B)/lane/groute.stamp: $(B)/lane/detail.odb FORCE
+	$(call stamp,$(B)/lane/detail.def flow/lane/groute.tcl $(LANE_SDC) $(LANE_FLOW),$(LAYOUT_VERSION))
 
-build/lane/groute.odb: build/lane/groute.stamp
-	SDC=$(LANE_SDC) IN_DB=build/lane/detail.odb OUT_DB=$@ OUT_DEF=$(@:.odb=.def) \
+$(B)/lane/groute.odb: $(B)/lane/groute.stamp
+	SDC=$(LANE_SDC) IN_DB=$(B)/lane/detail.odb OUT_DB=$@ OUT_DEF=$(@:.odb=.def) \
 	  $(call layout,$(@:.odb=.log),flow/lane/groute.tcl)
 
 # The placed lane is checked for unconstrained endpoints, constraints that match nothing, illegal macros
 # and open supplies, and against its floorplan and scan targets.
-lane-check: build/lane/place.odb
-	SDC=$(LANE_SDC) IN_DB=build/lane/place.odb $(call layout,build/lane/check.log,flow/lane/check.tcl)
-	python3 scripts/check_floorplan.py build/lane/place.checked.def
-	! python3 scripts/check_floorplan.py tests/cases/lane_floorplan_bad.def > build/lane/check_bad.log 2>&1
+lane-check: $(B)/lane/place.odb
+	SDC=$(LANE_SDC) IN_DB=$(B)/lane/place.odb $(call layout,$(B)/lane/check.log,flow/lane/check.tcl)
+	python3 scripts/check_floorplan.py $(B)/lane/place.checked.def
+	! python3 scripts/check_floorplan.py tests/cases/lane_floorplan_bad.def > $(B)/lane/check_bad.log 2>&1
 
-lane-image: build/lane/place.odb
-	QT_QPA_PLATFORM=offscreen IN_DEF=build/lane/place.def IMAGE=build/lane/place.png \
+lane-image: $(B)/lane/place.odb
+	QT_QPA_PLATFORM=offscreen IN_DEF=$(B)/lane/place.def IMAGE=$(B)/lane/place.png \
 	  openroad -no_init -no_splash -exit flow/lane/image.tcl
 
 # Tile layout
 # The tile places the hardened lane by its abstract and times it by the lane's views: those of the routed
 # lane once they exist, else the placed lane's with the lane's clock tree added (flow/tile/tile.mk).
-TILE_SDC := constraints/btl_tile.sdc
-TILE_NETLIST ?= build/tile/synth.v
+TILE_SDC := constraints/btl_tile$(G).sdc
+TILE_NETLIST ?= $(B)/tile/synth.v
 TILE_FLOW := $(wildcard flow/common/*.tcl) $(wildcard flow/tile/pins.tcl flow/tile/scan.tcl)
-LANE_VIEWS = LANE_LEF=build/lane/btl_lane.lef LANE_LIB=$(TILE_LANE_SS)
+LANE_VIEWS = LANE_LEF=$(B)/lane/btl_lane.lef LANE_LIB=$(TILE_LANE_SS)
 
-lane-lib: build/lane/placed/btl_lane.lib build/lane/placed/btl_lane_tt.lib build/lane/placed/btl_lane_ff.lib
-tile-floorplan: build/tile/floorplan.odb
-tile-place: build/tile/place.odb
-tile-hold: build/tile/hold.odb
-tile-groute: build/tile/groute.odb
-tile-ir: build/tile/ir.log
-tile-image: build/tile/place.png
-tile-timing: build/tile/timing_ss.log
+lane-lib: $(B)/lane/placed/btl_lane.lib $(B)/lane/placed/btl_lane_tt.lib $(B)/lane/placed/btl_lane_ff.lib
+tile-floorplan: $(B)/tile/floorplan.odb
+tile-place: $(B)/tile/place.odb
+tile-hold: $(B)/tile/hold.odb
+tile-groute: $(B)/tile/groute.odb
+tile-ir: $(B)/tile/ir.log
+tile-image: $(B)/tile/place.png
+tile-timing: $(B)/tile/timing_ss.log
 
 # Placed lane views
 # One Liberty view of the placed lane for each corner, each written in a session of its own. The routed
 # lane's hand-off views are made by flow/lane/lane.mk.
-lane_view = CORNER=$(1) SDC=$(LANE_SDC) IN_DB=build/lane/place.odb OUT_LIB=$@ \
+lane_view = CORNER=$(1) SDC=$(LANE_SDC) IN_DB=$(B)/lane/place.odb OUT_LIB=$@ \
   $(call layout,$(@:.lib=.log),flow/tile/lane_view.tcl)
 
-build/lane/views.stamp: build/lane/place.odb FORCE
-	$(call stamp,build/lane/place.def flow/tile/lane_view.tcl $(LANE_SDC) $(wildcard flow/common/*.tcl),$(LAYOUT_VERSION))
+$(B)/lane/views.stamp: $(B)/lane/place.odb FORCE
+	$(call stamp,$(B)/lane/place.def flow/tile/lane_view.tcl $(LANE_SDC) $(wildcard flow/common/*.tcl),$(LAYOUT_VERSION))
 
-build/lane/placed/btl_lane.lib: build/lane/views.stamp
+$(B)/lane/placed/btl_lane.lib: $(B)/lane/views.stamp
 	@mkdir -p $(@D)
 	$(call lane_view,SS)
 
-build/lane/placed/btl_lane_tt.lib: build/lane/views.stamp
+$(B)/lane/placed/btl_lane_tt.lib: $(B)/lane/views.stamp
 	@mkdir -p $(@D)
 	$(call lane_view,TT)
 
-build/lane/placed/btl_lane_ff.lib: build/lane/views.stamp
+$(B)/lane/placed/btl_lane_ff.lib: $(B)/lane/views.stamp
 	@mkdir -p $(@D)
 	$(call lane_view,FF)
 
-build/tile/floorplan.stamp: $(TILE_NETLIST) $(TILE_LANE_PREREQUISITES) FORCE
-	$(call stamp,$(TILE_NETLIST) build/lane/btl_lane.lef $(TILE_LANE_SS) flow/tile/floorplan.tcl $(TILE_SDC) $(TILE_FLOW),$(LAYOUT_VERSION))
+$(B)/tile/floorplan.stamp: $(TILE_NETLIST) $(TILE_LANE_PREREQUISITES) FORCE
+	$(call stamp,$(TILE_NETLIST) $(B)/lane/btl_lane.lef $(TILE_LANE_SS) flow/tile/floorplan.tcl $(TILE_SDC) $(TILE_FLOW),$(LAYOUT_VERSION))
 
-build/tile/floorplan.odb: build/tile/floorplan.stamp
+$(B)/tile/floorplan.odb: $(B)/tile/floorplan.stamp
 	NETLIST=$(TILE_NETLIST) SDC=$(TILE_SDC) $(LANE_VIEWS) OUT_DB=$@ OUT_DEF=$(@:.odb=.def) \
 	  $(call layout,$(@:.odb=.log),flow/tile/floorplan.tcl)
 
-build/tile/place.stamp: build/tile/floorplan.odb $(TILE_LANE_PREREQUISITES) FORCE
-	$(call stamp,build/tile/floorplan.def build/lane/btl_lane.lef $(TILE_LANE_SS) flow/tile/place.tcl $(TILE_SDC) \
+$(B)/tile/place.stamp: $(B)/tile/floorplan.odb $(TILE_LANE_PREREQUISITES) FORCE
+	$(call stamp,$(B)/tile/floorplan.def $(B)/lane/btl_lane.lef $(TILE_LANE_SS) flow/tile/place.tcl $(TILE_SDC) \
 	  $(TILE_FLOW),$(LAYOUT_VERSION))
 
-build/tile/place.odb: build/tile/place.stamp
-	SDC=$(TILE_SDC) $(LANE_VIEWS) IN_DB=build/tile/floorplan.odb OUT_DB=$@ OUT_DEF=$(@:.odb=.def) OUT_NETLIST=$(@:.odb=.v) \
+$(B)/tile/place.odb: $(B)/tile/place.stamp
+	SDC=$(TILE_SDC) $(LANE_VIEWS) IN_DB=$(B)/tile/floorplan.odb OUT_DB=$@ OUT_DEF=$(@:.odb=.def) OUT_NETLIST=$(@:.odb=.v) \
 	  $(call layout,$(@:.odb=.log),flow/tile/place.tcl)
 
 # Hold is repaired at FF and checked again at SS.
-build/tile/hold.stamp: build/tile/place.odb $(TILE_LANE_PREREQUISITES) FORCE
-	$(call stamp,build/tile/place.def $(TILE_LANE_FF) flow/tile/hold.tcl $(TILE_SDC) $(TILE_FLOW),$(LAYOUT_VERSION))
+$(B)/tile/hold.stamp: $(B)/tile/place.odb $(TILE_LANE_PREREQUISITES) FORCE
+	$(call stamp,$(B)/tile/place.def $(TILE_LANE_FF) flow/tile/hold.tcl $(TILE_SDC) $(TILE_FLOW),$(LAYOUT_VERSION))
 
-build/tile/hold.odb: build/tile/hold.stamp
-	SDC=$(TILE_SDC) LANE_LEF=build/lane/btl_lane.lef LANE_LIB=$(TILE_LANE_FF) IN_DB=build/tile/place.odb \
+$(B)/tile/hold.odb: $(B)/tile/hold.stamp
+	SDC=$(TILE_SDC) LANE_LEF=$(B)/lane/btl_lane.lef LANE_LIB=$(TILE_LANE_FF) IN_DB=$(B)/tile/place.odb \
 	  OUT_DB=$@ OUT_DEF=$(@:.odb=.def) OUT_NETLIST=$(@:.odb=.v) $(call layout,$(@:.odb=.log),flow/tile/hold.tcl)
 
-build/tile/timing_ss.stamp: build/tile/hold.odb FORCE
-	$(call stamp,build/tile/hold.def $(TILE_LANE_SS) flow/tile/timing.tcl $(TILE_SDC) $(TILE_FLOW),$(LAYOUT_VERSION))
+$(B)/tile/timing_ss.stamp: $(B)/tile/hold.odb FORCE
+	$(call stamp,$(B)/tile/hold.def $(TILE_LANE_SS) flow/tile/timing.tcl $(TILE_SDC) $(TILE_FLOW),$(LAYOUT_VERSION))
 
-build/tile/timing_ss.log: build/tile/timing_ss.stamp
-	CORNER=SS SDC=$(TILE_SDC) $(LANE_VIEWS) IN_DB=build/tile/hold.odb $(call layout,$@,flow/tile/timing.tcl)
+$(B)/tile/timing_ss.log: $(B)/tile/timing_ss.stamp
+	CORNER=SS SDC=$(TILE_SDC) $(LANE_VIEWS) IN_DB=$(B)/tile/hold.odb $(call layout,$@,flow/tile/timing.tcl)
 
-build/tile/groute.stamp: build/tile/hold.odb FORCE
-	$(call stamp,build/tile/hold.def $(TILE_LANE_SS) flow/tile/groute.tcl $(TILE_SDC) $(TILE_FLOW),$(LAYOUT_VERSION))
+$(B)/tile/groute.stamp: $(B)/tile/hold.odb FORCE
+	$(call stamp,$(B)/tile/hold.def $(TILE_LANE_SS) flow/tile/groute.tcl $(TILE_SDC) $(TILE_FLOW),$(LAYOUT_VERSION))
 
-build/tile/groute.odb: build/tile/groute.stamp
-	SDC=$(TILE_SDC) $(LANE_VIEWS) IN_DB=build/tile/hold.odb OUT_DB=$@ OUT_DEF=$(@:.odb=.def) \
+$(B)/tile/groute.odb: $(B)/tile/groute.stamp
+	SDC=$(TILE_SDC) $(LANE_VIEWS) IN_DB=$(B)/tile/hold.odb OUT_DB=$@ OUT_DEF=$(@:.odb=.def) \
 	  $(call layout,$(@:.odb=.log),flow/tile/groute.tcl)
 
 # The drop estimate loads each lane with its full power at its M5 supply pins.
-build/tile/ir.stamp: build/tile/hold.odb FORCE
-	$(call stamp,build/tile/hold.def flow/tile/ir.tcl $(TILE_SDC) $(TILE_FLOW),$(LAYOUT_VERSION))
+$(B)/tile/ir.stamp: $(B)/tile/hold.odb FORCE
+	$(call stamp,$(B)/tile/hold.def flow/tile/ir.tcl $(TILE_SDC) $(TILE_FLOW),$(LAYOUT_VERSION))
 
-build/tile/ir.log: build/tile/ir.stamp
-	SDC=$(TILE_SDC) $(LANE_VIEWS) IN_DB=build/tile/hold.odb $(call layout,$@,flow/tile/ir.tcl)
+$(B)/tile/ir.log: $(B)/tile/ir.stamp
+	SDC=$(TILE_SDC) $(LANE_VIEWS) IN_DB=$(B)/tile/hold.odb $(call layout,$@,flow/tile/ir.tcl)
 
-build/tile/place.png: build/tile/hold.odb flow/tile/image.tcl
-	QT_QPA_PLATFORM=offscreen IN_DEF=build/tile/hold.def LANE_LEF=build/lane/btl_lane.lef IMAGE=$@ \
-	  openroad -no_init -no_splash -exit -log build/tile/image.log flow/tile/image.tcl
+$(B)/tile/place.png: $(B)/tile/hold.odb flow/tile/image.tcl
+	QT_QPA_PLATFORM=offscreen IN_DEF=$(B)/tile/hold.def LANE_LEF=$(B)/lane/btl_lane.lef IMAGE=$@ \
+	  openroad -no_init -no_splash -exit -log $(B)/tile/image.log flow/tile/image.tcl
 
 # Equivalence
 # Only a proof passes. The synthesized netlists are checked against the RTL, and the lane's placed netlist
 # with its scan chains too (scan_en held low, scan outputs left out).
 equiv-lane: $(LANE_BUILD)/equiv/synth/passed
-equiv-lane-place: build/lane/equiv/place/passed
+equiv-lane-place: $(B)/lane/equiv/place/passed
 equiv-tile: $(TILE_BUILD)/equiv/synth/passed
 
 $(LANE_BUILD)/equiv/synth/passed: $(LANE_BUILD)/synth.v
@@ -193,24 +227,24 @@ $(LANE_BUILD)/equiv/synth/passed: $(LANE_BUILD)/synth.v
 	$(EQUIV) btl_lane $< $(LANE_BUILD)/synth/stages $(LANE_RTL) $(@D) > $(@D).log 2>&1 || { tail -5 $(@D).log; exit 1; }
 	@tail -1 $(@D).log | tee $@
 
-build/lane/equiv/place/passed: build/lane/place.odb
+$(B)/lane/equiv/place/passed: $(B)/lane/place.odb
 	@rm -f $@; mkdir -p $(@D)
-	$(EQUIV) btl_lane build/lane/place.v build/lane/synth/stages rtl $(@D) > $(@D).log 2>&1 || { tail -5 $(@D).log; exit 1; }
+	$(EQUIV) btl_lane $(B)/lane/place.v $(B)/lane/synth/stages $(GRADE_RTL) $(@D) > $(@D).log 2>&1 || { tail -5 $(@D).log; exit 1; }
 	@tail -1 $(@D).log | tee $@
 
 $(TILE_BUILD)/equiv/synth/passed: $(TILE_BUILD)/synth.v
 	@rm -f $@; mkdir -p $(@D)
-	$(EQUIV) btl_tile $< $(TILE_BUILD)/synth/stages rtl $(@D) > $(@D).log 2>&1 || { tail -5 $(@D).log; exit 1; }
+	$(EQUIV) btl_tile $< $(TILE_BUILD)/synth/stages $(GRADE_RTL) $(@D) > $(@D).log 2>&1 || { tail -5 $(@D).log; exit 1; }
 	@tail -1 $(@D).log | tee $@
 
 # Early sign-off of constraints
-early-lane: build/lane/synth.v
-	signoff run signoff/btl_lane.toml --early $(or $(wildcard build/lane/place.def),build/lane/synth.v) \
-	  --out build/signoff/btl_lane.early
+early-lane: $(B)/lane/synth.v
+	signoff run signoff/btl_lane$(G).toml --early $(or $(wildcard $(B)/lane/place.def),$(B)/lane/synth.v) \
+	  --out $(B)/signoff/btl_lane$(G).early
 
-early-tile: build/tile/synth.v
-	signoff run signoff/btl_tile.toml -D lane_views=$(if $(LANE_ROUTED),build/lane,build/lane/placed) \
-	  --early $(or $(wildcard build/tile/hold.def),build/tile/synth.v) --out build/signoff/btl_tile.early
+early-tile: $(B)/tile/synth.v
+	signoff run signoff/btl_tile$(G).toml -D lane_views=$(if $(LANE_ROUTED),$(B)/lane,$(B)/lane/placed) \
+	  --early $(or $(wildcard $(B)/tile/hold.def),$(B)/tile/synth.v) --out $(B)/signoff/btl_tile$(G).early
 
 # Continuous integration
 # Two streams run side by side under make -j2: the sign-off command's checks of sources, bench, coverage and
@@ -222,11 +256,11 @@ ci: ci-function ci-flow
 ci-function:
 	python3 tb/make_tile_shell.py --check
 	python3 -m unittest
-	signoff run signoff/btl_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/btl_lane.ci
-	signoff run signoff/btl_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/btl_tile.ci
+	signoff run signoff/btl_lane$(G).toml --only lock,design,bench,coverage,mutants --out $(B)/signoff/btl_lane$(G).ci
+	signoff run signoff/btl_tile$(G).toml --only lock,design,bench,coverage,mutants --out $(B)/signoff/btl_tile$(G).ci
 	$(MAKE) eco-rtl eco-tb
-	signoff run signoff/btl_lane_eco.toml --only lock,design,bench --out build/signoff/btl_lane_eco.ci
-	signoff run signoff/btl_tile_eco.toml --only lock,design,bench --out build/signoff/btl_tile_eco.ci
+	signoff run signoff/btl_lane$(G)_eco.toml --only lock,design,bench --out $(B)/signoff/btl_lane$(G)_eco.ci
+	signoff run signoff/btl_tile$(G)_eco.toml --only lock,design,bench --out $(B)/signoff/btl_tile$(G)_eco.ci
 
 ci-flow:
 	$(MAKE) lane-check
@@ -237,26 +271,33 @@ ci-flow:
 	$(MAKE) early-tile
 
 # Sign-off
-# Both revisions are built, each level from its sources to GDS, and then judged by the sign-off command and
+# Each grade is signed off by its own run of signoff-grade, the 1.0 GHz grade first. In a grade, both
+# revisions are built, each level from its sources to GDS, and then judged by the sign-off command and
 # by the project's own checks. The tile reads the views of the routed lane, and the ECO revision patches the
 # routed base lane. The sign-off runs go one at a time, and the next level is built, or the project's checks
 # run, beside each of them. Every run records its figures in runs/signoff.csv. Each step runs to its end, so
 # that one miss hides no other. This runs outside CI.
 signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-grade GRADE=10 || failed="$$failed 1.0-GHz"; \
+	$(MAKE) --no-print-directory signoff-grade GRADE=11 || failed="$$failed 1.1-GHz"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed at the grades:$$failed"; exit 1; fi
+
+signoff-grade:
 	$(MAKE) lane-gds lane-views lane-clock-report
-	@mkdir -p build/signoff; failed=""; \
-	{ $(MAKE) tile-gds tile-clock-report && $(MAKE) eco-build; } > build/signoff/build.log 2>&1 & build=$$!; \
-	signoff run signoff/btl_lane.toml --record --out build/signoff/btl_lane || failed="$$failed btl_lane"; \
-	wait $$build || { tail -20 build/signoff/build.log; echo "make signoff: the tile or the ECO revision did not build"; exit 1; }; \
-	signoff run signoff/btl_tile.toml --record --out build/signoff/btl_tile || failed="$$failed btl_tile"; \
-	$(MAKE) --no-print-directory checks CHECK_BENCH_REPORT=build/signoff/btl_tile/report.json \
-	  > build/signoff/checks.log 2>&1 & checks=$$!; \
-	signoff run signoff/btl_lane_eco.toml --record --out build/signoff/btl_lane_eco || failed="$$failed btl_lane_eco"; \
-	wait $$checks || failed="$$failed checks"; cat build/signoff/checks.log; \
-	signoff run signoff/btl_tile_eco.toml --record --out build/signoff/btl_tile_eco || failed="$$failed btl_tile_eco"; \
+	@mkdir -p $(B)/signoff; failed=""; \
+	{ $(MAKE) tile-gds tile-clock-report && $(MAKE) eco-build; } > $(B)/signoff/build.log 2>&1 & build=$$!; \
+	signoff run signoff/btl_lane$(G).toml --record --out $(B)/signoff/btl_lane$(G) || failed="$$failed btl_lane"; \
+	wait $$build || { tail -20 $(B)/signoff/build.log; echo "make signoff: the tile or the ECO revision did not build"; exit 1; }; \
+	signoff run signoff/btl_tile$(G).toml --record --out $(B)/signoff/btl_tile$(G) || failed="$$failed btl_tile"; \
+	$(MAKE) --no-print-directory checks CHECK_BENCH_REPORT=$(B)/signoff/btl_tile$(G)/report.json \
+	  > $(B)/signoff/checks.log 2>&1 & checks=$$!; \
+	signoff run signoff/btl_lane$(G)_eco.toml --record --out $(B)/signoff/btl_lane$(G)_eco || failed="$$failed btl_lane_eco"; \
+	wait $$checks || failed="$$failed checks"; cat $(B)/signoff/checks.log; \
+	signoff run signoff/btl_tile$(G)_eco.toml --record --out $(B)/signoff/btl_tile$(G)_eco || failed="$$failed btl_tile_eco"; \
 	$(MAKE) --no-print-directory eco-checks || failed="$$failed eco-checks"; \
-	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "make signoff-grade GRADE=$(GRADE) failed:$$failed"; exit 1; fi
 
 # README picture, made from the placed tile's full-size picture
-doc-image: build/tile/place.png
-	convert build/tile/place.png -resize 1200x -colors 64 doc/images/tile_placed.png
+doc-image: $(B)/tile/place.png
+	convert $(B)/tile/place.png -resize 1200x -colors 64 doc/images/tile_placed$(G).png

@@ -4,12 +4,12 @@
 .PHONY: eco-synth lane-eco lane-eco-gds lane-eco-views tile-eco-gds eco-build lane-eco-signoff tile-eco-signoff \
         eco-signoff eco-checks metal-only-lane metal-only-tile metal-only-self-test
 
-ECO_LANE := build/lane_eco
-ECO_TILE := build/tile_eco
+ECO_LANE := $(B)/lane_eco
+ECO_TILE := $(B)/tile_eco
 
 # Synthesis and equivalence of the patched RTL, by the base rules in a build folder of their own
-eco-synth: build/eco/rtl.stamp
-	$(MAKE) --no-print-directory synth-lane equiv-lane LANE_RTL=build/eco/rtl LANE_BUILD=$(ECO_LANE)
+eco-synth: $(B)/eco/rtl.stamp
+	$(MAKE) --no-print-directory synth-lane equiv-lane LANE_RTL=$(B)/eco/rtl LANE_BUILD=$(ECO_LANE)
 
 lane-eco: $(ECO_LANE)/final.odb
 lane-eco-gds: $(ECO_LANE)/final.gds
@@ -17,11 +17,11 @@ lane-eco-views: $(ECO_LANE)/final_views.stamp
 tile-eco-gds: $(ECO_TILE)/final.gds
 
 # Lane patch on the base lane's spare cells, in metal and vias, on its final database
-$(ECO_LANE)/eco.stamp: build/lane/final.odb FORCE
-	$(call stamp,build/lane/final.def flow/eco/lane.tcl flow/lane/eco.tcl flow/lane/markers.tcl $(LANE_SDC) $(LANE_FLOW),$(LAYOUT_VERSION))
+$(ECO_LANE)/eco.stamp: $(B)/lane/final.odb FORCE
+	$(call stamp,$(B)/lane/final.def flow/eco/lane.tcl flow/lane/eco.tcl flow/lane/markers.tcl $(LANE_SDC) $(LANE_FLOW),$(LAYOUT_VERSION))
 
 $(ECO_LANE)/final.odb: $(ECO_LANE)/eco.stamp
-	SDC=$(LANE_SDC) IN_DB=build/lane/final.odb OUT_DB=$@ OUT_DEF=$(@:.odb=.def) OUT_NETLIST=$(@:.odb=.v) \
+	SDC=$(LANE_SDC) IN_DB=$(B)/lane/final.odb OUT_DB=$@ OUT_DEF=$(@:.odb=.def) OUT_NETLIST=$(@:.odb=.v) \
 	  $(call layout,$(ECO_LANE)/eco.log,flow/eco/lane.tcl)
 
 $(ECO_LANE)/final.gds: $(ECO_LANE)/final.odb flow/lane/gds.py
@@ -38,14 +38,14 @@ $(ECO_LANE)/final_views.stamp: $(ECO_LANE)/final.odb flow/lane/views.tcl
 	$(call eco_lane_views,SS,btl_lane,OUT_LEF=$(ECO_LANE)/btl_lane.lef OUT_NETLIST=$(ECO_LANE)/final.v)
 	$(call eco_lane_views,TT,btl_lane_tt)
 	$(call eco_lane_views,FF,btl_lane_ff)
-	cmp build/lane/btl_lane.lef $(ECO_LANE)/btl_lane.lef
+	cmp $(B)/lane/btl_lane.lef $(ECO_LANE)/btl_lane.lef
 	touch $@
 
 # Tile: the base tile's layout, copied so that its sign-off can hold it to the base, with the ECO lane's GDS
 # merged in
-$(ECO_TILE)/final.def: build/tile/final.odb
+$(ECO_TILE)/final.def: $(B)/tile/final.odb
 	@mkdir -p $(@D)
-	cp build/tile/final.def $@
+	cp $(B)/tile/final.def $@
 
 $(ECO_TILE)/final.gds: $(ECO_TILE)/final.def $(ECO_LANE)/final.gds $(ECO_LANE)/final_views.stamp flow/tile/gds.py
 	$(PYTHON_EXE) flow/tile/gds.py $(ECO_TILE)/final.def $(ECO_LANE)/btl_lane.lef $(ECO_LANE)/final.gds $@ \
@@ -58,37 +58,37 @@ eco-build: eco-synth eco-tb
 # Sign-off
 # The tile's run needs the lane's whole run on the same GDS, so the lane comes first.
 lane-eco-signoff: eco-synth eco-tb $(ECO_LANE)/final.gds $(ECO_LANE)/final_views.stamp
-	signoff run signoff/btl_lane_eco.toml --out build/signoff/btl_lane_eco
+	signoff run signoff/btl_lane$(G)_eco.toml --out $(B)/signoff/btl_lane$(G)_eco
 
 tile-eco-signoff: eco-tb $(ECO_TILE)/final.gds
-	signoff run signoff/btl_tile_eco.toml --out build/signoff/btl_tile_eco
+	signoff run signoff/btl_tile$(G)_eco.toml --out $(B)/signoff/btl_tile$(G)_eco
 
 # The project's checks on the ECO revision: its lane and the base tile, with the ECO runs' parasitics and
 # bench. The lane is compared with the base lane for what the frozen check can't express, and the tile's
 # DEF must equal the base tile's.
-ECO_CHECKS = CHECK_DIR=build/checks/eco CHECK_LANE_NETLIST=$(ECO_LANE)/final.v CHECK_LANE_DEF=$(ECO_LANE)/final.def \
+ECO_CHECKS = CHECK_DIR=$(B)/checks/eco CHECK_LANE_NETLIST=$(ECO_LANE)/final.v CHECK_LANE_DEF=$(ECO_LANE)/final.def \
   SPARE_REPORT=$(ECO_LANE)/spares.txt SPARE_USED=$(ECO_LANE)/spares_used.txt \
-  CHECK_TILE_NETLIST=build/tile/final.v CHECK_TILE_DEF=$(ECO_TILE)/final.def \
-  CHECK_BENCH_REPORT=build/signoff/btl_tile_eco/report.json CHECK_FROZEN_LANE_DEF=build/lane/final.def \
-  CHECK_FROZEN_TILE_DEF=build/tile/final.def CHECK_UNCHANGED_TILE_DEF=build/tile/final.def \
-  FLAT_LANE_NETLIST=build/signoff/btl_lane_eco/layout/final.v FLAT_LANE_PARASITICS=build/signoff/btl_lane_eco/parasitics \
-  FLAT_TILE_NETLIST=build/signoff/btl_tile_eco/layout/final.v FLAT_TILE_PARASITICS=build/signoff/btl_tile_eco/parasitics
+  CHECK_TILE_NETLIST=$(B)/tile/final.v CHECK_TILE_DEF=$(ECO_TILE)/final.def \
+  CHECK_BENCH_REPORT=$(B)/signoff/btl_tile$(G)_eco/report.json CHECK_FROZEN_LANE_DEF=$(B)/lane/final.def \
+  CHECK_FROZEN_TILE_DEF=$(B)/tile/final.def CHECK_UNCHANGED_TILE_DEF=$(B)/tile/final.def \
+  FLAT_LANE_NETLIST=$(B)/signoff/btl_lane$(G)_eco/layout/final.v FLAT_LANE_PARASITICS=$(B)/signoff/btl_lane$(G)_eco/parasitics \
+  FLAT_TILE_NETLIST=$(B)/signoff/btl_tile$(G)_eco/layout/final.v FLAT_TILE_PARASITICS=$(B)/signoff/btl_tile$(G)_eco/parasitics
 
 # Metal-only check
 # Every layer below M1 of each ECO GDS must equal the base's. The self-test plants a moved cell and a
 # widened diffusion shape in copies of the ECO lane's GDS, and both must fail.
-METAL_ONLY_DIR := build/checks/eco/metal_only
+METAL_ONLY_DIR := $(B)/checks/eco/metal_only
 metal_only = @mkdir -p $(METAL_ONLY_DIR); \
   $(PYTHON_EXE) scripts/check_metal_only.py $(1) 2>&1 | tee $(METAL_ONLY_DIR)/$(2).log; exit $${PIPESTATUS[0]}
 
 metal-only-lane:
-	$(call metal_only,lane build/lane/final.gds $(ECO_LANE)/final.gds,lane)
+	$(call metal_only,lane $(B)/lane/final.gds $(ECO_LANE)/final.gds,lane)
 
 metal-only-tile:
-	$(call metal_only,tile build/tile/final.gds $(ECO_TILE)/final.gds,tile)
+	$(call metal_only,tile $(B)/tile/final.gds $(ECO_TILE)/final.gds,tile)
 
 metal-only-self-test:
-	$(call metal_only,--self-test --out $(METAL_ONLY_DIR) lane build/lane/final.gds $(ECO_LANE)/final.gds,self_test)
+	$(call metal_only,--self-test --out $(METAL_ONLY_DIR) lane $(B)/lane/final.gds $(ECO_LANE)/final.gds,self_test)
 
 eco-checks:
 	@failed=""; \
@@ -99,7 +99,7 @@ eco-checks:
 
 eco-signoff: eco-build
 	@failed=""; \
-	signoff run signoff/btl_lane_eco.toml --out build/signoff/btl_lane_eco || failed="$$failed btl_lane_eco"; \
-	signoff run signoff/btl_tile_eco.toml --out build/signoff/btl_tile_eco || failed="$$failed btl_tile_eco"; \
+	signoff run signoff/btl_lane$(G)_eco.toml --out $(B)/signoff/btl_lane$(G)_eco || failed="$$failed btl_lane_eco"; \
+	signoff run signoff/btl_tile$(G)_eco.toml --out $(B)/signoff/btl_tile$(G)_eco || failed="$$failed btl_tile_eco"; \
 	$(MAKE) --no-print-directory eco-checks || failed="$$failed eco-checks"; \
 	if [ -n "$$failed" ]; then echo "make eco-signoff failed:$$failed"; exit 1; fi

@@ -1,11 +1,11 @@
-# ECO revision sources: the frozen RTL with the lower-bound patch applied, in build/eco/rtl
+# ECO revision sources: the grade's RTL with the lower-bound patch applied, in the grade's eco/rtl
 .PHONY: eco-rtl
-eco-rtl: build/eco/rtl.stamp
+eco-rtl: $(B)/eco/rtl.stamp
 
 ECO_RTL_PATCHES := eco/lower_bound_rtl.patch
 
-build/eco/rtl.stamp: $(RTL) $(ECO_RTL_PATCHES)
-	rm -rf build/eco/rtl && mkdir -p build/eco
-	cp -r rtl build/eco/rtl
-	for patch in $(ECO_RTL_PATCHES); do patch -s -d build/eco -p1 < $$patch || exit 1; done
+$(B)/eco/rtl.stamp: $(RTL) $(GRADE_RTL_STAMP) $(ECO_RTL_PATCHES)
+	rm -rf $(B)/eco/rtl && mkdir -p $(B)/eco
+	cp -r $(GRADE_RTL) $(B)/eco/rtl
+	for patch in $(ECO_RTL_PATCHES); do patch -s -d $(B)/eco -p1 < $$patch || exit 1; done
 	touch $@

@@ -5,12 +5,12 @@
 
 # Inputs
 # Each check takes the routed views once they exist and the placed ones until then.
-CHECK_LANE_NETLIST ?= $(firstword $(wildcard build/lane/final.v) build/lane/place.v)
-CHECK_TILE_NETLIST ?= $(firstword $(wildcard build/tile/final.v) build/tile/hold.v)
-CHECK_LANE_DEF ?= $(firstword $(wildcard build/lane/final.def) build/lane/place.def)
-CHECK_TILE_DEF ?= $(firstword $(wildcard build/tile/final.def) build/tile/hold.def)
-CHECK_BENCH_REPORT ?= build/signoff/btl_tile.ci/report.json
-CHECK_DIR := build/checks
+CHECK_LANE_NETLIST ?= $(firstword $(wildcard $(B)/lane/final.v) $(B)/lane/place.v)
+CHECK_TILE_NETLIST ?= $(firstword $(wildcard $(B)/tile/final.v) $(B)/tile/hold.v)
+CHECK_LANE_DEF ?= $(firstword $(wildcard $(B)/lane/final.def) $(B)/lane/place.def)
+CHECK_TILE_DEF ?= $(firstword $(wildcard $(B)/tile/final.def) $(B)/tile/hold.def)
+CHECK_BENCH_REPORT ?= $(B)/signoff/btl_tile$(G).ci/report.json
+CHECK_DIR := $(B)/checks
 
 # An ECO revision names the base layouts, whose macros and supply wiring the target check holds it to.
 CHECK_FROZEN_LANE_DEF ?=
@@ -31,11 +31,11 @@ scan-shift-tile:
 SPARE_ARRAY_LANE := u_bank.u_compare_array*
 
 # An ECO revision names the spares that it rewired and keeps its report apart.
-SPARE_REPORT ?= build/lane/spares.txt
+SPARE_REPORT ?= $(B)/lane/spares.txt
 SPARE_USED ?=
 
 spares-lane:
-	python3 scripts/spare_report.py $(CHECK_LANE_DEF) --placed build/lane/place.def --array '$(SPARE_ARRAY_LANE)' \
+	python3 scripts/spare_report.py $(CHECK_LANE_DEF) --placed $(B)/lane/place.def --array '$(SPARE_ARRAY_LANE)' \
 	  --report $(SPARE_REPORT) $(if $(SPARE_USED),--used $(SPARE_USED))
 
 # The lane with one spare inverter a site east of its place must fail the placement part of the check.
@@ -43,7 +43,7 @@ spares-lane-moved:
 	@mkdir -p $(CHECK_DIR)
 	awk '$$2 ~ /^spare_i00_inv$$/ { for (i = 3; i < NF; i++) if ($$i == "(") { $$(i + 1) += 54; break } } { print }' \
 	  $(CHECK_LANE_DEF) > $(CHECK_DIR)/spare_moved.def
-	! python3 scripts/spare_report.py $(CHECK_DIR)/spare_moved.def --placed build/lane/place.def \
+	! python3 scripts/spare_report.py $(CHECK_DIR)/spare_moved.def --placed $(B)/lane/place.def \
 	  --array '$(SPARE_ARRAY_LANE)' > $(CHECK_DIR)/spare_moved.log 2>&1
 	grep "^MISS: spare_i00_inv moved" $(CHECK_DIR)/spare_moved.log
 
@@ -51,16 +51,16 @@ spares-lane-moved:
 SPARE_ARRAYS_TILE := --array 'u_tracker.*' --array 'u_step_xbar.*' --array 'u_reply_xbar.*'
 
 spares-tile:
-	python3 scripts/spare_report.py $(CHECK_TILE_DEF) --placed build/tile/place.def $(SPARE_ARRAYS_TILE) \
-	  --lef build/lane/btl_lane.lef --report build/tile/spares.txt
+	python3 scripts/spare_report.py $(CHECK_TILE_DEF) --placed $(B)/tile/place.def $(SPARE_ARRAYS_TILE) \
+	  --lef $(B)/lane/btl_lane.lef --report $(B)/tile/spares.txt
 
 # The tile with one spare inverter a site east of its place must fail the placement part of the check.
 spares-tile-moved:
 	@mkdir -p $(CHECK_DIR)
 	awk '$$2 ~ /^spare_i00_inv$$/ { for (i = 3; i < NF; i++) if ($$i == "(") { $$(i + 1) += 54; break } } { print }' \
 	  $(CHECK_TILE_DEF) > $(CHECK_DIR)/spare_tile_moved.def
-	! python3 scripts/spare_report.py $(CHECK_DIR)/spare_tile_moved.def --placed build/tile/place.def \
-	  $(SPARE_ARRAYS_TILE) --lef build/lane/btl_lane.lef > $(CHECK_DIR)/spare_tile_moved.log 2>&1
+	! python3 scripts/spare_report.py $(CHECK_DIR)/spare_tile_moved.def --placed $(B)/tile/place.def \
+	  $(SPARE_ARRAYS_TILE) --lef $(B)/lane/btl_lane.lef > $(CHECK_DIR)/spare_tile_moved.log 2>&1
 	grep "^MISS: spare_i00_inv moved" $(CHECK_DIR)/spare_tile_moved.log
 
 four-state:
@@ -69,11 +69,11 @@ four-state:
 
 # A level's parasitics are read only with the netlist that sign-off extracted them from, because names that
 # match in an older netlist take them silently.
-signoff_layout = $(wildcard build/signoff/$(1)/layout/final.v)
-FLAT_LANE_NETLIST := $(or $(call signoff_layout,btl_lane),$(CHECK_LANE_NETLIST))
-FLAT_TILE_NETLIST := $(or $(call signoff_layout,btl_tile),$(CHECK_TILE_NETLIST))
-FLAT_LANE_PARASITICS := $(if $(call signoff_layout,btl_lane),build/signoff/btl_lane/parasitics)
-FLAT_TILE_PARASITICS := $(if $(call signoff_layout,btl_tile),build/signoff/btl_tile/parasitics)
+signoff_layout = $(wildcard $(B)/signoff/$(1)/layout/final.v)
+FLAT_LANE_NETLIST := $(or $(call signoff_layout,btl_lane$(G)),$(CHECK_LANE_NETLIST))
+FLAT_TILE_NETLIST := $(or $(call signoff_layout,btl_tile$(G)),$(CHECK_TILE_NETLIST))
+FLAT_LANE_PARASITICS := $(if $(call signoff_layout,btl_lane$(G)),$(B)/signoff/btl_lane$(G)/parasitics)
+FLAT_TILE_PARASITICS := $(if $(call signoff_layout,btl_tile$(G)),$(B)/signoff/btl_tile$(G)/parasitics)
 
 flat-timing:
 	@mkdir -p $(CHECK_DIR)
@@ -84,8 +84,8 @@ flat-timing:
 
 check-targets:
 	python3 scripts/check_targets.py --lane-def $(CHECK_LANE_DEF) --tile-def $(CHECK_TILE_DEF) \
-	  --lane-lef build/lane/btl_lane.lef --bench-report $(CHECK_BENCH_REPORT) $(CHECK_FROZEN) \
-	  --clock-report lane=build/lane/clock_report.log --clock-report tile=build/tile/final_clock_report_ss.log
+	  --lane-lef $(B)/lane/btl_lane.lef --bench-report $(CHECK_BENCH_REPORT) $(CHECK_FROZEN) \
+	  --clock-report lane=$(B)/lane/clock_report.log --clock-report tile=$(B)/tile/final_clock_report_ss.log
 
 # The lane with its memory 5 one site east of the base lane's place must fail the frozen part of the check.
 MOVED_MACRO_BASE = $(or $(CHECK_FROZEN_LANE_DEF),$(CHECK_LANE_DEF))
@@ -95,7 +95,7 @@ check-targets-moved-macro:
 	awk '$$2 == "u_bank.u_node_ram_5.u_macro" { for (i = 3; i < NF; i++) if ($$i == "(") { $$(i + 1) += 54; break } } \
 	  { print }' $(MOVED_MACRO_BASE) > $(CHECK_DIR)/moved_macro.def
 	! python3 scripts/check_targets.py --lane-def $(CHECK_DIR)/moved_macro.def --tile-def $(CHECK_TILE_DEF) \
-	  --lane-lef build/lane/btl_lane.lef --bench-report $(CHECK_BENCH_REPORT) --frozen-lane-def $(MOVED_MACRO_BASE) \
+	  --lane-lef $(B)/lane/btl_lane.lef --bench-report $(CHECK_BENCH_REPORT) --frozen-lane-def $(MOVED_MACRO_BASE) \
 	  > $(CHECK_DIR)/moved_macro.log 2>&1
 	grep "^MISS frozen lane macro u_bank.u_node_ram_5.u_macro" $(CHECK_DIR)/moved_macro.log
 
@@ -113,7 +113,7 @@ checks-self-test:
 	python3 scripts/four_state.py --self-test --simulator '$(FOUR_STATE_SIM)' --out $(CHECK_DIR)/four_state \
 	  $(CHECK_TILE_NETLIST) $(CHECK_LANE_NETLIST)
 	python3 scripts/check_targets.py --self-test --lane-def $(CHECK_LANE_DEF) --tile-def $(CHECK_TILE_DEF) \
-	  --lane-lef build/lane/btl_lane.lef --bench-report $(CHECK_BENCH_REPORT) $(CHECK_FROZEN)
+	  --lane-lef $(B)/lane/btl_lane.lef --bench-report $(CHECK_BENCH_REPORT) $(CHECK_FROZEN)
 	$(MAKE) --no-print-directory check-targets-moved-macro
 	$(MAKE) --no-print-directory spares-lane-moved
 	$(MAKE) --no-print-directory spares-tile-moved

@@ -22,8 +22,9 @@ set stem [file rootname $::env(OUT_DB)]
 
 # Margins (ps) kept at SS in this session. Sign-off times one corner at a time and chose its own reference
 # register for the port budgets; on the routed lane it read setup 0.7 ps and hold 1.3 ps worse than this
-# session, so the margins keep several times that in hand.
-set setup_margin 8
+# session, so the margins keep several times that in hand. The setup margin, 8 ps at 1 ns, follows the
+# period.
+set setup_margin [expr {8.0 * $::env(CLK_PERIOD) / 1000}]
 set hold_margin 6
 # A cell changes only where the other check keeps this much at its output.
 set hold_guard 25

@@ -31,6 +31,12 @@ set core_area [expr {$content * (1 + $cell_area_growth) / $lane_utilization}]
 set die_height [expr {round(sqrt($core_area) / $die_grid_y) * $die_grid_y + 2 * $core_margin}]
 set core_height [expr {$die_height - 2 * $core_margin}]
 set die_width [expr {ceil($core_area / $core_height / $die_grid_x) * $die_grid_x + 2 * $core_margin}]
+
+# A later speed grade keeps the released lane's outline, given as LANE_DIE (width x height in um).
+if {[info exists ::env(LANE_DIE)]} {
+  lassign [split $::env(LANE_DIE) x] die_width die_height
+  set core_height [expr {$die_height - 2 * $core_margin}]
+}
 set core_low $core_margin
 set core_high [expr {$die_width - $core_margin}]
 set core_top [expr {$die_height - $core_margin}]

@@ -147,8 +147,8 @@ puts "hold buffers taken out on sign-off's extraction: [expr {[llength $touched]
 # Faster flavours on late inputs
 # Where an input path is left with one hold buffer that it can't lose, its buffers and delay cells take a
 # faster flavour, one step at a time, until setup at SS reaches the aim, while both corners keep the floor.
-# The flavours share one layout, so no wire changes.
-set setup_aim 25.0
+# The flavours share one layout, so no wire changes. The aim is 25 ps at 1 ns and follows the period.
+set setup_aim [expr {25.0 * $::env(CLK_PERIOD) / 1000}]
 proc faster {master} {
   if {[regsub {_ASAP7_75t_L$} $master _ASAP7_75t_SL next]} { return $next }
   if {[regsub {_ASAP7_75t_R$} $master _ASAP7_75t_L next]} { return $next }

@@ -64,11 +64,12 @@ estimate_parasitics -global_routing
 # Global routes read the slews of the long fill wires over the lanes about 20% short of the extracted ones,
 # and setup at the west-end ports 10 ps short, so both are repaired with that much in hand. The case on
 # scan_en is lifted meanwhile, since repair leaves a net under case analysis alone and the scan enable
-# tree's leaves came out 35 ps over the slew limit at SS.
+# tree's leaves came out 35 ps over the slew limit at SS. The setup margin, 10 ps at 1 ns, follows the
+# period.
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin [expr {10.0 * $::env(CLK_PERIOD) / 1000}]
 set delay_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 5
@@ -459,8 +460,8 @@ read_signoff_parasitics $stem setup_trimmed
 
 # Threshold voltage for the last setup misses
 # SLVT cells have the same footprint and pins, so a cell on a path under the aim at SS changes to its SLVT
-# twin without new wires, where all its pins keep 25 ps of hold.
-set setup_aim 15.0
+# twin without new wires, where all its pins keep 25 ps of hold. The aim, 15 ps at 1 ns, follows the period.
+set setup_aim [expr {15.0 * $::env(CLK_PERIOD) / 1000}]
 set hold_room_floor 25.0
 set swapped 0
 for {set round 0} {$round < 30} {incr round} {
