@@ -17,7 +17,7 @@
     "rtl/btl_round_robin.sv",
     "rtl/btl_rf_128x64.sv",
     "rtl/g11/btl_intake.sv",
-    "rtl/btl_result.sv",
+    "rtl/g11/btl_result.sv",
     "rtl/btl_step_xbar.sv",
     "rtl/btl_reply_xbar.sv",
     "rtl/g11/btl_tracker.sv",

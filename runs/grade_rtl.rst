@@ -124,3 +124,102 @@ run on the grade's RTL. They belong to the sign-off of ``btl_tile_g11``, which a
 slack of the registered ports and of ``result_ready`` and ``axi_arready``. The timing of the release 1.2
 layouts at 0.909 ns, which the review asks for as the reason for this change, was not in hand here. The
 grade's design description is not part of this change.
+
+Second change: no port at a clock gate, and a registered result port
+====================================================================
+
+Cause
+-----
+
+The grade's first tile layout, routed at 0.909 ns, missed setup on input port paths at SS (pass 1 of
+the tree loop, route stage). ``axi_rvalid`` reached the enables of the clock gates
+``u_tracker.u_beat_data_gate`` and ``u_tracker.u_skid_data_gate`` and missed by 1.3 ps and 0.7 ps. A
+clock gate is clocked about 150 to 250 ps ahead of its registers in the tree, so a port that drives its
+enable loses that much of its budget. ``query_valid`` drove ``u_intake.u_port_gate`` in the same way.
+``result_ready`` missed by 10.9 ps before repair. In ``btl_result`` it made the pop, which fed the FIFO
+read, the pointers and count, the output stage's clock gates and the reservation count behind
+``reserve_ready``, and in ``btl_csr`` it fed the query count.
+
+Change
+------
+
+The beat place of the tracker's skid buffer now loads whenever it is free, and the skid place whenever
+the front is held and the skid is empty. The data on the pins goes in whether or not a beat is there, and
+the valid flops, which still see ``axi_rvalid``, say whether one was. Neither enable depends on a port.
+The intake's port register likewise loads whenever the ready flop is set, and ``port_valid`` tracks the
+query. We also let the AR stage move only into an empty AR register, so that ``axi_arready`` reaches the
+AR valid flop alone and no longer the enables of about 106 flops. An AR can then leave every second
+cycle, which still outruns three beats per AR.
+
+The grade now has its own ``btl_result`` in ``rtl/g11/``. The two-place output stage that prefetches the
+FIFO stays as it was, but it feeds a two-place port stage instead of the port. The port stage takes a
+result whenever its skid place is empty, so the pop of the output stage and everything behind it come
+from flops. ``result_ready`` only decides whether the port place holds, through one mux in front of the
+data flops and the valid flops. Both port places load on enables from flops. ``result_valid`` and
+``result_data`` come straight from the port place. A reserved place is now given back one cycle after
+the handshake, from a flop, so the reservation still covers each result until it leaves the tile, and
+dispatch still sees 256 places in all, the two new ones included. ``btl_csr`` registers the result
+handshake as it does the query handshake. Its idle compare allows for a result in that register, so
+``STATUS.IDLE`` changes in the same cycles as before.
+
+This replaces the account of ``result_ready`` and ``axi_arready`` under "Other ports" above. Each input
+now reaches only the data or valid inputs of flops, through at most a small mux. The AXI read data pins
+go to the two beat places, and ``axi_rvalid`` to their valid flops. ``query_data`` goes to the port
+register, and ``query_valid`` to ``port_valid``, the ready flop's select and the registered accept in
+``btl_csr``. ``result_ready`` goes to the port stage and to two registered handshake bits. The register
+port's inputs reach its hold registers and state flops on ``cfg_clk``, which are unchanged.
+
+The change adds 260 flops (two 128-bit port places, three control flops in ``btl_result`` and one in
+``btl_csr``) and two clock gates. Every result takes one cycle more to the port. After a handshake at a
+full reservation count, ``reserve_ready`` rises one cycle later than before.
+
+Cycles and tests
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - first change
+     - second change
+   * - ``batch_cycles``
+     - 300
+     - 289
+     - 290
+   * - ``step_cycles``
+     - 11
+     - 11
+     - 11
+   * - ``hotleaf_cycles``
+     - 300
+     - 287
+     - 288
+   * - runs passed
+     - 12 of 12
+     - 12 of 12
+     - 12 of 12
+
+All twelve plusarg sets of ``design.json`` passed on the grade's file list, each as its own simulation
+with seed 1 and 4 threads. The lane level's bench copy of the tile with its lane monitors passed the
+workload and miss runs on the grade's modules. From the grade's runs::
+
+    FIGURE batch_cycles 290
+    FIGURE hotleaf_cycles 288
+    INFO test=backpressure cycles 6294 queries 1156 results 1156 ARs 667 beats 2001 error beats 0
+    BENCH PASS
+
+A unit bench of ``btl_result`` alone, kept in the build folder, drives reservations and lane results at
+random, holds ``result_ready`` at 0 until 256 places are reserved and then runs it at 10 to 100 percent.
+It checks that every result leaves once and in order per lane, that ``result_valid`` and
+``result_data`` hold until the handshake, and that ``reserve_ready`` is never 1 with 256 results
+outstanding. Both versions passed with about 10,700 results, at most 256 outstanding and no error. The
+intake's unit bench also passed again on the grade's intake. Lint of the grade's file list with top
+``btl_tile`` gave no message on the grade's files, in the simulator and in the second front end.
+
+Not run
+-------
+
+Synthesis, layout, timing at 0.909 ns, equivalence and gate-level simulation were not run on this change,
+so the slack of the new port paths is not yet shown. The AR change and the port stage's 128-bit hold mux
+are not covered by any timing report here.

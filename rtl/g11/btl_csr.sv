@@ -58,6 +58,7 @@ module btl_csr
   logic preload_failed;
   logic [9:0] query_count;
   logic query_accept_q;
+  logic result_accept_q;
   logic idle;
 
   logic in_range;
@@ -78,19 +79,23 @@ module btl_csr
   assign word = address[7:2];
 
   // queries in the tile
-  // The accept comes from the query pins, so it is registered before the
-  // count. A query in that register already makes the tile busy.
+  // Both accepts come from port pins, so they are registered before the
+  // count. A query in its register already makes the tile busy, and a result
+  // in its register already counts as gone, so the tile turns idle in the
+  // same cycle as at 1.0 GHz.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       query_accept_q <= 1'b0;
+      result_accept_q <= 1'b0;
       query_count <= '0;
     end else begin
       query_accept_q <= query_accept;
-      query_count <= query_count + 10'(query_accept_q) - 10'(result_accept);
+      result_accept_q <= result_accept;
+      query_count <= query_count + 10'(query_accept_q) - 10'(result_accept_q);
     end
   end
 
-  assign idle = (query_count == '0) & ~query_accept_q & ~preload_busy;
+  assign idle = (query_count == 10'(result_accept_q)) & ~query_accept_q & ~preload_busy;
 
   // write decode
   assign write_any = access & write & in_range;
@@ -189,6 +194,6 @@ module btl_csr
   preload_only_when_busy: assert property (@(posedge clk) disable iff (!reset_n || !checks_on)
     !(preload_done && !preload_busy));
   result_after_query: assert property (@(posedge clk) disable iff (!reset_n || !checks_on)
-    !(result_accept && !query_accept_q && query_count == '0));
+    !(result_accept_q && !query_accept_q && query_count == '0));
 
 endmodule

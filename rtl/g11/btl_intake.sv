@@ -84,6 +84,8 @@ module btl_intake
   // port register
   // The query pins drive only this register. Their 400 ps budget leaves too
   // little of a 0.909 ns cycle for the regfile write and its hold buffers.
+  // The data register loads whenever the ready flop is set, so that its clock
+  // gate sees no pin, and port_valid says whether it holds a query.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       port_valid <= 1'b0;
@@ -94,7 +96,7 @@ module btl_intake
 
   btl_clock_gate u_port_gate (
     .clk      (clk),
-    .enable   (accept),
+    .enable   (query_ready_q),
     .scan_en  (scan_en),
     .gated_clk(port_gated_clk)
   );

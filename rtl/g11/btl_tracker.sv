@@ -127,6 +127,7 @@ module btl_tracker
   // read port skid buffer
   logic port_take;
   logic beat_free;
+  logic skid_load;
   logic beat_valid;
   logic [3:0] beat_id;
   logic beat_error;
@@ -261,6 +262,9 @@ module btl_tracker
   // address channel
   // The entry is chosen one cycle and its address added the next, since the
   // choice, the node mux and the 32-bit add do not fit one cycle together.
+  // The stage moves on only into an empty AR register, so that ARREADY
+  // reaches nothing but the AR valid flop. Each AR brings three beats, so an
+  // AR every second cycle still outruns the read data channel.
   logic [ENTRIES-1:0] ar_request;
   logic [ENTRIES-1:0] ar_grant;
   logic ar_load;
@@ -275,7 +279,7 @@ module btl_tracker
   logic [31:0] axi_arpage_q;
 
   assign ar_request = entry_busy & entry_ar_pending;
-  assign ar_advance = ar_stage_valid & (~axi_arvalid_q | axi_arready);
+  assign ar_advance = ar_stage_valid & ~axi_arvalid_q;
   assign ar_load = (ar_request != '0) & (~ar_stage_valid | ar_advance);
 
   btl_round_robin #(
@@ -337,12 +341,16 @@ module btl_tracker
 
   // read port skid buffer
   // RREADY comes straight from a flop, and the AXI read pins drive only the
-  // two places and their enables, since their 500 ps budget leaves too little
-  // of a 0.909 ns cycle for the entry lookup. The front place feeds the beat
-  // stage, and the skid place takes a beat that arrives while the front is held.
+  // data inputs and valid flops of the two places, since their 500 ps budget
+  // leaves too little of a 0.909 ns cycle for the entry lookup. A place loads
+  // whenever it could take a beat and its valid flop says whether it did, so
+  // no pin reaches a clock gate, which is clocked well ahead of its registers.
+  // The front place feeds the beat stage, and the skid place takes a beat that
+  // arrives while the front is held.
   assign axi_rready = ~skid_valid;
   assign port_take = axi_rvalid & ~skid_valid;
   assign beat_free = ~beat_valid | r_accept;
+  assign skid_load = ~beat_free & ~skid_valid;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -359,7 +367,7 @@ module btl_tracker
       beat_id <= skid_valid ? skid_id : axi_rid;
       beat_error <= skid_valid ? skid_error : axi_rresp[1];
     end
-    if (port_take & ~beat_free) begin
+    if (skid_load) begin
       skid_id <= axi_rid;
       skid_error <= axi_rresp[1];
     end
@@ -370,14 +378,14 @@ module btl_tracker
 
   btl_clock_gate u_beat_data_gate (
     .clk      (clk),
-    .enable   (beat_free & (skid_valid | axi_rvalid)),
+    .enable   (beat_free),
     .scan_en  (scan_en),
     .gated_clk(beat_gated_clk)
   );
 
   btl_clock_gate u_skid_data_gate (
     .clk      (clk),
-    .enable   (port_take & ~beat_free),
+    .enable   (skid_load),
     .scan_en  (scan_en),
     .gated_clk(skid_gated_clk)
   );
