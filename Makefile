@@ -47,7 +47,7 @@ TILE_BUILD ?= $(B)/tile
 .PHONY: FORCE synth-lane synth-tile equiv-lane equiv-lane-place equiv-tile early-lane early-tile doc-image \
         lane-floorplan lane-place lane-detail lane-groute lane-check lane-image lane-lib \
         tile-floorplan tile-place tile-hold tile-timing tile-groute tile-ir tile-image ci ci-function ci-flow signoff \
-        signoff-grade
+        signoff-grade ci-grade
 
 # Content stamps
 # A stamp holds the checksums of a stage's inputs and is rewritten only when they change, so a stage runs
@@ -261,6 +261,12 @@ ci-function:
 	$(MAKE) eco-rtl eco-tb
 	signoff run signoff/btl_lane$(G)_eco.toml --only lock,design,bench --out $(B)/signoff/btl_lane$(G)_eco.ci
 	signoff run signoff/btl_tile$(G)_eco.toml --only lock,design,bench --out $(B)/signoff/btl_tile$(G)_eco.ci
+	$(if $(G),,$(MAKE) --no-print-directory ci-grade GRADE=11)
+
+# The 1.1 GHz grade's sources and bench, in CI beside the 1.0 GHz grade's
+ci-grade:
+	signoff run signoff/btl_lane$(G).toml --only lock,design,bench --out $(B)/signoff/btl_lane$(G).ci
+	signoff run signoff/btl_tile$(G).toml --only lock,design,bench --out $(B)/signoff/btl_tile$(G).ci
 
 ci-flow:
 	$(MAKE) lane-check
