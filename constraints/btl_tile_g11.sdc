@@ -98,3 +98,22 @@ set scan_clk_inputs [delete_from_list [get_ports {scan_en scan_in[*]}] [get_port
 set scan_clk_outputs [delete_from_list [get_ports {scan_out[*]}] [get_ports {scan_out[20]}]]
 budget $clk_outside [expr {$shift ? 3000 : 500}] $scan_clk_inputs $scan_clk_outputs
 budget $cfg_outside [expr {$shift ? 3000 : 500}] [get_ports {scan_in[20]}] [get_ports {scan_out[20]}]
+
+# Scan port stages in functional mode
+# With scan_en at 0 the stages at the scan pins carry nothing that a functional register or port reads:
+# the input stages drive only scan-in pins, and the output stages only scan_out, which
+# scripts/check_scan_stages.py proves on the routed netlists. The chain wires between the stages and the
+# chains' far ends run up to 700 um and are timed in shift mode, so functional mode drops their setup check
+# and keeps their hold check.
+if {!$shift} {
+  set scan_stages {}
+  foreach cell [all_registers -cells] {
+    if {[regexp {^scan_(in|out)(_q\[|_cfg_q)} [get_full_name $cell]]} {
+      lappend scan_stages $cell
+    }
+  }
+  # scan pins and chains' far ends into the stages: scan only
+  set_false_path -setup -to $scan_stages
+  # stages out to the chains' first scan-in pins and to scan_out: scan only
+  set_false_path -setup -from $scan_stages
+}

@@ -1,6 +1,6 @@
 # The project's own sign-off checks, included by the top Makefile
 
-.PHONY: scan-shift-lane scan-shift-tile four-state flat-timing check-targets check-targets-moved-macro checks \
+.PHONY: scan-stages scan-shift-lane scan-shift-tile four-state flat-timing check-targets check-targets-moved-macro checks \
         checks-self-test spares-lane spares-lane-moved spares-tile spares-tile-moved
 
 # Inputs
@@ -63,6 +63,10 @@ spares-tile-moved:
 	  $(SPARE_ARRAYS_TILE) --lef $(B)/lane/btl_lane.lef > $(CHECK_DIR)/spare_tile_moved.log 2>&1
 	grep "^MISS: spare_i00_inv moved" $(CHECK_DIR)/spare_tile_moved.log
 
+# The grade's functional-mode exceptions on the scan port stages rest on this check.
+scan-stages:
+	python3 scripts/check_scan_stages.py $(CHECK_TILE_NETLIST) $(CHECK_LANE_NETLIST)
+
 four-state:
 	python3 scripts/four_state.py --simulator '$(FOUR_STATE_SIM)' --out $(CHECK_DIR)/four_state \
 	  $(CHECK_TILE_NETLIST) $(CHECK_LANE_NETLIST)
@@ -102,7 +106,7 @@ check-targets-moved-macro:
 # Every check, each run to its end so that one miss hides no other
 checks:
 	@failed=""; \
-	for target in scan-shift-lane scan-shift-tile four-state flat-timing check-targets spares-lane spares-tile; do \
+	for target in scan-shift-lane scan-shift-tile scan-stages four-state flat-timing check-targets spares-lane spares-tile; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi
@@ -110,6 +114,7 @@ checks:
 # Each script must fail on a broken input of its own making.
 checks-self-test:
 	python3 scripts/scan_shift.py --self-test --top btl_lane --out $(CHECK_DIR)/scan_shift/lane $(CHECK_LANE_NETLIST)
+	python3 scripts/check_scan_stages.py --self-test $(CHECK_TILE_NETLIST) $(CHECK_LANE_NETLIST)
 	python3 scripts/four_state.py --self-test --simulator '$(FOUR_STATE_SIM)' --out $(CHECK_DIR)/four_state \
 	  $(CHECK_TILE_NETLIST) $(CHECK_LANE_NETLIST)
 	python3 scripts/check_targets.py --self-test --lane-def $(CHECK_LANE_DEF) --tile-def $(CHECK_TILE_DEF) \

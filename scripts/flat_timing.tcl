@@ -44,7 +44,7 @@ if {![info exists ::env(FLAT_MODE)]} {
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set check [expr {$corner eq "SS" ? "max" : "min"}]
-set sdc [file normalize [file join [file dirname [info script]] .. constraints btl_tile.sdc]]
+set sdc [file normalize [file join [file dirname [info script]] .. constraints btl_tile[expr {[info exists ::env(GRADE_SUFFIX)] ? $::env(GRADE_SUFFIX) : ""}].sdc]]
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
 
 # Libraries
