@@ -661,3 +661,92 @@ The RTL is frozen at commit 6b55c65, the direct fill bus. Both levels were route
 whole, and the runs that followed asked for no RTL change. From here on an RTL change needs a reason from
 a report, a review or a failing test, written in its commit, and the ECO revision is made as a patch on a
 copy (section "ECO readiness").
+
+Speed grade 1.1 GHz
+-------------------
+
+The 1.1 GHz grade hardens the same tile again for ``clk`` at 0.909 ns, in the same outline with the same
+pins, partitions, macro placement and spare-cell scheme. ``make GRADE=11`` builds it in ``build/g11`` from
+its own constraints (``constraints/*_g11.sdc``) and sign-off configurations (``signoff/*_g11*.toml``).
+The 1.0 GHz grade is built as released, and its layouts keep the release 1.2 checksums.
+
+What the grade costs was measured first, on the routed release 1.2 layouts timed at 0.909 ns (run record
+"What the 1.1 GHz grade costs on the release 1.2 layouts"). Every register-to-register class loses the
+whole 91 ps, and every class that had less than 91 ps to spare misses. The table gives each class, its
+slack at SS in that timing, and what the grade changes for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 43 25
+
+   * - class
+     - release 1.2 at 0.909 ns (ps)
+     - change at the grade
+     - expected gain
+   * - tile input ports
+     - -72.1
+     - A register at the query pins, a two-place skid buffer on the AXI read channel and a two-place
+       register stage at the result port, for the grade alone (``rtl/g11``). No tile input reaches a
+       clock gate's enable or more than a shallow mux.
+     - the logic behind the pins gets a whole cycle; the pins keep only their wire and hold buffers
+   * - bank SRAM read and compare
+     - -62.2
+     - Synthesis at the grade's period, which maps the compare tree for 909 ps, and repair as at
+       1.0 GHz, which frees SLVT only where LVT and RVT leave setup failing.
+     - synthesis estimate met
+   * - picker, fill inside the lane, retire
+     - -58.7, -53.3, -51.1
+     - as above
+     - synthesis estimate met
+   * - crossbars
+     - -29.4
+     - as above, with the tile's SLVT swap after routing
+     - met at global route
+   * - tracker lookup and allocate
+     - -6.9
+     - as above; the read skid also takes ``axi_rid`` off the entry lookup
+     - met
+   * - lane ports
+     - +2.6
+     - none: the budgets are shares of the period (727 ps outside, 591 ps for the clock gate enables)
+     - held near +7 ps by the budget split (below)
+   * - ``clk``/``cfg_clk`` crossings, scan shift
+     - +146.9, +6,114
+     - ``set_max_delay`` of one period, 909 ps
+     - none needed
+
+Synthesis and repair
+~~~~~~~~~~~~~~~~~~~~
+
+Synthesis reads the grade's constraints. Naming LVT ahead of RVT gave exactly the same netlist, because
+synthesis picks each cell's flavour by its timing, so the Vt order was left as at 1.0 GHz. Repair keeps
+SLVT barred until LVT and RVT fail, so that the share stays far under 25%. The setup aims and margins of the
+route and ECO stages are set for 1 ns and scale with the period (25, 8, 10 and 15 ps become 22.7, 7.3, 9.1
+and 13.6 ps). Hold floors, hold margins and the tree's insertion aims stay in ps.
+
+Lane ports
+~~~~~~~~~~
+
+Inside the lane an input port keeps 20% of the period, 182 ps, for the clock uncertainty (30 ps), the
+flop's setup (about 39 ps), a hold buffer (about 42 ps at SS) and the clock of its flop, which hangs on a
+clock gate copy beside the pins and arrives about 60 ps before the register that the budgets count from.
+That leaves about +7 ps. Moving the port flops' clocks later would trade setup for hold one for one, and
+the hold buffer costs more at SS than it gives at FF, so useful skew was not used here.
+
+Tile clock tree
+~~~~~~~~~~~~~~~
+
+The tree loop runs as at 1.0 GHz. The scan port stages are aimed at the mean of their SS and FF arrival,
+since sign-off holds every port register within 5% of the period of the port registers' mean at every
+corner, 45 ps at the grade. In release 1.2 they stood 28 ps early at SS and 26 ps late at FF, inside 45 ps
+at both.
+
+First layouts
+~~~~~~~~~~~~~
+
+The first lane of the grade met its synthesis estimate (23,734 cells, +1 ps) and closed the
+register-to-register classes at global route (-24.3 ps before repair, +29.7 ps after). Sign-off read setup
++7.3 ps at SS, limited by the lane ports, and hold +10.2 ps at FF. Taking the register nearest the mean at
+SS as the flow's reference for the port budgets, as sign-off does, gave +7.1 ps and +5.5 ps and was not
+kept. The first tile, on the first RTL change, read +1.2 ps at SS (``scan_in[1]``, functional mode) and
++5.2 ps of hold at FF (``result_ready`` into the result regfiles), which the second RTL change addressed.
