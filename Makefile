@@ -47,7 +47,7 @@ TILE_BUILD ?= $(B)/tile
 .PHONY: FORCE synth-lane synth-tile equiv-lane equiv-lane-place equiv-tile early-lane early-tile doc-image \
         lane-floorplan lane-place lane-detail lane-groute lane-check lane-image lane-lib \
         tile-floorplan tile-place tile-hold tile-timing tile-groute tile-ir tile-image ci ci-function ci-flow signoff \
-        signoff-grade ci-grade
+        signoff-grade signoff-10 signoff-11 ci-grade
 
 # Content stamps
 # A stamp holds the checksums of a stage's inputs and is rewritten only when they change, so a stage runs
@@ -277,17 +277,16 @@ ci-flow:
 	$(MAKE) early-tile
 
 # Sign-off
-# Each grade is signed off by its own run of signoff-grade, the 1.0 GHz grade first. In a grade, both
-# revisions are built, each level from its sources to GDS, and then judged by the sign-off command and
-# by the project's own checks. The tile reads the views of the routed lane, and the ECO revision patches the
+# Each grade is signed off by its own run of signoff-grade, and make -j2 signoff runs the two side by side.
+# In a grade, both revisions are built, each level from its sources to GDS, and then judged by the sign-off
+# command and by the project's own checks. The tile reads the views of the routed lane, and the ECO revision patches the
 # routed base lane. The sign-off runs go one at a time, and the next level is built, or the project's checks
 # run, beside each of them. Every run records its figures in runs/signoff.csv. Each step runs to its end, so
 # that one miss hides no other. This runs outside CI.
-signoff:
-	@failed=""; \
-	$(MAKE) --no-print-directory signoff-grade GRADE=10 || failed="$$failed 1.0-GHz"; \
-	$(MAKE) --no-print-directory signoff-grade GRADE=11 || failed="$$failed 1.1-GHz"; \
-	if [ -n "$$failed" ]; then echo "make signoff failed at the grades:$$failed"; exit 1; fi
+signoff: signoff-10 signoff-11
+
+signoff-10 signoff-11:
+	$(MAKE) -j1 --no-print-directory signoff-grade GRADE=$(@:signoff-%=%)
 
 signoff-grade:
 	$(MAKE) lane-gds lane-views lane-clock-report
