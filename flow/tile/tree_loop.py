@@ -7,7 +7,8 @@ from pathlib import Path
 PLACES = ["u_lane0", "u_lane1", "u_lane2", "u_lane3", "scan_stages"]
 CORNERS = ["SS", "FF"]
 # The lane pins are aimed at SS. The scan port stages are aimed at the mean of their SS and FF figures,
-# since sign-off holds them within 50 ps of the port registers' mean at every corner.
+# since sign-off holds them within 5% of the period of the port registers' mean at every corner (50 ps at
+# 1.0 GHz, 45 ps at 1.1 GHz).
 AIMED = {"u_lane0": "SS", "u_lane1": "SS", "u_lane2": "SS", "u_lane3": "SS", "scan_stages": "mean"}
 TOLERANCE = 10.0
 LAST_PASS = 3
