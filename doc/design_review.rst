@@ -293,3 +293,57 @@ named by their plusarg.
      - The lane boundary lists the four gate enables with their budgets, and
        both documents state the rule by the cycle after the grant.
      - documents only
+
+Review of the 1.1 GHz grade
+---------------------------
+
+The plan of the 1.1 GHz speed grade and its limits were reviewed once by reading and arithmetic against the
+release 1.2 records, before the grade was laid out. Its findings carry the numbers DR-13 to DR-17 of that
+review, which are not the DR-13 to DR-17 of the table above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-13
+     - The clock port skew was held to 50 ps, but sign-off takes 5% of the period on ASAP7, 45 ps at
+       0.909 ns. The scan port stages, 28 ps early at SS and 26 ps late at FF in release 1.2, keep only
+       about 17 ps.
+     - serious
+     - The grade's port skew limit is 45 ps at every corner, in the release table. The stages stay aimed
+       at the mean of their SS and FF arrivals, which splits the 45 ps evenly.
+     - sign-off's clocks group of ``btl_tile_g11`` and the tree loop's table (run record "Release 1.3")
+   * - DR-14
+     - The tile's worst paths at 1.0 GHz were input port paths with 16 ps to spare, which lose the whole
+       91 ps at 0.909 ns with the budgets in ps.
+     - serious
+     - Registers at the query pins, a skid buffer on the AXI read channel and a register stage at the
+       result port, for the grade alone through its file list. The workload stays within 300 cycles (290)
+       and the node step within 11 (11).
+     - run records "What the 1.1 GHz grade costs on the release 1.2 layouts" and "RTL of the 1.1 GHz
+       grade", setup at SS and hold at FF at sign-off of ``btl_tile_g11``, ``+test=workload`` and
+       ``+test=step``
+   * - DR-15
+     - The integration notes gave the chip's grid up to 1.0% on top of the tile's 1.5%, which left out
+       the lane's 1.0% on the same path.
+     - serious
+     - The 2.5% runs from the tile's M8 and M9 straps to any cell, lane drop included. The notes state
+       the measured sum of lane and tile drop at each grade and offer the chip no share of it.
+     - static IR drop of both levels at both grades, integration notes "Power"
+   * - DR-16
+     - The grade's limit binds every ``set_max_delay``, and the reset ports were bounded at 1.0 ns too.
+     - moderate
+     - Every ``set_max_delay`` of the grade, the reset ports' included, is 909 ps.
+     - sign-off's sdc group of ``btl_tile_g11``
+   * - DR-17
+     - Scaling hold floors and the tree's insertion aims with the period would move the aims by about
+       30 ps and shift the hold split between lane and top.
+     - moderate
+     - Hold floors, hold margins and insertion aims stay in ps at both grades. Only setup budgets and
+       setup repair margins follow the period.
+     - hold at FF of both levels at the grade, the tree loop's table
