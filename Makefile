@@ -25,6 +25,10 @@ export CLK_PERIOD := 909
 export GRADE_SUFFIX := $(G)
 # The lane keeps the outline of the 1.0 GHz grade's.
 export LANE_DIE := 172.368x170.640
+# Port registers more than 20 ps before their mean at SS get a later clock (sign-off allows 45 ps; the flow read
+# the worst of them 43.2 ps away with 36).
+export PORT_SKEW_AIM := 20
+export PORT_DELAY_BUFFER := BUFx4_ASAP7_75t_R
 else
 $(error GRADE must be 10 or 11)
 endif

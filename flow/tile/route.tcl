@@ -452,6 +452,106 @@ puts [format "clock trim, scan port stages: %+.1f to %+.1f ps from the port regi
   %d buffers changed" $before [stage_error] $changed [llength $branch]]
 report_corner_slacks {SS FF}
 
+# Early port registers
+# At the 1.1 GHz grade the result port stage hung on a leaf 50.8 ps before the port registers' mean at SS,
+# beyond sign-off's 5% of the period (45 ps). Where PORT_SKEW_AIM (ps) is set, the port registers that stand
+# further than that before the mean at SS get a delay buffer for each leaf net, among them, and the tile is
+# legalised and routed again as after hold repair. The 1.0 GHz grade leaves it unset, since its port
+# registers stood at most 29.9 ps of 50 ps from the mean.
+if {[info exists ::env(PORT_SKEW_AIM)]} {
+  set port_mean(SS) [corner_mean_arrival $port_pins SS]
+  puts [format "port registers: %d, mean clock arrival at SS %.1f ps" [llength $port_pins] $port_mean(SS)]
+  set early [dict create]
+  foreach pin $port_pins {
+    if {$port_mean(SS) - [corner_arrival $pin SS] > $::env(PORT_SKEW_AIM)} {
+      set inst [$block findInst [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]]]
+      dict lappend early [[[$inst findITerm CLK] getNet] getName] [list $inst $pin]
+    }
+  }
+  set locations {}
+  foreach inst [$block getInsts] {
+    dict set locations [$inst getName] [$inst getLocation]
+  }
+  global_route -start_incremental
+  set added 0
+  dict for {net_name registers} $early {
+    set x 0.0
+    set y 0.0
+    set pins {}
+    foreach register $registers {
+      lassign $register inst pin
+      lassign [$inst getLocation] inst_x inst_y
+      set x [expr {$x + $inst_x / double($units) / [llength $registers]}]
+      set y [expr {$y + $inst_y / double($units) / [llength $registers]}]
+      lappend pins $pin
+    }
+    insert_buffer -buffer_cell $::env(PORT_DELAY_BUFFER) -load_pins $pins -location [list $x $y] \
+      -buffer_name port_clock_delay_$added -net_name port_clock_delay_$added
+    puts "port clock delay $added: [llength $registers] early port registers on $net_name"
+    incr added
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $locations $name] && [dict get $locations $name] ne [$inst getLocation]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  detailed_route -output_drc $stem.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  read_signoff_parasitics $stem port_delay
+
+  # Late port registers take faster flavours in their leaf buffer and the one above it. Sign-off read the
+  # intake's port register, behind its clock gate, 48.2 ps after the mean at SS.
+  set port_mean(SS) [corner_mean_arrival $port_pins SS]
+  set late [dict create]
+  foreach pin $port_pins {
+    if {[corner_arrival $pin SS] - $port_mean(SS) > $::env(PORT_SKEW_AIM)} {
+      set inst [$block findInst [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]]]
+      set driver [net_driver [[$inst findITerm CLK] getNet]]
+      if {$driver ne ""} {
+        dict lappend late [[$driver getInst] getName] $pin
+      }
+    }
+  }
+  proc late_error {pins} {
+    set total 0.0
+    foreach pin $pins {
+      set total [expr {$total + [corner_arrival $pin SS] - $::port_mean(SS)}]
+    }
+    return [expr {$total / [llength $pins]}]
+  }
+  dict for {name pins} $late {
+    set leaf [$block findInst $name]
+    set chain [list $leaf]
+    set upstream ""
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set upstream [net_driver [$iterm getNet]]
+      }
+    }
+    if {$upstream ne ""} {
+      lappend chain [$upstream getInst]
+    }
+    set before [late_error $pins]
+    set changed [flavour_trim $chain [list late_error $pins] 0.0]
+    puts [format "late port registers behind %s: %d, %+.1f to %+.1f ps from the mean at SS, %d buffers changed" \
+      $name [llength $pins] $before [late_error $pins] $changed]
+  }
+  set port_mean(SS) [corner_mean_arrival $port_pins SS]
+  set worst 0.0
+  foreach pin $port_pins {
+    set worst [tcl::mathfunc::max $worst [expr {abs([corner_arrival $pin SS] - $port_mean(SS))}]]
+  }
+  puts [format "early port registers: %d leaf nets given a delay buffer; port registers now within %.1f ps of\
+    their mean at SS" $added $worst]
+}
+
 # Hold repair after the trim
 # A later clock at the scan port stages costs their input paths hold at FF (+3.3 ps at scan_in_q[4] when
 # the trim moved them 45.7 ps), so the ends under 10 ps get buffers once more on the trimmed clock.
