@@ -26,11 +26,11 @@ handoff_spef = $(4) IN_DEF=$(1) OUT_SPEF=$(2)/$(3)_ss.spef openroad -no_init -no
 # The project SDC reads the port budgets' reference from the layout at run time. The package's SDC has it
 # written out, from the clock arrivals of the routed database on the package's own SPEF at each corner.
 handoff_sdc = mkdir -p $(B)/handoff/$(1)/arrivals && \
-  $(foreach corner,$(HANDOFF_CORNERS),CORNER=$(corner) SDC=constraints/$(2).sdc $(3) \
+  $(foreach corner,$(HANDOFF_CORNERS),CORNER=$(corner) SDC=constraints/$(2)$(G).sdc $(3) \
     SPEF=$(B)/handoff/$(1)/$(2)/$(2)_$(call lower,$(corner)).spef \
     OUT_ARRIVALS=$(B)/handoff/$(1)/arrivals/$(2)_$(call lower,$(corner)).txt \
     $(call layout,$(B)/handoff/$(1)/arrivals/$(2)_$(call lower,$(corner)).log,flow/handoff/arrivals.tcl) &&) \
-  $(foreach mode,$(HANDOFF_MODES),tclsh flow/handoff/write_sdc.tcl constraints/$(2).sdc $(mode) \
+  $(foreach mode,$(HANDOFF_MODES),tclsh flow/handoff/write_sdc.tcl constraints/$(2)$(G).sdc $(mode) \
     $(B)/handoff/$(1)/$(2)/$(2)_$(mode).sdc \
     $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(B)/handoff/$(1)/arrivals/$(2)_$(call lower,$(corner)).txt) &&) true
 

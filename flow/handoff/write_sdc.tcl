@@ -218,6 +218,26 @@ proc delete_from_list {list removed} {
   new_object [port_list_text $names] $names
 }
 
+# Registers by name, for the grade's exceptions on the scan port stages
+proc all_registers {args} {
+  global arrival corners
+  if {$args ne "-cells"} {
+    error "all_registers $args: option not understood"
+  }
+  set names {}
+  dict for {clock pins} [dict get $arrival [lindex $corners 0]] {
+    dict for {pin times} $pins {
+      lappend names [string range $pin 0 [string last / $pin]-1]
+    }
+  }
+  lmap name [lsort -unique $names] { new_object "\[get_cells [list $name]\]" [list $name] }
+}
+
+proc get_full_name {object} {
+  global objects
+  lindex [dict get $objects $object] 1 0
+}
+
 proc at_mean_arrival {clock} {
   global reference
   if {![dict exists $reference $clock]} {
@@ -277,6 +297,11 @@ proc record {lines command args} {
   }
   set words [list $command]
   foreach arg $args {
+    if {[llength $arg] > 1 && [lsearch -exact -not [lmap item $arg {dict exists $objects $item}] 1] < 0} {
+      set names [concat {*}[lmap item $arg {lindex [dict get $objects $item] 1}]]
+      lappend words "\[get_cells [list $names]\]"
+      continue
+    }
     lappend words [expr {[dict exists $objects $arg] ? [lindex [dict get $objects $arg] 0] : [word $arg]}]
   }
   lappend body {*}[wrap $words]
@@ -287,7 +312,8 @@ proc record {lines command args} {
 }
 
 set reader [interp create]
-foreach command {get_ports get_clocks get_lib_cells all_inputs all_outputs delete_from_list at_mean_arrival record} {
+foreach command {get_ports get_clocks get_lib_cells all_inputs all_outputs delete_from_list at_mean_arrival record
+                 all_registers get_full_name} {
   interp alias $reader $command {} $command
 }
 $reader eval [list set ::sdc $sdc]
