@@ -783,6 +783,50 @@ are therefore estimates at SS and FF, and so is the Liberty view's timing
 through those paths. The macro power figures are the
 specification's assumed values, not measured ones.
 
+Speed grade 1.1 GHz
+-------------------
+
+The tile ships in a second speed grade, ``clk`` at 1.1 GHz (0.909 ns), with the
+same outline, pins, supply straps, port budgets and register map. Its
+packages come from ``make handoff GRADE=11`` in ``build/g11/handoff``, and
+its constraints are ``constraints/btl_tile_g11.sdc`` and
+``constraints/btl_lane_g11.sdc``. The grade's RTL differs at the ports, so
+that no input reaches more than a flop or a shallow mux:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - 1.0 GHz grade
+     - 1.1 GHz grade
+   * - ``query_valid``, ``query_data``
+     - into the intake regfile and head register
+     - into a port register, one cycle later into the intake
+   * - ``axi_rvalid``, ``axi_rid``, ``axi_rdata``, ``axi_rresp``
+     - into the tracker's entry lookup
+     - into a two-place skid buffer, one cycle later into the lookup
+   * - ``axi_rready``
+     - from the beat stage's logic
+     - from a flop (low only while the skid place holds a beat)
+   * - ``axi_arready``
+     - into the AR stage and arbiter
+     - into the AR valid flop only; an AR leaves at most every second cycle
+   * - ``result_valid``, ``result_data``, ``result_ready``
+     - the output stage drives the port
+     - a two-place register stage drives the port, one cycle later
+
+A query therefore takes two cycles more from handshake to result, and a
+fetch one cycle more from the last beat to the woken queries. The workload
+runs in 290 cycles (288 at 1.0 GHz) and the node step in 11. The protocols
+of both ports are unchanged, and the same testbench passes on both grades.
+
+In functional mode the grade's constraints time the scan port stages for
+hold only. Their setup is timed in shift mode at 10 ns, and
+``scripts/check_scan_stages.py`` checks on the routed netlists that the
+input stages drive only scan-in pins and the output stages only
+``scan_out``, so the exception is valid only while ``scan_en`` is 0 in
+functional mode.
+
 Known limits
 ------------
 

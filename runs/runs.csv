@@ -198,3 +198,11 @@ release 1.2: ECO tile whole sign-off,btl_tile_eco,sign-off,52390,0.0164,,0.0164,
 "release 1.2: make handoff, tile package timed alone (func; setup at SS and hold at FF; both revisions)",btl_tile,handoff,,0.0176,,0.0164,,,,runs/release.rst
 "release 1.1 rebuilt from commit 738577d: tile slack, electrical and clocks at sign-off, equal to the release 1.1 run",btl_tile,sign-off partial,,0.0142,,0.0159,,,,runs/release.rst
 "release 1.1 rebuilt, first try: lane and tile targets in one make call, tile on the placed lane's views (not kept)",btl_tile,sign-off partial,,-0.1655,-18.15,-0.0025,,,,runs/release.rst
+"grade 1.1: release 1.2 lane timed at 0.909 ns on sign-off's extraction (func, SS)",btl_lane,timing only,30561,-0.0622,-3.9585,0.0089,,,,runs/grade_cost.rst
+"grade 1.1: release 1.2 tile flat with its lanes timed at 0.909 ns (func, SS)",btl_tile,timing only,,-0.0721,-37.0842,0.0089,,,,runs/grade_cost.rst
+"grade 1.1: lane run 1, synthesis at 909 ps, setup aims scaled",btl_lane_g11,sign-off,30518,0.0073,,0.0084,,,29413,runs/grade_layout.rst
+"grade 1.1: lane run 2, flow's port budgets from the register nearest the mean at SS (not kept)",btl_lane_g11,sign-off partial,31186,0.0071,,0.0055,,,29413,runs/grade_layout.rst
+"grade 1.1: ECO lane on lane run 1, three spares rewired",btl_lane_g11_eco,sign-off,30518,0.0103,,0.0102,,,29413,runs/grade_layout.rst
+"grade 1.1: tile run 1, first RTL change",btl_tile_g11,sign-off partial,56376,0.0012,,0.0052,,,160710,runs/grade_layout.rst
+"grade 1.1: tile run 2, second RTL change, pass 2 shipped (flow's figure)",btl_tile_g11,route,,-0.0985,,,,,160710,runs/grade_layout.rst
+"grade 1.1: tile run 3, scan port stages timed for hold only in functional mode; port skew 50.8 ps at SS",btl_tile_g11,sign-off,,0.0126,,0.0132,,,160710,runs/grade_layout.rst
