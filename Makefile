@@ -281,13 +281,17 @@ ci-flow:
 	$(MAKE) early-tile
 
 # Sign-off
-# Each grade is signed off by its own run of signoff-grade, and make -j2 signoff runs the two side by side.
-# In a grade, both revisions are built, each level from its sources to GDS, and then judged by the sign-off
-# command and by the project's own checks. The tile reads the views of the routed lane, and the ECO revision patches the
-# routed base lane. The sign-off runs go one at a time, and the next level is built, or the project's checks
-# run, beside each of them. Every run records its figures in runs/signoff.csv. Each step runs to its end, so
-# that one miss hides no other. This runs outside CI.
-signoff: signoff-10 signoff-11
+# Each grade is signed off by its own run of signoff-grade, one after the other, since two tiles' sign-off at
+# once ran out of memory (47 GB). In a grade, both revisions are built, each level from its sources to GDS,
+# and then judged by the sign-off command and by the project's own checks. The tile reads the views of the
+# routed lane, and the ECO revision patches the routed base lane. The sign-off runs go one at a time, and the
+# next level is built, or the project's checks run, beside each of them. Every run records its figures in
+# runs/signoff.csv. Each step runs to its end, so that one miss hides no other. This runs outside CI.
+signoff:
+	@failed=""; \
+	$(MAKE) -j1 --no-print-directory signoff-grade GRADE=10 || failed="$$failed 1.0-GHz"; \
+	$(MAKE) -j1 --no-print-directory signoff-grade GRADE=11 || failed="$$failed 1.1-GHz"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed at the grades:$$failed"; exit 1; fi
 
 signoff-10 signoff-11:
 	$(MAKE) -j1 --no-print-directory signoff-grade GRADE=$(@:signoff-%=%)
