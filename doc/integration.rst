@@ -170,10 +170,29 @@ carries current down to the lanes, and the chip's grid connects only to
 these straps. On the workload at TT the tile draws 359.4 mW, about 513 mA
 from 0.7 V, with each lane counted at 69.9 mW from its own power run. The
 SRAM macros' share rests on the per-macro figures in "Plan of the B+tree
-lookup tile", section "Power plan", which are assumed values. Inside the
-tile the static drop is 1.29% on VDD and 1.13% on VSS of the supply,
-measured from the M8 and M9 straps, within the tile's 1.5% share of the
-2.5% budget, so the chip's grid may take up to 1.0% on top of it.
+lookup tile", section "Power plan", which are assumed values. The static
+drop is measured from the tile's M8 and M9 straps, and the 2.5% budget runs
+from those straps to any cell, the lane's own drop included. The chip's grid
+is outside it and gets no share of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - lane, VDD and VSS
+     - tile, VDD and VSS
+     - sum on VDD
+   * - 1.0 GHz (release 1.2 layouts)
+     - 0.56%, 0.54%
+     - 1.28%, 1.13%
+     - 1.84%
+   * - 1.1 GHz (release 1.3 build)
+     - 0.62%, 0.60%
+     - 1.49%, 1.25%
+     - 2.11%
+
+At the 1.1 GHz grade the tile draws 395.5 mW on the workload at TT, with
+the macros taken at 4.4 mW per 64x256 and 1.65 mW per 128x64 or 64x64.
 
 Hand-off views
 --------------

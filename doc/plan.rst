@@ -750,3 +750,8 @@ register-to-register classes at global route (-24.3 ps before repair, +29.7 ps a
 SS as the flow's reference for the port budgets, as sign-off does, gave +7.1 ps and +5.5 ps and was not
 kept. The first tile, on the first RTL change, read +1.2 ps at SS (``scan_in[1]``, functional mode) and
 +5.2 ps of hold at FF (``result_ready`` into the result regfiles), which the second RTL change addressed.
+With the scan port stages timed for hold only in functional mode, the third tile read +12.6 ps and
++13.2 ps, but its port registers spread 50.8 ps from their mean at SS. The route stage now gives the
+early ones a delay buffer on their clock and the late ones faster leaf buffers, and the release 1.3 tile
+reads +13.9 ps and +13.2 ps with a port skew of 25.4 ps at SS (run record "Layouts of the 1.1 GHz
+grade").

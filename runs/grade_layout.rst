@@ -69,9 +69,12 @@ Tile
        (``u_result.port_skid_valid`` at 530 ps against a mean of 580.8 ps, 94 of 1,353 port
        registers over)
    * - 4
-     - port registers more than 20 ps before their mean at SS get a delay buffer on their clock
-     - see the release record
-     - see the release record
+     - port registers more than 20 ps before their mean at SS get a delay buffer on their clock, and
+       late ones faster leaf buffers (release 1.3 build, commit ea10062)
+     - +13.7 ps; 8 leaf nets given a delay buffer, port registers within 23.9 ps of their mean in the
+       flow's reading
+     - setup +13.9 ps at SS, hold +13.2 ps at FF, port skew 25.4, 18.1 and 16.3 ps at SS, TT and FF;
+       ``SIGNOFF PASS btl_tile_g11``
 
 In run 2 the scan chains, which are stitched again in every tree pass, ran from ``u_lane3``'s
 ``scan_out[0]`` across the tile to ``scan_out_q[12]`` through 1.1 ns of repeaters, timed in functional

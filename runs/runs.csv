@@ -206,3 +206,7 @@ release 1.2: ECO tile whole sign-off,btl_tile_eco,sign-off,52390,0.0164,,0.0164,
 "grade 1.1: tile run 1, first RTL change",btl_tile_g11,sign-off partial,56376,0.0012,,0.0052,,,160710,runs/grade_layout.rst
 "grade 1.1: tile run 2, second RTL change, pass 2 shipped (flow's figure)",btl_tile_g11,route,,-0.0985,,,,,160710,runs/grade_layout.rst
 "grade 1.1: tile run 3, scan port stages timed for hold only in functional mode; port skew 50.8 ps at SS",btl_tile_g11,sign-off,,0.0126,,0.0132,,,160710,runs/grade_layout.rst
+"grade 1.1: release 1.3 build, lane (commit ea10062)",btl_lane_g11,sign-off,30775,0.0073,,0.0084,,,29413,runs/release.rst
+"grade 1.1: release 1.3 build, tile, port registers trimmed on sign-off extraction",btl_tile_g11,sign-off,58973,0.0139,,0.0132,,,160710,runs/release.rst
+"grade 1.1: release 1.3 build, ECO lane",btl_lane_g11_eco,sign-off,30775,0.0103,,0.0102,,,29413,runs/release.rst
+"grade 1.0: release 1.3 build, lane, tile and ECO lane DEFs equal to release 1.2",btl_tile,sign-off,52390,0.0164,,0.0164,,,160710,runs/release.rst
