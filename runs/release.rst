@@ -351,3 +351,174 @@ tile missed setup at SS by 165.5 ps (``scan_in_q[11]`` into ``u_lane2/scan_in[3]
 the slew limit at one pin. ``make signoff`` calls the lane's targets and the tile's in separate make calls,
 and so does every release run. The flow of release 1.2 keeps that rule, so a tile target must follow the
 lane's views in a make call of its own.
+
+Release 1.3
+===========
+
+Release 1.3 adds the 1.1 GHz grade. It is the build of commit ea10062 from a clean checkout, with an empty
+build folder and an empty ``HOME``, on 8 threads, started at 21:43 (UTC, 2026-12-22) as ``make -j2
+signoff``, which ran ``signoff-grade`` for the two grades side by side. Every stage ran in that build.
+
+The run did not go through unbroken. With the two tiles' sign-off and the project's checks at once the
+machine ran out of memory (47 GB), and the kernel stopped the sign-off of ``btl_tile_g11`` (``Out of
+memory: Killed process 8153 (python3)``). The grade's target check then failed for want of that report::
+
+    TARGETS FAIL: missing input build/g11/signoff/btl_tile_g11/report.json
+
+A second start of that sign-off beside the other grade's checks was stopped the same way. The two grades'
+make runs were then held (``SIGSTOP``) between steps, the sign-off of ``btl_tile_g11`` ran alone on the
+same build and commit with ``--record``, and then the target check, the 1.0 GHz grade's ECO tile and the
+1.1 GHz grade's ECO tile, one at a time. The Makefile now runs the grades one after the other (commit
+3705391, which changes nothing else). A whole ``make signoff`` of that form from a clean checkout has
+not been run.
+
+Verdicts
+--------
+
+::
+
+    SIGNOFF PASS btl_lane: 28 passed
+    SIGNOFF PASS btl_tile: 29 passed
+    SIGNOFF PASS btl_lane_eco: 29 passed
+    SIGNOFF PASS btl_tile_eco: 30 passed
+    SIGNOFF PASS btl_lane_g11: 28 passed
+    SIGNOFF PASS btl_tile_g11: 29 passed (run again alone)
+    SIGNOFF PASS btl_lane_g11_eco: 29 passed
+    SIGNOFF PASS btl_tile_g11_eco: 30 passed (run again alone)
+
+The project's checks (``make checks``) passed in both grades, with the 1.1 GHz grade's target check from
+the second run of its tile's sign-off::
+
+    METAL-ONLY PASS lane: every layer below M1 equals the base
+    METAL-ONLY PASS tile: every layer below M1 equals the base
+    METAL-ONLY PASS lane (as built): every layer below M1 equals the base
+    METAL-ONLY FAIL lane (moved_cell): 14 misses
+    METAL-ONLY FAIL lane (changed_diffusion): 1 misses
+    METAL-ONLY SELF-TEST PASS lane: both planted faults fail the check
+
+Figures
+-------
+
+The 1.0 GHz grade's DEFs equal release 1.2's (lane ``59d69e42...``, tile ``b55c014a...``, ECO lane
+``a965e0fa...``), and so do its figures (section "Release 1.2"). The 1.1 GHz grade's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``btl_lane_g11``
+     - ``btl_tile_g11``
+   * - setup at SS (aim at least +10 ps)
+     - +7.3 ps (``disp_query[128]``), missed
+     - +13.9 ps (``axi_rdata[76]`` into ``u_tracker.skid_data[76]``)
+   * - hold at FF (at least +8 ps)
+     - +10.2 ps (+8.4 ps at SS)
+     - +13.2 ps
+   * - ECO revision, setup at SS and hold at FF
+     - +10.3 ps, +10.2 ps
+     - +13.9 ps, +13.2 ps
+   * - port skew on ``clk`` at SS, TT, FF (at most 45 ps)
+     - 10.3, 7.9, 7.9 ps
+     - 25.4, 18.1, 16.3 ps
+   * - worst slew at SS (limit 320 ps)
+     - 315.8 ps
+     - 269.1 ps (at least 20 ps under the limit: met)
+   * - static IR drop, VDD and VSS (lane 1.0%, tile 1.5%)
+     - 0.62%, 0.60%
+     - 1.49%, 1.25%
+   * - power on the workload at TT
+     - 76.7 mW
+     - 395.5 mW
+   * - hold cells (``hold*``; in the top at most 6,700)
+     - 564
+     - 5,480
+   * - SLVT share (the target check, at most 25%)
+     - 2,330 of 30,775, 7.6%
+     - 575 of 58,973, 1.0%
+   * - spare cells, reach
+     - 351 in 27 islands, 1.18% of 29,860, 25.0 um
+     - 793 in 61 islands, 1.50% of 52,700, 22.7 um
+   * - flat timing, functional setup at SS and hold at FF
+     - 
+     - +14.3 ps, +10.2 ps (shift +153.6 ps, +10.4 ps)
+   * - workload and node step
+     - 
+     - 290 cycles, 11 cycles
+
+Cells by kind and flavour
+-------------------------
+
+Placed cells of the final DEFs, fill, taps and decaps left out, counted by master name (``awk`` over the
+DEF's components: ``SDF``, ``DFF`` and ``ICG`` as flops and gates, ``HB`` as delay cells, ``BUF``,
+``INV``, ``TIE``, the rest as logic).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, grade
+     - flops and gates
+     - logic
+     - buffers
+     - inverters
+     - delay cells
+     - ties
+     - RVT
+     - LVT
+     - SLVT
+   * - lane, 1.0 GHz
+     - 5,608
+     - 13,769
+     - 3,681
+     - 5,851
+     - 1,395
+     - 257
+     - 20,742
+     - 9,741
+     - 78
+   * - lane, 1.1 GHz
+     - 5,608
+     - 13,962
+     - 3,919
+     - 6,110
+     - 919
+     - 257
+     - 20,478
+     - 7,967
+     - 2,330
+   * - top, 1.0 GHz
+     - 11,042
+     - 11,136
+     - 19,270
+     - 6,093
+     - 4,026
+     - 823
+     - 40,221
+     - 12,064
+     - 105
+   * - top, 1.1 GHz
+     - 12,489
+     - 12,283
+     - 20,602
+     - 7,430
+     - 5,349
+     - 820
+     - 39,318
+     - 19,080
+     - 575
+
+Hand-off
+--------
+
+``make handoff`` and ``make handoff GRADE=11`` built both revisions' packages of each grade from this
+build, the latter at commit dad06f6, which gives each grade's package its own constraints and teaches the
+constraint writer the grade's scan-stage exceptions. Both ended with::
+
+    HANDOFF CHECK PASS: both levels timed from their packages alone in both modes at SS and FF
+
+The grade's tile package reads setup +14.26 ps at SS and hold +13.22 ps at FF in functional mode, within
+0.4 ps of sign-off.
+
+``make`` ended with exit status 2 (``make signoff-grade GRADE=11 failed: btl_tile checks btl_tile_eco``),
+the three steps that the lack of memory stopped; each passed when run again as described above.
+``runs/signoff.csv`` holds the rows that ``--record`` wrote in this build, those of ``btl_tile_g11`` and
+``btl_tile_g11_eco`` from their second runs.
