@@ -128,9 +128,13 @@ module btl_cfg_port (
 
   assign access = request_clk & ~acknowledge_level & reset_n;
 
+  // The acknowledge resets high, so the clk side serves a request only after
+  // it has seen the request level low. A request raised before rst_n may still
+  // be high here until cfg_clk runs again, and the cfg_clk side starts it
+  // afresh, once, after the reset.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      acknowledge_level <= 1'b0;
+      acknowledge_level <= 1'b1;
     end else begin
       acknowledge_level <= request_clk;
     end

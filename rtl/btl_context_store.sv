@@ -6,7 +6,8 @@
 // two flags: root (the next step starts at the root) and woken (the next step
 // repeats one that missed). We read the regfiles for the picked context in the
 // cycle after the pick, so the data reaches the step output flops one cycle
-// later.
+// later. Misses are asked of the tracker in the order they came back, and a
+// refused miss is asked again before any later one.
 module btl_context_store
   import btl_pkg::*;
 (
@@ -103,11 +104,22 @@ module btl_context_store
   logic [CONTEXTS-1:0] root;
   logic [CONTEXTS-1:0] woken;
 
+  // miss queue
+  logic [5:0] miss_queue [CONTEXTS];
+  logic [5:0] queue_head;
+  logic [6:0] queue_count;
+  logic [6:0] queue_count_next;
+  logic [5:0] queue_tail;
+  logic [5:0] head_context_next;
+  logic [CONTEXTS-1:0] queue_first;
+  logic queue_push;
+  logic queue_pop;
+
   // requests
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
       step_request[c] = context_state[c] == STEP;
-      miss_request[c] = context_state[c] == MISS;
+      miss_request[c] = context_state[c] == MISS && queue_first[c];
       error_request[c] = context_state[c] == ERROR;
     end
   end
@@ -209,6 +221,43 @@ module btl_context_store
           default: context_state[c] <= FREE;
         endcase
       end
+    end
+  end
+
+  // miss queue
+  // Only the context at the head is ever asked, so an accepted answer always
+  // belongs to it. The head's one-hot select is a register, so that the picker
+  // starts from flops.
+  assign queue_push = reply_valid && reply_kind != REPLY_CHILD && reply_kind != REPLY_LEAF;
+  assign queue_pop = miss_resp_valid && miss_resp_accept;
+  assign queue_tail = queue_head + queue_count[5:0];
+  assign queue_count_next = queue_count + 7'(queue_push) - 7'(queue_pop);
+
+  always_comb begin
+    if (queue_pop) begin
+      head_context_next = queue_count == 7'd1 ? reply_context : miss_queue[queue_head + 6'd1];
+    end else begin
+      head_context_next = queue_count == 7'd0 ? reply_context : miss_queue[queue_head];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      queue_head <= '0;
+      queue_count <= '0;
+      queue_first <= '0;
+    end else begin
+      queue_head <= queue_head + 6'(queue_pop);
+      queue_count <= queue_count_next;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        queue_first[c] <= queue_count_next != 7'd0 && head_context_next == 6'(c);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      miss_queue[queue_tail] <= reply_context;
     end
   end
 
@@ -328,6 +377,12 @@ module btl_context_store
   // A regfile read of the word written in the same cycle returns undefined data.
   key_read_write_apart: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_on)
     !(pick_step && dispatch_write && pick_context == dispatch_context));
+
+  answer_to_queue_head: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_on)
+    !miss_resp_valid || (queue_count != 7'd0 && miss_resp_context == miss_queue[queue_head]));
+
+  queue_head_selected: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_on)
+    queue_first == (queue_count == 7'd0 ? '0 : CONTEXTS'(1) << miss_queue[queue_head]));
 
   state_read_write_apart: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_on)
     !((pick_step || pick_miss) && child_reply && pick_context == reply_context));

@@ -5,6 +5,9 @@
 // Beats may interleave across IDs and go down the fill bus one a cycle, the
 // first beat of a node fetch only once its bank has a free fill slot. One
 // cycle after the third beat we wake the parked queries and free the entry.
+// A later miss on a node that was just written, with no other fill started in
+// its bank since, is served by a fill of the present copy without a read.
+// While lanes wait for an entry, freed entries go to them in turn.
 module btl_tracker
   import btl_pkg::*;
 (
@@ -90,6 +93,8 @@ module btl_tracker
   logic [ENTRIES-1:0] entry_error;
   logic [ENTRIES-1:0][8:0] entry_hold;
   logic [ENTRIES-1:0] entry_closed;
+  logic [ENTRIES-1:0] entry_copy;
+  logic [ENTRIES-1:0] entry_present;
 
   // miss requests, one place per lane
   logic [LANES-1:0] request_valid;
@@ -109,6 +114,28 @@ module btl_tracker
   logic merge;
   logic [3:0] match_index;
   logic [3:0] free_index;
+  logic [ENTRIES-1:0] node_equal;
+  logic [ENTRIES-1:0] present;
+  logic reuse;
+  logic refused;
+  logic claim_allowed;
+  logic owner_claims;
+  logic [LANES-1:0] lane_waiting;
+  logic [1:0] claim_owner;
+  logic [1:0] owner_next;
+
+  // copy stage
+  logic [ENTRIES-1:0] copy_request;
+  logic [ENTRIES-1:0] copy_grant;
+  logic [3:0] copy_index;
+  logic copy_load;
+  logic copy_go;
+  logic copy_cancel;
+  logic copy_valid_q;
+  logic [3:0] copy_entry_q;
+  logic [1:0] copy_beat_q;
+  logic [1:0] copy_bank_q;
+  logic fill_started;
 
   // preload
   preload_state_t preload_state;
@@ -193,16 +220,25 @@ module btl_tracker
 
   // lookup and allocate
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_match
-    assign closing[entry] = r_go && r_beat_q == 2'd2 && r_entry_q == 4'(entry);
+    assign closing[entry] = r_go && r_beat_q == 2'd2 && r_entry_q == 4'(entry)
+      || copy_go && copy_beat_q == 2'd2 && copy_entry_q == 4'(entry);
+    assign node_equal[entry] = entry_node[entry] == lookup_node;
     assign match[entry] = entry_busy[entry] && entry_kind[entry] == FILL_NODE
-      && !entry_closed[entry] && !closing[entry] && entry_node[entry] == lookup_node;
+      && !entry_closed[entry] && !closing[entry] && node_equal[entry];
+    assign present[entry] = node_equal[entry] && (entry_present[entry]
+      || closing[entry] && entry_kind[entry] == FILL_NODE && !entry_error[entry])
+      && !(fill_started && r_bank_q == entry_node[entry][1:0]);
   end
 
   assign free_onehot = ~entry_busy & (entry_busy + ENTRIES'(1));
   assign any_free = ~entry_busy != '0;
   assign hit = match != '0;
+  assign reuse = present != '0;
+  assign claim_allowed = lane_waiting == '0 || (lane_grant & lane_waiting & (LANES'(1) << claim_owner)) != '0;
   assign merge = lookup_valid & hit;
-  assign claim = lookup_valid & ~hit & any_free;
+  assign claim = lookup_valid & ~hit & any_free & claim_allowed;
+  assign refused = lookup_valid & ~hit & ~(any_free & claim_allowed);
+  assign owner_claims = claim & lane_grant[claim_owner];
   assign preload_claim = (preload_state == PRELOAD_ISSUE) & ~lookup_valid & any_free;
 
   always_comb begin
@@ -211,6 +247,34 @@ module btl_tracker
     for (int entry = 0; entry < ENTRIES; entry++) begin
       match_index |= {4{match[entry]}} & 4'(entry);
       free_index |= {4{free_onehot[entry]}} & 4'(entry);
+    end
+  end
+
+  // claim order
+  // While lanes wait for an entry, a freed entry is kept for one of them, in
+  // turn, so that a refused miss is not passed over by later ones.
+  always_comb begin
+    owner_next = claim_owner;
+    if (!lane_waiting[claim_owner] || owner_claims) begin
+      for (int step = LANES - 1; step > 0; step--) begin
+        if (lane_waiting[claim_owner + 2'(step)]) begin
+          owner_next = claim_owner + 2'(step);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      lane_waiting <= '0;
+      claim_owner <= '0;
+    end else begin
+      claim_owner <= owner_next;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lookup_valid && lane_grant[lane]) begin
+          lane_waiting[lane] <= refused;
+        end
+      end
     end
   end
 
@@ -234,7 +298,7 @@ module btl_tracker
   always_ff @(posedge clk) begin
     if (lookup_valid) begin
       miss_resp_context_q <= lookup_context;
-      miss_resp_accept_q <= hit | any_free;
+      miss_resp_accept_q <= hit | (any_free & claim_allowed);
       miss_resp_entry_q <= hit ? match_index : free_index;
     end
   end
@@ -373,8 +437,11 @@ module btl_tracker
 
   // fill slot accounting
   logic slot_beat;
+  logic [1:0] slot_bank;
 
-  assign slot_beat = r_go & r_takes_slot_q;
+  assign fill_started = r_go & r_takes_slot_q;
+  assign slot_beat = fill_started | (copy_go & copy_beat_q == 2'd0);
+  assign slot_bank = r_go ? r_bank_q : copy_bank_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -385,14 +452,14 @@ module btl_tracker
   end
 
   always_ff @(posedge clk) begin
-    history_bank <= {history_bank[FILL_FREE_WINDOW-2:0], r_bank_q};
+    history_bank <= {history_bank[FILL_FREE_WINDOW-2:0], slot_bank};
   end
 
   for (genvar bank = 0; bank < LANES; bank++) begin : g_slot
     logic [3:0] count_next;
 
     assign count_next = recent_count[bank]
-      + 4'(slot_beat && r_bank_q == 2'(bank))
+      + 4'(slot_beat && slot_bank == 2'(bank))
       - 4'(history_valid[FILL_FREE_WINDOW-1] && history_bank[FILL_FREE_WINDOW-1] == 2'(bank));
 
     always_ff @(posedge clk) begin
@@ -408,6 +475,56 @@ module btl_tracker
     end
   end
 
+  // fills of a present copy
+  // A copy's beats go from their own stage to the fill register in cycles that
+  // the read beat stage leaves free. They carry no data, since the bank finds
+  // the node present at the first beat and drops them, and only the hold count
+  // of the last beat is used. A real first beat into the same bank may replace
+  // the node, so a copy whose first beat has not gone turns into a read.
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_copy
+    assign copy_request[entry] = entry_busy[entry] && entry_copy[entry] && entry_beats[entry] != 2'd3;
+  end
+
+  btl_round_robin #(
+    .WIDTH(ENTRIES)
+  ) u_copy_arbiter (
+    .clk    (clk),
+    .reset_n(reset_n),
+    .request(copy_request),
+    .advance(copy_load),
+    .grant  (copy_grant)
+  );
+
+  always_comb begin
+    copy_index = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      copy_index |= {4{copy_grant[entry]}} & 4'(entry);
+    end
+  end
+
+  assign copy_cancel = copy_valid_q && copy_beat_q == 2'd0 && fill_started && r_bank_q == copy_bank_q;
+  assign copy_go = copy_valid_q & ~r_go & ~second_pass[copy_bank_q]
+    & (copy_beat_q != 2'd0 | slot_ok_q[copy_bank_q]);
+  assign copy_load = (copy_request != '0) & (~copy_valid_q | copy_go) & ~fill_started;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      copy_valid_q <= 1'b0;
+    end else if (copy_load) begin
+      copy_valid_q <= 1'b1;
+    end else if (copy_go || copy_cancel) begin
+      copy_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (copy_load) begin
+      copy_entry_q <= copy_index;
+      copy_beat_q <= entry_beats[copy_index];
+      copy_bank_q <= entry_node[copy_index][1:0];
+    end
+  end
+
   // fill register
   assign flush_send = (preload_state == PRELOAD_FLUSH) & ~r_valid_q;
 
@@ -415,7 +532,7 @@ module btl_tracker
     if (!reset_n) begin
       fill_valid_q <= 1'b0;
     end else begin
-      fill_valid_q <= r_go | flush_send;
+      fill_valid_q <= r_go | flush_send | copy_go;
     end
   end
 
@@ -436,6 +553,14 @@ module btl_tracker
       fill_error_q <= 1'b0;
       fill_node_q <= '0;
       fill_hold_q <= '0;
+    end else if (copy_go) begin
+      fill_kind_q <= FILL_NODE;
+      fill_bank_q <= copy_bank_q;
+      fill_entry_q <= copy_entry_q;
+      fill_beat_q <= copy_beat_q;
+      fill_error_q <= 1'b0;
+      fill_node_q <= entry_node[copy_entry_q];
+      fill_hold_q <= entry_hold[copy_entry_q];
     end
   end
 
@@ -453,7 +578,8 @@ module btl_tracker
   end
 
   for (genvar bank = 0; bank < LANES; bank++) begin : g_fill_load
-    assign fill_load[bank] = r_go && (r_kind_q == FILL_ROOT || r_bank_q == 2'(bank));
+    assign fill_load[bank] = r_go && (r_kind_q == FILL_ROOT || r_bank_q == 2'(bank))
+      || copy_go && copy_bank_q == 2'(bank);
   end
 
   assign fill_valid = fill_valid_q;
@@ -499,10 +625,16 @@ module btl_tracker
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     logic claimed;
     logic beat_in;
+    logic copy_in;
+    logic copy_lost;
     logic released;
 
     assign claimed = (claim | preload_claim) & free_onehot[entry];
     assign beat_in = r_accept && axi_rid == 4'(entry);
+    assign copy_in = copy_load && copy_index == 4'(entry);
+    assign copy_lost = entry_busy[entry] && entry_copy[entry] && entry_beats[entry] == 2'd0
+      && fill_started && r_bank_q == entry_node[entry][1:0]
+      || copy_cancel && copy_entry_q == 4'(entry);
     assign released = release_now && fill_entry_q == 4'(entry);
 
     always_ff @(posedge clk) begin
@@ -510,6 +642,8 @@ module btl_tracker
         entry_busy[entry] <= 1'b0;
         entry_ar_pending[entry] <= 1'b0;
         entry_closed[entry] <= 1'b0;
+        entry_copy[entry] <= 1'b0;
+        entry_present[entry] <= 1'b0;
       end else begin
         if (claimed) begin
           entry_busy[entry] <= 1'b1;
@@ -518,9 +652,23 @@ module btl_tracker
         end
 
         if (claimed) begin
+          entry_ar_pending[entry] <= ~(claim & reuse);
+          entry_copy[entry] <= claim & reuse;
+        end else if (copy_lost) begin
           entry_ar_pending[entry] <= 1'b1;
+          entry_copy[entry] <= 1'b0;
         end else if (ar_load && ar_grant[entry]) begin
           entry_ar_pending[entry] <= 1'b0;
+        end
+
+        // The node stays in its bank from its last beat until a real first
+        // beat into that bank may have replaced it.
+        if (claimed || flush_send) begin
+          entry_present[entry] <= 1'b0;
+        end else if (closing[entry] && entry_kind[entry] == FILL_NODE && !entry_error[entry]) begin
+          entry_present[entry] <= 1'b1;
+        end else if (fill_started && r_bank_q == entry_node[entry][1:0]) begin
+          entry_present[entry] <= 1'b0;
         end
 
         if (claimed) begin
@@ -547,17 +695,18 @@ module btl_tracker
     end
 
     always_ff @(posedge clk) begin
-      if (claimed) begin
+      if (claimed || copy_lost) begin
         entry_beats[entry] <= '0;
         entry_error[entry] <= 1'b0;
-      end else if (beat_in) begin
+      end else if (beat_in || copy_in) begin
         entry_beats[entry] <= entry_beats[entry] + 2'd1;
-        entry_error[entry] <= entry_error[entry] | axi_rresp[1];
+        entry_error[entry] <= entry_error[entry] | (beat_in && axi_rresp[1]);
       end
     end
 
     beat_for_open_fetch: assert property (@(posedge clk) disable iff (!reset_n || !checks_on)
-      !(beat_in && (!entry_busy[entry] || entry_ar_pending[entry] || entry_beats[entry] == 2'd3)));
+      !(beat_in && (!entry_busy[entry] || entry_ar_pending[entry] || entry_copy[entry]
+        || entry_beats[entry] == 2'd3)));
   end
 
   // preload sequence
@@ -627,5 +776,9 @@ module btl_tracker
     !(r_go && r_takes_slot_q && fill_free_q[r_bank_q] == '0));
   flush_alone: assert property (@(posedge clk) disable iff (!reset_n || !checks_on)
     !(flush_send && r_go));
+  copy_first_beat_has_slot: assert property (@(posedge clk) disable iff (!reset_n || !checks_on)
+    !(copy_go && copy_beat_q == 2'd0 && fill_free_q[copy_bank_q] == '0));
+  flush_without_copies: assert property (@(posedge clk) disable iff (!reset_n || !checks_on)
+    !(flush_send && copy_valid_q));
 
 endmodule
