@@ -9,6 +9,9 @@ SHELL := /bin/bash
 # its own constraints, sign-off configurations and pictures (suffix _g11). The 1.1 GHz grade takes the frozen
 # RTL with the modules of rtl/g11/ in place of their 1.0 GHz versions.
 GRADE ?= 10
+# The lane keeps the outline of release 1.2 at both grades, since the tile's floorplan, grid and tree aims are
+# laid out around it.
+export LANE_DIE := 172.368x170.640
 ifeq ($(GRADE),10)
 B := build
 G :=
@@ -23,8 +26,6 @@ GRADE_RTL := $(B)/rtl
 GRADE_RTL_STAMP := $(B)/rtl.stamp
 export CLK_PERIOD := 909
 export GRADE_SUFFIX := $(G)
-# The lane keeps the outline of the 1.0 GHz grade's.
-export LANE_DIE := 172.368x170.640
 # Port registers more than 20 ps before their mean at SS get a later clock (sign-off allows 45 ps; the flow read
 # the worst of them 43.2 ps away with 36).
 export PORT_SKEW_AIM := 20
@@ -96,7 +97,7 @@ lane-detail: $(B)/lane/detail.odb
 lane-groute: $(B)/lane/groute.odb
 
 $(B)/lane/floorplan.stamp: $(B)/lane/synth.v FORCE
-	$(call stamp,$(B)/lane/synth.v flow/lane/floorplan.tcl $(LANE_SDC) $(LANE_FLOW),$(LAYOUT_VERSION))
+	$(call stamp,$(B)/lane/synth.v flow/lane/floorplan.tcl $(LANE_SDC) $(LANE_FLOW),$(LAYOUT_VERSION) lane outline $(LANE_DIE))
 
 $(B)/lane/floorplan.odb: $(B)/lane/floorplan.stamp
 	NETLIST=$(B)/lane/synth.v SDC=$(LANE_SDC) OUT_DB=$@ OUT_DEF=$(@:.odb=.def) LANE_LEF=$(B)/lane/btl_lane.lef \
