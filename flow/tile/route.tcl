@@ -130,11 +130,16 @@ proc read_signoff_parasitics {stem round} {
 # such merge gave 301 ps of slew).
 read_signoff_parasitics $stem trim
 set trim_floor 15.0
+# An edge that no clock reaches reads infinite at both pins and is left out.
 proc arc_delay {name side} {
-  set delays {}
+  set delays {0.0}
   foreach edge {rise fall} {
-    lappend delays [expr {[get_property [get_pins $name/Y] arrival_${side}_$edge] \
-      - [get_property [get_pins $name/A] arrival_${side}_$edge]}]
+    set output [get_property [get_pins $name/Y] arrival_${side}_$edge]
+    set input [get_property [get_pins $name/A] arrival_${side}_$edge]
+    if {[string is double -strict $output] && [string is double -strict $input]
+        && abs($output) < 1e6 && abs($input) < 1e6} {
+      lappend delays [expr {$output - $input}]
+    }
   }
   return [tcl::mathfunc::max {*}$delays]
 }
