@@ -1,9 +1,9 @@
 Integration of the B+tree lookup tile
 =====================================
 
-``btl_tile`` is a hard block of about 875 x 175 um that sits between the
-query dispatcher on its north side and the NoC column on its south side. It
-takes queries and returns results on two valid/ready ports, reads B+tree
+``btl_tile`` is a hard block of 896.4 x 179.28 um (160,707 um2) that sits
+between the query dispatcher on its north side and the NoC column on its
+south side. It takes queries and returns results on two valid/ready ports, reads B+tree
 nodes over an AXI4 read master, and is configured over a request/acknowledge
 register port on its own clock. The signals, formats and registers are
 specified in "Interface of the B+tree lookup tile".
@@ -21,11 +21,15 @@ Clocks and resets
    * - ``clk``
      - 1.0 GHz
      - 100 MHz
-     - every port but the register port and ``cfg_rst_n``
+     - every port but the register port, ``cfg_rst_n``, ``scan_in[20]`` and
+       ``scan_out[20]``
    * - ``cfg_clk``
      - 200 MHz, asynchronous to ``clk``
      - 100 MHz
-     - the register port
+     - the register port, ``scan_in[20]`` and ``scan_out[20]``
+
+``cfg_clk`` may stop and start again at any time. The ``clk`` side does not
+depend on it, and an access in flight completes once ``cfg_clk`` runs.
 
 Both resets are active low, may be asserted at any time without a clock, and
 are released inside the tile through its own synchronizers. ``rst_n`` resets
@@ -78,10 +82,25 @@ The query and result budgets assume that the dispatcher abuts the north
 edge, and the AXI budget that a NoC router is one hop away.
 
 The tile's sign-off timed every port with these budgets at SS, TT and FF
-in both modes, on the extracted wires, and met them: +10.0 ps of setup at
-SS and +9.5 ps of hold at FF over all paths, ports included, in the sign-off
-run of commit ccaf8ef. The port registers' clocks lie within 40.2 ps of
-their mean at SS, 26.6 ps at TT and 24.9 ps at FF.
+in both modes, on the extracted wires, and met them in the release 1.3
+build (commit ea10062), which holds the RTL before the miss queue and the
+fills of a present copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - setup at SS
+     - hold at FF
+     - port registers' clocks from their mean at SS, TT, FF
+   * - 1.0 GHz
+     - +16.4 ps
+     - +16.4 ps
+     - 29.9, 18.9, 31.1 ps
+   * - 1.1 GHz
+     - +13.9 ps
+     - +13.2 ps
+     - 25.4, 18.1, 16.3 ps
 
 Pins
 ----

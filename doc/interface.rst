@@ -40,7 +40,8 @@ All signals except the register port and ``cfg_rst_n`` belong to ``clk``.
    * - ``query_valid``
      - in
      - 1
-     - a query is offered
+     - a query is offered; the host may change or withdraw a query that has
+       not been taken
    * - ``query_ready``
      - out
      - 1
@@ -52,7 +53,8 @@ All signals except the register port and ``cfg_rst_n`` belong to ``clk``.
    * - ``result_valid``
      - out
      - 1
-     - a result is offered
+     - a result is offered; once ``result_valid`` is 1, it stays 1 and
+       ``result_data`` stays steady until the result is taken
    * - ``result_ready``
      - in
      - 1
@@ -286,9 +288,28 @@ Each bank has 16 fill slots, and a fetch takes an empty one whenever its bank
 has one. Up to 16 nodes of a bank that are fetched one after another without
 error therefore all stay cached. On a miss the query is parked on an entry of
 the fetch tracker. The tracker holds 16 fetches and merges every miss on a
-node that is already being fetched. A miss that finds all 16 entries busy is
-retried later. Each fetch is one AXI burst of three beats with ARID equal to
-the entry.
+node that is already being fetched, up to the cycle in which the fetch's last
+beat goes to the bank. Each fetch is one AXI burst of three beats with ARID
+equal to the entry.
+
+A lane asks the tracker about one miss at a time, in the order in which the
+misses came back from the banks. A miss that finds all 16 entries busy is
+asked again before any later miss of its lane. While lanes wait for an entry,
+each freed entry is kept for the next waiting lane in turn, so a lane waits
+for at most four freed entries for each of its misses. A refused miss
+therefore gets an entry once at most four entries have been freed for it and
+for each miss ahead of it in its lane, 256 at most, however long the stream
+of misses lasts.
+
+A miss on a node whose fetch has ended is served without a read, as long as
+no other fetch into the node's bank has sent its first beat since the node's
+last beat. The tracker then takes an entry for a fill of the present copy:
+three beats without data go down the fill bus, the bank finds the node present
+and drops them, and the hold count of the last beat keeps the node for the
+queries parked on that entry. A miss therefore never starts a second read of
+a node that is being fetched or has just been written. Only a miss that
+reaches the tracker after another fetch into the same bank has started, which
+may have replaced the node, reads the node again.
 
 - Read data beats of different IDs may interleave in any order. Each fetch
   keeps its own fill slot and beat count.
@@ -298,24 +319,28 @@ the entry.
 - If any beat of a fetch ends with SLVERR or DECERR, the node is not cached,
   and every query parked on that fetch returns a result with the fetch error
   bit. A later miss on the node fetches it again.
+- A second read of a node that is still present has its beats dropped, and
+  its queries use the present copy. If such a read fails, its queries return
+  the fetch error and the present copy stays cached.
 - If all fill slots of a bank are held by nodes that waiting queries still
   need, a fetch into that bank waits for a slot, and ``axi_rready`` falls
   until it gets one. The queries that hold slots keep running, so the wait
   ends.
-- Under a stream of queries that hit the cache, a query that misses once
-  retires within its fetch's AR-to-last-beat latency plus 360 cycles of its
-  dispatch, while ``result_ready`` is 1. The allowance covers four picks
-  (root step, miss step, miss request and repeated step), each behind up to
-  63 other ready contexts of the lane, three steps of 11 cycles with up to
-  eight steps ahead of each at the bank, and about 40 cycles for the miss
-  request, the address stage, the fill and the wake. A fill that never got
-  its bank cycle would exceed it by far.
+- On a tree of two levels (a root over its leaves), with at most 40 queries
+  in flight and ``result_ready`` at 1, a query that misses once retires within
+  its fetch's AR-to-last-beat latency plus 360 cycles of its dispatch, even
+  while hits on one leaf of the same bank take a step in nearly every cycle.
+  The allowance covers four picks (root step, miss step, miss request and
+  repeated step), each behind up to 39 other contexts, three steps of 11
+  cycles with up to eight steps ahead of each at the bank, and about 40
+  cycles for the miss request, the address stage, the fill and the wake. It
+  does not hold for deeper trees, which add a pick and a step for each level,
+  nor for more queries in flight, because the picker passes over a context
+  whose bank has no request credit, so that one pick can take several rounds
+  while the banks are busy.
 
-The tile issues at most one AR per node at a time, but a node may be fetched
-again right after a fetch of it has ended. A miss that sees the tags in the
-cycles before a fetch of the same node completes starts a second fetch; its
-beats are dropped when the node is found already present, and its queries use
-the present copy.
+The tile issues at most one AR per node at a time, except during a preload
+whose root lies in 1 to ``PINNED`` (see Registers).
 
 Repeated keys
 -------------
@@ -532,8 +557,11 @@ The register port is a four-phase request/acknowledge handshake on
 raises ``cfg_req``. It keeps them steady until the tile raises ``cfg_ack``,
 then lowers ``cfg_req``. The tile then lowers ``cfg_ack``, and only then may
 the next access begin. For a read, ``cfg_rdata`` is valid while ``cfg_ack``
-is 1. An access takes a few ``cfg_clk`` and ``clk`` cycles, since it crosses
-to the ``clk`` domain and back.
+is 1. ``cfg_ack`` rises within 8 ``cfg_clk`` cycles after ``cfg_req``
+rises, at the rated clocks, since the access crosses to the ``clk`` domain
+and back. ``cfg_clk`` may stop and start again at any time. The ``clk`` side
+does not depend on it, and an access in flight completes once ``cfg_clk``
+runs.
 
 .. list-table::
    :header-rows: 1
@@ -554,7 +582,7 @@ to the ``clk`` domain and back.
      - STATUS
      - read, write 1 to clear
      - bit 0 IDLE, bit 1 TREE_VALID, bit 2 PRELOAD_BUSY, bit 8 REFUSED
-       (sticky), bit 9 PRELOAD_ERROR (sticky)
+       (sticky), bit 9 PRELOAD_ERROR (sticky); other bits read 0
    * - 0x10
      - TREE_BASE_LO
      - read, write
@@ -562,7 +590,8 @@ to the ``clk`` domain and back.
    * - 0x14
      - TREE_BASE_HI
      - read, write
-     - bits 7:0 are address bits 39:32 of the tree base
+     - bits 7:0 are address bits 39:32 of the tree base; bits 31:8 read 0
+       and ignore writes
    * - 0x18
      - ROOT
      - read, write
@@ -570,11 +599,12 @@ to the ``clk`` domain and back.
    * - 0x1C
      - PINNED
      - read, write
-     - bits 7:0, the number of pinned nodes, 0 to 188; a larger value is
-       stored as 188
+     - bits 7:0, the number of pinned nodes, 0 to 188; bits 31:8 are
+       ignored and read 0, and a value of bits 7:0 above 188 is stored as 188
 
 Reads of other addresses return 0, and writes to them are acknowledged and
-have no effect. All registers reset to 0 with ``rst_n``.
+have no effect. Writes to ID have no effect and are never refused. All
+registers reset to 0 with ``rst_n``.
 
 The tile is idle when no query is in the intake buffer, in a lane, in the
 tracker or in the result buffer, and no preload is in progress. ``STATUS.IDLE``
@@ -586,11 +616,16 @@ shows this.
 - An accepted write to TREE_BASE_LO, TREE_BASE_HI, ROOT or PINNED clears
   ``STATUS.TREE_VALID``, so a preload is needed before queries find nodes.
 - A preload first invalidates every fill slot and clears ``TREE_VALID``. It
-  then reads the root and nodes 1 to ``PINNED``. ``PRELOAD_BUSY`` is 1 until
-  the last read has ended. ``TREE_VALID`` is set at the end only if every read
-  ended OKAY; otherwise ``PRELOAD_ERROR`` is set.
-- A query that is dispatched while ``TREE_VALID`` is 0 returns at once with
-  the fetch error bit. The tile keeps taking queries during a preload.
+  then reads the root and nodes 1 to ``PINNED``. A root that lies in 1 to
+  ``PINNED`` is read twice, once for slot 0 and once for its pinned slot, and
+  the two reads may be outstanding together. ``PRELOAD_BUSY`` is 1 until the
+  last read has ended. ``TREE_VALID`` is set at the end only if every read
+  ended without error (OKAY or EXOKAY); otherwise ``PRELOAD_ERROR`` is set.
+- A query that is dispatched while ``TREE_VALID`` is 0 returns with the fetch
+  error bit. With ``result_ready`` at 1 its result is taken 9 ``clk`` cycles
+  after the query's handshake (11 at 1.1 GHz). The tile keeps taking queries
+  during a preload, and a query taken from the fourth ``clk`` cycle after the
+  last beat of a clean preload finds the tree.
 - A write of 1 to bit 8 or bit 9 of STATUS clears that bit. Such a write is
   always taken. If a refusal happens in the same cycle as the clear, the bit
   stays set.
@@ -602,17 +637,27 @@ Resets
 in flight, clears the tracker, the fill slots and every register, and
 abandons every AXI read. While ``rst_n`` is 0, and for three ``clk`` cycles
 after it rises, ``query_ready``, ``result_valid``, ``axi_arvalid`` and
-``axi_rready`` are 0. They fall as soon as ``rst_n`` falls, before any clock
+``axi_rready`` are 0, so ``query_ready`` rises in the fourth ``clk`` cycle
+after ``rst_n`` rises. They fall as soon as ``rst_n`` falls, before any clock
 edge. Because ``rst_n`` is also ARESETn, the interconnect resets its side of
 the read port with it. ``cfg_ack`` falls as soon as ``rst_n`` falls and stays
 0 until the ``clk`` side is out of reset and that has been seen on
-``cfg_clk``. A request that the host still holds is then carried out afresh
-and acknowledged.
+``cfg_clk``. A request that the host still holds is then carried out afresh,
+exactly once, and acknowledged, even when ``cfg_clk`` stopped during the
+reset and starts again only afterwards. A request that the host dropped
+during the reset is not carried out.
 
 ``cfg_rst_n`` resets only the register port's handshake logic. It lowers
 ``cfg_ack`` at once and abandons an access in flight: a write may or may not
 have taken effect, and the ``clk`` side never waits for it. Queries and
-results go on undisturbed.
+results go on undisturbed. The host's request is reset with ``cfg_rst_n``, so
+``cfg_req`` is 0 while ``cfg_rst_n`` is 0.
+
+Both resets are taken at any width. Each is asserted through the
+asynchronous clear of its synchronizer, which then holds its domain in reset
+for three edges of its own clock, so a pulse too short for any clock edge
+still resets the whole domain. Only the synchronizer flops' minimum pulse
+width for the asynchronous clear applies.
 
 The first access after either reset ends is served normally: a query offered
 in the first cycle that ``query_ready`` is 1 is taken, and a register request

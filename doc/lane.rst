@@ -288,13 +288,17 @@ Flow control
   other.
 - Results: the lane keeps two result credits for the top's input queue.
 - Misses: a lane sends one ``miss_valid`` pulse and waits for the answer
-  before the next. The top keeps one request of each lane and serves one
-  lane a cycle, round-robin. A refused context retries later.
+  before the next. It asks about its missed contexts in the order their miss
+  replies came back, and a refused context is asked again before any later
+  one. The top keeps one request of each lane and serves one lane a cycle,
+  round-robin, and while lanes wait for an entry it keeps each freed entry
+  for the next waiting lane in turn.
 - Wakes reach a lane after the answer that parked each context on that
   entry, since both leave the tracker in order and take the same path.
-- An entry stops merging in the cycle that its last beat is taken from the
-  read channel, because the hold count leaves with that beat. A lookup in
-  that cycle does not match the closing entry and claims a new one.
+- An entry stops merging in the cycle that its last beat goes to the fill
+  register, because the hold count leaves with that beat. A lookup in that
+  cycle or later finds the node present and claims an entry for a fill of
+  the present copy, which issues no read.
 
 Fill scheduling
 ---------------

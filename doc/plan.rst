@@ -228,9 +228,11 @@ Misses, fetches and fills
 A step to a fill-slot node that misses its bank's tags comes back as a miss
 reply. About seven cycles later the lane sends the node id to the tracker.
 The tracker's lookup-and-allocate finishes in one cycle. It merges into an
-entry that is fetching the same node and has not yet woken, or claims a free
-entry, or refuses when all 16 are busy, and the lane retries later. The
-context parks on the entry. Each entry is one AXI burst of three 512-bit
+entry that is fetching the same node and whose last beat has not gone, or
+claims a free entry, or refuses when all 16 are busy. The lane asks about its
+misses in the order they came back and asks a refused one again before any
+later one. While lanes wait, each freed entry is kept for the next waiting
+lane in turn. The context parks on the entry. Each entry is one AXI burst of three 512-bit
 beats with ARID equal to the entry. The tracker issues at most one read per
 node at a time.
 
@@ -247,10 +249,17 @@ the entry repeats its step. The filled slot is held against replacement
 until as many woken steps have hit it. Holds are counted per slot, since an
 entry is reused after its wake.
 
-An entry takes no merge after its wake is sent. A miss whose tag check came in
-the few cycles before a fill ended therefore fetches the node again. The bank
-checks its tags at the first beat of each fill. If the node is present, the
-fill is a duplicate and its beats are dropped. Its merge count is added to the
+A lane has one miss request in flight at a time, so misses on a node can
+still reach the tracker after its fill has ended. The tracker marks an
+entry's node present from its last beat until a real first beat goes to the
+same bank, since that fill may replace it. A miss on a present node claims an
+entry for a fill of the present copy: it issues no read, and its three beats
+come from a stage of their own in cycles that the read beat stage leaves
+free, carry no data, and are dropped by the bank, which adds the hold count of
+the last beat to the slot. A copy whose first beat has not gone when a real
+first beat goes to its bank becomes a read. The bank checks its tags at the
+first beat of each fill. If the node is present, the fill is a duplicate and
+its beats are dropped. Its merge count is added to the
 present slot's hold only after an all-OKAY last beat. An error on a duplicate
 leaves the present slot as it was, and its queries retire with fetch error. No
 two valid tags of a bank are ever equal.
@@ -275,7 +284,7 @@ scheduling".
 The preload reads the root and nodes 1 to ``PINNED`` through the same
 entries, with the root written into slot 0 of all banks. It first flushes
 all fill slots and clears the tree-valid flag, and sets the flag at the end
-only if all reads were OKAY. A preload counts as busy, and configuration
+only if all reads ended without error (OKAY or EXOKAY). A preload counts as busy, and configuration
 writes during it are refused. Every accepted write to the tree base, root or
 pinned count clears the tree-valid flag, to avoid using a stale copy of a
 tree. A query dispatched while the flag is clear goes to its lane with

@@ -19,6 +19,12 @@ Both models use the smallest size at which requests collide: two lanes with
 one context each, two tracker entries and two fill slots of one bank. The
 message model has three nodes of that bank and the pipeline model two.
 
+Two rules of the RTL are not in the models. A miss on a node whose fill has
+ended is served by a fill of the present copy, without a read, and each lane
+asks about its misses in the order they came back while the tracker keeps
+freed entries for waiting lanes in turn. The models still let a late miss
+fetch the node again, so they check neither rule.
+
 Normal operation in the models
 ------------------------------
 
