@@ -210,3 +210,7 @@ release 1.2: ECO tile whole sign-off,btl_tile_eco,sign-off,52390,0.0164,,0.0164,
 "grade 1.1: release 1.3 build, tile, port registers trimmed on sign-off extraction",btl_tile_g11,sign-off,58973,0.0139,,0.0132,,,160710,runs/release.rst
 "grade 1.1: release 1.3 build, ECO lane",btl_lane_g11_eco,sign-off,30775,0.0103,,0.0102,,,29413,runs/release.rst
 "grade 1.0: release 1.3 build, lane, tile and ECO lane DEFs equal to release 1.2",btl_tile,sign-off,52390,0.0164,,0.0164,,,160710,runs/release.rst
+"port faults: 1.0 GHz lane at its content-sized outline 174.1 x 172.8 um, new RTL (commit 8cf27ca)",btl_lane,route,,0.0109,,0.0144,0,,,runs/port_faults.rst
+"port faults: 1.0 GHz tile around the larger lane, 40 V6 cut spacing markers on VSS",btl_tile,route,,-0.0196,,0.0046,,40,162764,runs/port_faults.rst
+"port faults: 1.0 GHz lane in the release outline, detailed route diverged",btl_lane,route,,,,,0,77216,29413,runs/port_faults.rst
+"port faults: 1.1 GHz lane, new RTL",btl_lane_g11,route,,0.0072,,0.0049,0,,29413,runs/port_faults.rst
