@@ -41,6 +41,7 @@ module btl_axi_memory (
   // contents and faults
   logic [1535:0] lines [int unsigned];
   bit hold_last [int unsigned];
+  bit hold_data [int unsigned];
   logic [3:0] faults [longint unsigned];
 
   // statistics
@@ -129,6 +130,7 @@ module btl_axi_memory (
   function automatic void clear();
     lines.delete();
     hold_last.delete();
+    hold_data.delete();
     faults.delete();
     fetches.delete();
     beats_sent.delete();
@@ -173,6 +175,11 @@ module btl_axi_memory (
 
   function automatic void set_hold(int unsigned line, bit value);
     hold_last[line] = value;
+  endfunction
+
+  // Every beat of the line waits, the first one included.
+  function automatic void set_hold_data(int unsigned line, bit value);
+    hold_data[line] = value;
   endfunction
 
   // address channel
@@ -266,6 +273,9 @@ module btl_axi_memory (
       return 1'b0;
     end
     if (beat[f] == 2 && hold_last.exists(fetch_line[f]) && hold_last[fetch_line[f]]) begin
+      return 1'b0;
+    end
+    if (hold_data.exists(fetch_line[f]) && hold_data[fetch_line[f]]) begin
       return 1'b0;
     end
     // Beats of one ID return in order.

@@ -32,6 +32,7 @@ module btl_tile_tb;
   real period_ns = 1.0;
   logic clk = 1'b0;
   logic cfg_clk = 1'b0;
+  bit cfg_clock_on = 1'b1;
   longint cycle = 0;
 
   initial begin
@@ -41,9 +42,15 @@ module btl_tile_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // A stopped cfg_clk rests low and starts again on its own grid.
   initial begin
     #1.7;
-    forever #2.5 cfg_clk = ~cfg_clk;
+    forever begin
+      #2.5;
+      if (cfg_clock_on || cfg_clk) begin
+        cfg_clk = ~cfg_clk;
+      end
+    end
   end
 
   always @(posedge clk) begin
@@ -162,6 +169,7 @@ module btl_tile_tb;
   int unsigned tag_path [256][4];
   int tag_depth [256];
   longint issued_cycle [256];
+  int taken_index [256];
   int latency_of [256];
   int busy_tags = 0;
   int queries_taken = 0;
@@ -406,6 +414,7 @@ module btl_tile_tb;
       expected[t] = '0;
       tag_depth[t] = 0;
       issued_cycle[t] = 0;
+      taken_index[t] = 0;
       latency_of[t] = 0;
     end
   end
@@ -481,6 +490,52 @@ module btl_tile_tb;
     return 1'b0;
   endfunction
 
+  // Answer order over a long stream. A query is overtaken by every query
+  // taken after it whose result comes first.
+  bit order_watch = 1'b0;
+  int order_first = 0;
+  bit order_answered [];
+  int order_answers = 0;
+  int order_worst_wait = 0;
+  int order_worst_overtaken = 0;
+  int order_slowest_index = -1;
+  int order_overtaken_index = -1;
+
+  function automatic void start_order(int count);
+    order_first = queries_taken;
+    order_answered = new[count];
+    order_answers = 0;
+    order_worst_wait = 0;
+    order_worst_overtaken = 0;
+    order_slowest_index = -1;
+    order_overtaken_index = -1;
+    order_watch = 1'b1;
+  endfunction
+
+  function automatic void note_order(int tag);
+    int index = taken_index[tag] - order_first;
+    int earlier = 0;
+    int overtaken;
+    if (index < 0 || index >= order_answered.size()) begin
+      fail($sformatf("tag %0d taken as query %0d, outside the stream", tag, taken_index[tag]));
+      return;
+    end
+    for (int i = 0; i < index; i++) begin
+      earlier += order_answered[i];
+    end
+    overtaken = order_answers - earlier;
+    order_answered[index] = 1'b1;
+    order_answers++;
+    if (latency_of[tag] > order_worst_wait) begin
+      order_worst_wait = latency_of[tag];
+      order_slowest_index = index;
+    end
+    if (overtaken > order_worst_overtaken) begin
+      order_worst_overtaken = overtaken;
+      order_overtaken_index = index;
+    end
+  endfunction
+
   function automatic void check_result(logic [127:0] word);
     int tag = int'(word[7:0]);
     int unsigned leaf;
@@ -517,6 +572,9 @@ module btl_tile_tb;
     if (latency_of[tag] > latency_max) begin
       latency_max = latency_of[tag];
     end
+    if (order_watch) begin
+      note_order(tag);
+    end
 
     if (check_bound[tag]) begin
       leaf = tag_path[tag][tag_depth[tag] - 1];
@@ -549,6 +607,7 @@ module btl_tile_tb;
       queued[tag] = 1'b0;
       outstanding[tag] = 1'b1;
       issued_cycle[tag] = cycle;
+      taken_index[tag] = queries_taken;
       queries_taken++;
       if (first_query_cycle < 0) begin
         first_query_cycle = cycle;
@@ -984,6 +1043,93 @@ module btl_tile_tb;
     preload();
   endtask
 
+  // A tree at base 0 with root 0 and PINNED 188 whose inner nodes all lie in
+  // the pinned range and whose leaves of three keys, ids from 189 up, are all
+  // fetched on demand. Pinned ids that the tree does not use hold spare
+  // leaves, since the preload reads every one of them.
+  task automatic start_pinned_tree(int leaves);
+    int unsigned level [$];
+    int unsigned upper [$];
+    logic [63:0] level_key [$];
+    logic [63:0] upper_key [$];
+    int unsigned next_inner = 1;
+    int unsigned id;
+    int children;
+    logic [1535:0] node;
+
+    image.delete();
+    memory.clear();
+    leaf_used.delete();
+    tree_base = '0;
+    tree_root = 0;
+    tree_pinned = 188;
+
+    // leaves
+    for (int j = 0; j < leaves; j++) begin
+      level.push_back(tree_pinned + 1 + j);
+    end
+    for (int j = 0; j < leaves; j++) begin
+      node = '0;
+      for (int k = 0; k < 3; k++) begin
+        node[64 * k +: 64] = (64'(j + 1) << 20) | (64'(k) << 8) | 64'(random_below(256));
+        node[960 + 32 * k +: 32] = 32'(random64());
+      end
+      node[960 + 32 * 15 +: 32] = j + 1 < leaves ? level[j + 1] : 32'd0;
+      node[1475:1472] = 4'd3;
+      node[1476] = 1'b1;
+      image[level[j]] = node;
+      level_key.push_back(node[63:0]);
+    end
+
+    // inner levels up to the root
+    while (level.size() > 1) begin
+      upper.delete();
+      upper_key.delete();
+      for (int first = 0; first < level.size(); first += 16) begin
+        children = level.size() - first < 16 ? level.size() - first : 16;
+        check(children > 1, "pinned tree: an inner node with one child");
+        id = tree_root;
+        if (level.size() > 16) begin
+          id = next_inner;
+          next_inner++;
+        end
+        node = '0;
+        for (int c = 0; c < children; c++) begin
+          node[960 + 32 * c +: 32] = level[first + c];
+          if (c > 0) begin
+            node[64 * (c - 1) +: 64] = level_key[first + c];
+          end
+        end
+        node[1475:1472] = 4'(children - 1);
+        node[1476] = 1'b0;
+        image[id] = node;
+        upper.push_back(id);
+        upper_key.push_back(level_key[first]);
+      end
+      level = upper;
+      level_key = upper_key;
+    end
+    check(next_inner <= tree_pinned + 1,
+          $sformatf("pinned tree: %0d inner nodes do not fit below PINNED", next_inner));
+
+    // spare leaves
+    for (int unsigned spare = next_inner; spare <= tree_pinned; spare++) begin
+      node = '0;
+      node[1475:1472] = 4'd1;
+      node[1476] = 1'b1;
+      image[spare] = node;
+    end
+
+    foreach (image[node_id]) begin
+      memory.load_line(line_of(node_id), image[node_id]);
+    end
+    collect_leaves();
+    $display("INFO pinned tree: %0d nodes, %0d leaves, %0d inner nodes", image.size(),
+             leaf_ids.size(), next_inner);
+    configure();
+    preload();
+  endtask
+
   // Range and point queries whose results differ when the kind is taken
   // wrongly: ranges that continue and ranges that stop short of the last key,
   // and point queries on the last key of a leaf with a next leaf.
@@ -1064,9 +1210,12 @@ module btl_tile_tb;
   task automatic probe_duplicate(int bank, int delay, bit with_error, output bit duplicate);
     int unsigned leaf = take_fresh_leaf(bank);
     int unsigned line = line_of(leaf);
+    int unsigned other = take_fresh_leaf(bank);
+    int unsigned other_line = line_of(other);
     int first_tag;
     int second_tag;
     int third_tag;
+    int other_tag;
     longint start;
 
     // The first fetch is held before its last beat. The second fetch of the
@@ -1082,12 +1231,27 @@ module btl_tile_tb;
     end
     check(memory.beats_of(line) == 2, $sformatf("node %0d was not fetched", leaf));
 
+    // A fetch into the same bank whose beats all wait until the probed
+    // node's last beat, so that a later miss on the node reads it again.
+    memory.set_hold_data(other_line, 1'b1);
+    submit(point_on(other), other_tag);
+    start = cycle;
+    while (memory.fetch_count(other_line) == 0 && cycle - start < 2000) begin
+      @(posedge clk);
+    end
+    check(memory.fetch_count(other_line) > 0, $sformatf("node %0d was not fetched", other));
+
     submit(point_on(leaf), second_tag);
     while (queued[second_tag]) begin
       @(posedge clk);
     end
     wait_cycles(delay);
     memory.set_hold(line, 1'b0);
+    start = cycle;
+    while (memory.beats_of(line) < 3 && cycle - start < 2000) begin
+      @(posedge clk);
+    end
+    memory.set_hold_data(other_line, 1'b0);
     drain(3000, "duplicate probe");
     duplicate = memory.fetch_count(line) > 1;
 
@@ -1290,6 +1454,66 @@ module btl_tile_tb;
     fresh_fills_at_once(bank, $sformatf("sixteen fills into bank %0d after merged holds", bank));
   endtask
 
+  // Every miss on a node that is being fetched merges. First the memory holds
+  // the leaf's data until 40 cycles after the last of 256 queries on it was
+  // taken, then it answers every read after 200 cycles while 400 queries on
+  // another leaf keep coming.
+  task automatic fetch_merges();
+    int unsigned leaf;
+    int unsigned line;
+    int tag;
+    int taken_before;
+    longint start;
+
+    set_memory_calm();
+    start_pinned_tree(16);
+    memory.latency_min = 4;
+    memory.latency_max = 30;
+    leaf = leaf_ids[random_below(leaf_ids.size())];
+    line = line_of(leaf);
+    memory.set_hold_data(line, 1'b1);
+    wait_cycles(2);
+    clear_batch_marks();
+    taken_before = queries_taken;
+    for (int i = 0; i < 256; i++) begin
+      submit(point_on(leaf), tag);
+    end
+    start = cycle;
+    while (queries_taken - taken_before < 256 && cycle - start < 2000) begin
+      @(posedge clk);
+    end
+    check(queries_taken - taken_before == 256,
+          $sformatf("only %0d of 256 queries on leaf %0d taken", queries_taken - taken_before,
+                    leaf));
+    check(last_query_cycle - first_query_cycle == 255,
+          $sformatf("256 queries on one leaf were taken over %0d cycles, want 256 consecutive cycles",
+                    last_query_cycle - first_query_cycle + 1));
+    while (cycle < last_query_cycle + 40) begin
+      @(posedge clk);
+    end
+    check(memory.fetch_count(line) > 0 && memory.beats_of(line) == 0,
+          $sformatf("leaf %0d: %0d reads and %0d beats before its data was let go", leaf,
+                    memory.fetch_count(line), memory.beats_of(line)));
+    memory.set_hold_data(line, 1'b0);
+    drain(3000, "queries on a leaf whose data was held");
+    check(memory.fetch_count(line) == 1,
+          $sformatf("leaf %0d was read %0d times for 256 queries on its held fetch", leaf,
+                    memory.fetch_count(line)));
+
+    memory.latency_min = 200;
+    memory.latency_max = 200;
+    leaf = take_fresh_leaf(random_below(4));
+    line = line_of(leaf);
+    for (int i = 0; i < 400; i++) begin
+      submit(point_on(leaf), tag);
+    end
+    drain(5000, "queries on a leaf read after 200 cycles");
+    check(memory.fetch_count(line) == 1,
+          $sformatf("leaf %0d was read %0d times for 400 queries with 200-cycle reads", leaf,
+                    memory.fetch_count(line)));
+    set_memory_calm();
+  endtask
+
   task automatic test_miss();
     int tag;
     int hits [$];
@@ -1360,6 +1584,61 @@ module btl_tile_tb;
     for (int bank = 0; bank < 4; bank++) begin
       merged_holds(bank);
     end
+
+    fetch_merges();
+  endtask
+
+  // Misses on distinct leaves offered one a cycle, with every read answered
+  // 300 cycles after its AR, so that the tracker stays full and most misses
+  // are refused at first. No query may wait longer than STREAM_WAIT_LIMIT
+  // from its handshake, nor be overtaken by more than STREAM_OVERTAKE_LIMIT
+  // queries taken after it. A count above the 2800 leaves makes a second pass.
+  localparam int STREAM_LEAVES = 2800;
+  localparam int STREAM_COUNT = 700;
+  localparam int STREAM_WAIT_LIMIT = 20000;
+  localparam int STREAM_OVERTAKE_LIMIT = 512;
+
+  task automatic refused_stream(int count);
+    int unsigned order [$];
+    int unsigned leaf;
+    int unsigned swap;
+    int pick;
+    int tag;
+
+    set_memory_calm();
+    start_pinned_tree(STREAM_LEAVES);
+    memory.latency_min = 300;
+    memory.latency_max = 300;
+    watchdog_cycles = cycle + 64'(count) * 40 + 40000;
+    start_order(count);
+    for (int i = 0; i < count; i++) begin
+      if (i % leaf_ids.size() == 0) begin
+        order = leaf_ids;
+        for (int k = order.size() - 1; k > 0; k--) begin
+          pick = random_below(k + 1);
+          swap = order[k];
+          order[k] = order[pick];
+          order[pick] = swap;
+        end
+      end
+      leaf = order[i % order.size()];
+      submit(make_query(node_key(leaf, 0), '0, 1'b0), tag);
+    end
+    drain(60000, "stream of refused misses");
+    order_watch = 1'b0;
+
+    $display("INFO refused misses: %0d queries, longest wait %0d cycles (query %0d), most overtaken %0d (query %0d)",
+             order_answers, order_worst_wait, order_slowest_index, order_worst_overtaken,
+             order_overtaken_index);
+    check(order_answers == count,
+          $sformatf("%0d of %0d stream queries answered", order_answers, count));
+    check(order_worst_wait <= STREAM_WAIT_LIMIT,
+          $sformatf("stream query %0d waited %0d cycles for its result, limit %0d",
+                    order_slowest_index, order_worst_wait, STREAM_WAIT_LIMIT));
+    check(order_worst_overtaken <= STREAM_OVERTAKE_LIMIT,
+          $sformatf("stream query %0d was answered after %0d queries taken later, limit %0d",
+                    order_overtaken_index, order_worst_overtaken, STREAM_OVERTAKE_LIMIT));
+    set_memory_calm();
   endtask
 
   // interleaved read data
@@ -1399,6 +1678,8 @@ module btl_tile_tb;
     end
     drain(10000, "batch with interleaved beats");
     $display("INFO %0d of %0d beats interleaved", memory.interleaved_beats, memory.beats_total);
+
+    refused_stream(STREAM_COUNT);
   endtask
 
   // bus errors
@@ -1774,6 +2055,113 @@ module btl_tile_tb;
       submit(random_query(), tag);
     end
     drain(10000, "queries after rst_n");
+
+    requests_over_reset();
+  endtask
+
+  // A register write that meets rst_n. The tile takes the request at the
+  // cfg_clk edge after it is raised. Variants 0 to 2 lower rst_n 0.1 to 0.3 ns
+  // after that edge or one of the next two, before the acknowledge, for 1.0 to
+  // 1.5 ns. The host holds the request through the reset in variant 0 and
+  // drops it as rst_n falls in variants 1 and 2. Variant 3 stops cfg_clk one
+  // to three edges after the take and holds rst_n low for 5 to 60 clk cycles
+  // before cfg_clk runs again. After rst_n every register is 0, a held request
+  // is carried out once and a dropped one not at all.
+  localparam int REQUEST_TRIALS = 4;
+  localparam int STOPPED_CLOCK_TRIALS = 8;
+  localparam logic [31:0] ROOT_PATTERN = 32'h8D01BC65;
+
+  task automatic request_over_reset(int variant, int trial);
+    bit write_root = variant == 1;
+    bit host_drops = variant == 1 || variant == 2;
+    bit clock_stops = variant == 3;
+    int edges = clock_stops ? 1 + random_below(3) : random_below(3);
+    int offset_ps = 100 + random_below(201);
+    int low_ps = 1000 + random_below(501);
+    int low_cycles = 5 + random_below(56);
+    int ar_before;
+    int polls = 0;
+    bit seen;
+    bit released;
+    logic [31:0] value;
+    string register_name = write_root ? "ROOT" : "CONTROL";
+    string request_fate = host_drops ? "dropped" : "held";
+    string what;
+
+    if (clock_stops) begin
+      what = $sformatf("held CONTROL write, trial %0d, cfg_clk stopped after the take edge plus %0d, rst_n low %0d cycles",
+                       trial, edges, low_cycles);
+    end else begin
+      what = $sformatf("%s %s write, trial %0d, rst_n %0d ps after the take edge plus %0d, low %0d ps",
+                       request_fate, register_name, trial, offset_ps, edges, low_ps);
+    end
+
+    cfg.raise(1'b1, write_root ? REG_ROOT : REG_CONTROL, write_root ? ROOT_PATTERN : 32'd1);
+    @(posedge cfg_clk);
+    repeat (edges) @(posedge cfg_clk);
+
+    // reset
+    if (clock_stops) begin
+      cfg_clock_on = 1'b0;
+      #5.0;
+      @(posedge clk);
+      #(period_ns * 0.3);
+      rst_n = 1'b0;
+      repeat (low_cycles) @(posedge clk);
+      #(period_ns * 0.4);
+      rst_n = 1'b1;
+      ar_before = memory.ar_total;
+      wait_cycles(1 + random_below(20));
+      cfg_clock_on = 1'b1;
+    end else begin
+      check(cfg_ack === 1'b0, $sformatf("%s: acknowledged before rst_n fell", what));
+      #(offset_ps / 1000.0);
+      rst_n = 1'b0;
+      if (host_drops) begin
+        cfg.abandon();
+      end
+      #(low_ps / 1000.0);
+      rst_n = 1'b1;
+      ar_before = memory.ar_total;
+    end
+
+    // outcome
+    if (host_drops) begin
+      wait_cycles(200);
+      if (write_root) begin
+        reg_expect(REG_ROOT, 32'h0, '1, what);
+      end else begin
+        reg_expect(REG_STATUS, 32'h1, '1, what);
+      end
+      check(memory.ar_total == ar_before,
+            $sformatf("%s: %0d reads after rst_n", what, memory.ar_total - ar_before));
+    end else begin
+      cfg.wait_ack(seen, value);
+      check(seen, $sformatf("%s: no acknowledge after rst_n", what));
+      cfg.lower(released);
+      do begin
+        reg_read(REG_STATUS, value);
+        polls++;
+      end while (value[PRELOAD_BUSY] && polls < 40);
+      check(value === 32'h3,
+            $sformatf("%s: STATUS reads %h after the preload, want 00000003", what, value));
+      check(memory.ar_total - ar_before == 1,
+            $sformatf("%s: %0d reads of the root after rst_n, want 1", what,
+                      memory.ar_total - ar_before));
+    end
+  endtask
+
+  // A write taken before rst_n may start a preload of the loaded tree, and a
+  // preload after rst_n reads node 0 at base 0, so the memory holds both.
+  task automatic requests_over_reset();
+    set_memory_calm();
+    memory.load_line(0, image[tree_root]);
+    for (int variant = 0; variant < 4; variant++) begin
+      for (int trial = 0; trial < (variant == 3 ? STOPPED_CLOCK_TRIALS : REQUEST_TRIALS);
+           trial++) begin
+        request_over_reset(variant, trial);
+      end
+    end
   endtask
 
   task automatic test_reset_cfg();
