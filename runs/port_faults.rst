@@ -55,9 +55,12 @@ Seed 1, from the bench's new phases (tb/README.rst). "Before" is the RTL of comm
      - 4, 4, 4 of 4 and 7 of 8 fail / 4, 4, 4 of 4 and 4 of 8 fail
      - all pass
 
-All twelve runs pass on the old RTL. On the new RTL 11 of 12 pass at both grades, at the tile and the lane
-level. ``errors`` fails: its probe of an error on a second read of a present node makes that read by
-delay alone, which the new rule serves with a copy, so its case does not run.
+All twelve runs pass on the old RTL. On the new RTL 11 of 12 passed at first, at both grades, at the tile
+and the lane level. ``errors`` failed: its probe of an error on a second read of a present node made that
+read by delay alone, which the new rule serves with a copy, so its case did not run. The probe now holds
+the beats of a fresh fetch into the same bank and lets them go right after the probed node's last beat,
+and the delay sweep places the second query's lookup after that first beat (second reads at delays 27 to
+38 of 0 to 39). All twelve runs then pass at both grades and at lane level.
 
 Layout
 ------
