@@ -266,10 +266,19 @@ report_clock_skew -digits 1
 
 # Buffers of the key memories
 # The placement stage kept these out of its repairs, so that they stay beside their port flops. Their wires
-# run about 250 um to the compare channel, and from here on the repairs may buffer them.
+# run about 250 um to the compare channel, where each splits to the two memories of a row. From here on the
+# repairs may size the buffers, but their nets stay whole: a setup repair that was free to buffer them gave
+# 734 of their 1,036 memory pins a buffer of their own beside the port flops, and so a wire of their own down
+# the channel, whose global route then overflowed between the memory columns (up to 289%) and whose detailed
+# route diverged.
 foreach inst [$block getInsts] {
   if {[string match key_memories* [$inst getName]]} {
     unset_dont_touch [$inst getName]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set_dont_touch [get_nets [[$iterm getNet] getName]]
+      }
+    }
   }
 }
 
