@@ -576,9 +576,10 @@ ECO readiness
 The ECO adds lower-bound descent in the comparator array. In the base
 revision the query's lower-bound bit already travels with each step, through
 the crossbar, into the bank's compare-stage register, where nothing reads it.
-That register is kept by synthesis and sits on a scan chain. The ECO ORs the
-bit into the low key's carry-in at inner nodes, which changes a few cells per
-comparator and adds no flop.
+That register is kept by synthesis and sits on a scan chain. The lane's
+placement puts it at the centre of the comparators' carry-in loads, so that the
+patch's wires stay short. The ECO ORs the bit into the low key's carry-in at
+inner nodes, which changes a few cells per comparator and adds no flop.
 
 The ECO is a script on the routed lane database, with the RTL change as a
 patch applied to a copy. Macros, clock tree, power grid and pins stay frozen,
@@ -596,9 +597,9 @@ base revision can then be held before metal, and either revision is finished
 from the same base layers.
 
 The mix follows the changes that this design is likely to need. The
-lower-bound patch needs an AND or an OR gate at the comparators' carry-in, an
-inverter or buffer at the lower-bound register and a repeater on the wire of
-about 235 um between them. A fix in control logic needs NAND, NOR and
+lower-bound patch needs an AND or an OR gate at the comparators' carry-in and
+an inverter or buffer at the lower-bound register, and a wire between them
+longer than about 130 um also needs spare buffers as repeaters. A fix in control logic needs NAND, NOR and
 AND-OR-invert gates, a 2:1 mux and sometimes a flop. The kit has no mux cell,
 so an ``AO22x1`` with the island's inverter serves as one. Each island
 therefore holds one of each of these cells:

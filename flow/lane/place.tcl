@@ -220,6 +220,74 @@ puts "port flops and their inverters held at their pins: $port_cells cells in [d
 # close to its pins and memories instead of spreading it over the whole band.
 global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
 
+# Lower-bound register
+# lower_bound_q is kept unread for the lower-bound ECO, which joins it to the comparators' carry-in in metal
+# (the ECO stage). Left to the placer, it sat beside its source at the pin strip, about 156 um and two
+# memory columns away from the carry-in, and the spare buffer that drove the wire across the memories read
+# 314 ps and 358 ps of slew at the 1.1 GHz grade. It is put at the centre of the carry-in's loads, which the
+# leaf flag reaches from memory 5 through buffers and inverters, and legalization places it there.
+proc single_register {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "expected one register matching $pattern, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "net [$net getName] has no driver"
+}
+set leaf_register [single_register {u_bank.u_compare_array.leaf_q$*}]
+set bound_register [single_register {u_bank.u_compare_array.lower_bound_q$*}]
+set flag_net [[$leaf_register findITerm D] getNet]
+while {[regexp {^(INV|BUF)} [[[net_driver $flag_net] getMaster] getName]]} {
+  set flag_net [[[net_driver $flag_net] findITerm A] getNet]
+}
+set carry_loads {}
+set nets [list $flag_net]
+set seen {}
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || $inst eq $leaf_register || [$inst getName] in $seen} {
+      continue
+    }
+    lappend seen [$inst getName]
+    if {[regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
+      lappend nets [[$inst findITerm Y] getNet]
+    } else {
+      lappend carry_loads $inst
+    }
+  }
+}
+if {![llength $carry_loads]} {
+  error "the leaf flag reaches no carry-in load"
+}
+set sum_x 0
+set sum_y 0
+foreach inst $carry_loads {
+  lassign [$inst getLocation] x y
+  incr sum_x $x
+  incr sum_y $y
+}
+set centre_x [expr {$sum_x / [llength $carry_loads]}]
+set centre_y [expr {$sum_y / [llength $carry_loads]}]
+lassign [$bound_register getLocation] was_x was_y
+$bound_register setLocation $centre_x $centre_y
+puts [format "lower-bound register moved from (%.1f, %.1f) to (%.1f, %.1f) um, the centre of %d carry-in loads" \
+  [expr {$was_x / double($units)}] [expr {$was_y / double($units)}] [expr {$centre_x / double($units)}] \
+  [expr {$centre_y / double($units)}] [llength $carry_loads]]
+
 # Spare cells
 # The islands go on free sites among the placed logic and are fixed there, so that the first legalization
 # places the rest around them. Their flops take the clock before the tree and join the chains below.
