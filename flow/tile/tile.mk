@@ -82,10 +82,9 @@ $(B)/tile/final_$(1).odb: $(B)/tile/route_$(1).stamp
 endef
 $(foreach pass,1 2 3,$(eval $(call tree_pass,$(pass))))
 
-$(B)/tile/final.odb $(B)/tile/final.def $(B)/tile/final.v $(B)/tile/final.spef $(B)/tile/cts.odb \
-  $(B)/tile/cts.def &: $(B)/tile/final_1.odb flow/tile/tree_loop.py
-	@rm -f $(B)/tile/final.odb $(B)/tile/final.def $(B)/tile/final.v $(B)/tile/final.spef $(B)/tile/cts.odb \
-	  $(B)/tile/cts.def; \
+$(B)/tile/routed.odb $(B)/tile/routed.def $(B)/tile/final.spef $(B)/tile/cts.odb $(B)/tile/cts.def &: \
+  $(B)/tile/final_1.odb flow/tile/tree_loop.py
+	@rm -f $(B)/tile/routed.odb $(B)/tile/routed.def $(B)/tile/final.spef $(B)/tile/cts.odb $(B)/tile/cts.def; \
 	pass=1; while :; do \
 	  python3 flow/tile/tree_loop.py $(B)/tile $$pass; status=$$?; \
 	  [ $$status -eq 0 ] && break; \
@@ -94,8 +93,19 @@ $(B)/tile/final.odb $(B)/tile/final.def $(B)/tile/final.v $(B)/tile/final.spef $
 	  $(MAKE) --no-print-directory $(B)/tile/final_$$pass.odb || exit 1; \
 	done; \
 	shipped=$$(cat $(B)/tile/tree_loop.pass); cat $(B)/tile/tree_loop.txt; \
-	for suffix in odb def v spef; do cp $(B)/tile/final_$$shipped.$$suffix $(B)/tile/final.$$suffix; done; \
+	for suffix in odb def; do cp $(B)/tile/final_$$shipped.$$suffix $(B)/tile/routed.$$suffix; done; \
+	cp $(B)/tile/final_$$shipped.spef $(B)/tile/final.spef; \
 	for suffix in odb def; do cp $(B)/tile/cts_$$shipped.$$suffix $(B)/tile/cts.$$suffix; done
+
+# Timing ECO on the shipped pass: threshold voltage steps for the last ends under their margins on
+# sign-off's extraction. No wire changes, so the pass's extraction stays the tile's.
+$(B)/tile/eco.stamp: $(B)/tile/routed.odb FORCE
+	$(call stamp,$(B)/tile/routed.def $(TILE_LANE_SS) $(TILE_LANE_FF) flow/tile/eco.tcl flow/lane/eco.tcl \
+	  flow/tile/extract.tcl $(TILE_SDC) $(TILE_FLOW),$(LAYOUT_VERSION))
+
+$(B)/tile/final.odb $(B)/tile/final.def $(B)/tile/final.v &: $(B)/tile/eco.stamp
+	SDC=$(TILE_SDC) $(TILE_LANE_VIEWS) IN_DB=$(B)/tile/routed.odb OUT_DB=$(B)/tile/final.odb \
+	  OUT_DEF=$(B)/tile/final.def OUT_NETLIST=$(B)/tile/final.v $(call layout,$(B)/tile/eco.log,flow/tile/eco.tcl)
 
 tile_clock_report = CORNER=$(1) SDC=$(TILE_SDC) LANE_LEF=$(B)/lane/btl_lane.lef LANE_LIB=$(2) \
   IN_DB=$(B)/tile/cts.odb $(call layout,$@,flow/tile/clock_report.tcl)

@@ -1,0 +1,85 @@
+# Tile timing ECO on the routed tile: IN_DB (the pass that the tree loop ships), SDC, LANE_LEF, LANE_LIB (SS)
+# and LANE_LIB_FF in, OUT_DB, OUT_DEF and OUT_NETLIST out
+#
+# The route stage's last steps (hold repair on the trimmed clock, SLVT for setup where 25 ps of hold stay,
+# fill) can leave a few ends just under their margin on sign-off's extraction. Cells on those paths change
+# threshold voltage only, one step at a time, by the lane ECO's procedures: the flavours of a cell share one
+# layout apart from the implant, so no cell moves and no wire changes, and the extraction stays valid.
+
+set ::env(CORNERS) {SS FF}
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/common/platform.tcl
+source $flow_dir/common/results.tcl
+source $flow_dir/common/repair.tcl
+source $flow_dir/common/spares.tcl
+set_thread_count 8
+
+read_lef $::env(LANE_LEF)
+read_liberty -corner SS $::env(LANE_LIB)
+read_liberty -corner FF $::env(LANE_LIB_FF)
+read_db $::env(IN_DB)
+set block [ord::get_db_block]
+set stem [file rootname $::env(OUT_DB)]
+
+# Flavour procedures of the lane's timing ECO
+# Only the proc definitions are taken, so that none of the lane stage's steps run here.
+set script [open $flow_dir/lane/eco.tcl]
+set command ""
+foreach line [split [read $script] "\n"] {
+  append command $line "\n"
+  if {[info complete $command]} {
+    if {[regexp {^\s*proc\s} $command]} {
+      eval $command
+    }
+    set command ""
+  }
+}
+close $script
+foreach name {faster slower output_slack path_cells mend_by_flavour} {
+  if {[info procs $name] eq ""} {
+    error "the lane ECO's procedure $name was not found"
+  }
+}
+
+# Sign-off's extraction, read for both corners, with the constraints after it so that the port budgets count
+# from the register whose clock arrives nearest the mean on these wires
+proc read_signoff_extraction {name} {
+  global flow_dir stem
+  write_def $stem.$name.def
+  exec env IN_DEF=$stem.$name.def LANE_LEF=$::env(LANE_LEF) OUT_SPEF=$stem.$name.spef \
+    openroad -no_init -no_splash -exit -threads 8 $flow_dir/tile/extract.tcl >& $stem.$name.log
+  read_spef -corner SS $stem.$name.spef
+  read_spef -corner FF $stem.$name.spef
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+}
+
+# Margins (ps). Sign-off read the routed 1.1 GHz tile's worst setup 1.1 ps better than this extraction, so
+# the setup margin is the tile's aim of 10 ps at 1 ns, which follows the period, and hold keeps its aim of
+# 8 ps. A step faster moves a cell's delay at FF by a few picoseconds, so a cell changes where its outputs
+# keep the trim floor of 15 ps of hold; a step slower where they keep 40 ps of setup.
+set setup_margin [expr {10.0 * $::env(CLK_PERIOD) / 1000}]
+set hold_margin 8.0
+set hold_guard 15.0
+set setup_guard 40.0
+
+read_signoff_extraction before
+puts "== before the ECO"
+report_corner_slacks {SS FF}
+set cells_before [llength [$block getInsts]]
+mend_by_flavour max $setup_margin faster min $hold_guard
+mend_by_flavour min $hold_margin slower max $setup_guard
+if {[llength [$block getInsts]] != $cells_before} {
+  error "the ECO changed the cell count of the routed tile"
+}
+write_results
+
+puts "== after the ECO"
+report_corner_slacks {SS FF}
+report_tns -max -digits 1
+report_tns -min -digits 1
+report_checks -path_delay max -corner SS -group_path_count 5 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -corner FF -group_path_count 3 -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_slvt_share
