@@ -76,3 +76,65 @@ The 1.1 GHz tile stopped in the route stage's hold trim on a domain error (an ed
 at both pins of a hold buffer), mended in commit d947356. It then routed through three tree passes, and
 pass 3 ships. The 1.1 GHz ECO lane's patch reads 327.1 ps of slew on ``eco_lower_bound_1`` against its
 300 ps margin, and the ECO stage stops.
+
+Why the 1.0 GHz lane did not route
+----------------------------------
+
+In the 1.0 GHz lane's route stage, global route read a worst setup slack of -400.7 ps and congestion of up
+to 289% near (59.3, 46.7) um, at the pin edge of the second memory column, where the groute stage before
+the clock tree had read no overflow. The detailed router's markers stood in two columns, at x = 32 to 34
+um and 58 to 59 um: the pin edges of the first two memory columns, on either side of the compare channel,
+nearly all of them M5 shorts between the key memories' write data nets.
+
+Each fill bit reaches the two key memories of a row through one buffer beside its port flop (the
+placement stage's ``key_memories`` buffers), whose wire runs about 250 um down to the compare channel and
+splits there. The clock tree stage frees those buffers for its repairs. In the 1.0 GHz lane its setup
+repair sized 5,077 cells down first (the violating ends rose from 23 to 371) and then buffered them: 734
+of the 1,036 key memory pins got a buffer of their own beside the port flop, and with it a wire of their
+own down the channel. The 1.1 GHz lane's repair had done so for 94 pins. After the change below, the
+clock tree stage leaves 1 such pin at 1.0 GHz and none at 1.1 GHz. The channel is sized for one wire a
+bit.
+
+The clock tree stage now lets the repairs size the key memories' buffers but keeps their nets whole
+(commit 96c4f21). The 1.0 GHz lane then routed in the release outline: 16,492 markers at the first pass,
+none left after the finish stage, with setup +8.5 ps at SS and hold +10.1 ps at FF on the flow's
+extraction.
+
+The ECO lane at 1.1 GHz
+-----------------------
+
+On the 1.1 GHz lane of this layout, the ECO stage put its OR gate ahead of the carry-in chain's last
+buffer, 19.7 um from it, and drove the lower bound from ``lower_bound_q``, which stood beside its source at
+the pin strip, 156 um and two memory columns from the carry-in. The repeater over the memories (a BUFx4
+spare) read 314 ps at the gate against the stage's 300 ps, and the carry-in paths -19.9 ps of setup at
+SS, from +47.8 ps before the patch. Two trials on the same base did not mend it:
+
+* with repeaters every 70 um instead of 130 um, the second stage still had to cross the memories from the
+  nearest island (94 um) and read 358 ps, and the lower-bound path -59.7 ps;
+* with the gate in place of the chain's last cell, so that the gate drove the 10 carry-in loads, the chain
+  ended in an ``INVx5`` on the next base, whose NAND2x1 stand-in read 331 ps on those loads and -32.3 ps of
+  setup.
+
+Neither was kept. The register is unread in the base revision and is kept there for this ECO, so the
+lane's placement stage now puts it at the centre of the 15 carry-in loads that the leaf flag reaches
+(commit 0e6e58f). On the 1.1 GHz lane the ECO stage then uses two spares (``spare_i01_and2`` and
+``spare_i26_buf``) and no repeater, over a 26 um wire: carry-in setup +55.8 ps and lower-bound setup
++264.7 ps at SS, hold at least +117.6 ps, worst patched slew 41 ps. On the 1.0 GHz lane it uses
+``spare_i19_and2`` and ``spare_i01_buf`` over 32 um: carry-in setup +80.4 ps at SS.
+
+The 1.1 GHz tile
+----------------
+
+Built on the lanes above, the tile's tree loop shipped pass 1 (pass 2, with the measured offsets, missed
+its aims by more). Sign-off's ``electrical`` check passed: the 24 pins over the slew limit of the earlier
+tile of this RTL did not come back in this build, and why they came then was not studied. Its ``slack``
+check failed at one end, ``axi_rdata[121]`` into ``u_tracker.beat_data[121]``, by -9.3 ps at SS (-10.4 ps
+on the flow's copy of sign-off's extraction). That input carries two delay cells for hold at FF, and the
+route stage's SLVT step leaves a cell alone where less than 25 ps of hold remain (24.3 ps there).
+
+A timing ECO stage now follows the tree loop (commit 89b2320). On sign-off's extraction of the shipped
+pass it steps cells one threshold voltage faster on setup ends under 9.1 ps (10 ps at 1 ns) where 15 ps of
+hold remain, and slower on hold ends under 8 ps, with the lane ECO's procedures. No cell moves and no wire
+changes. On the 1.1 GHz tile it changed 136 cells, most of them the ``beat_data`` capture flops, RVT to
+LVT, in five rounds. The flow then read +9.1 ps of setup at SS and +9.7 ps of hold at FF, and sign-off's
+``slack`` and ``electrical`` checks passed with +6.1 ps and +9.7 ps.
