@@ -1,12 +1,13 @@
-# Tile timing ECO on the routed tile: IN_DB (the pass that the tree loop ships), SDC, LANE_LEF, LANE_LIB (SS)
-# and LANE_LIB_FF in, OUT_DB, OUT_DEF and OUT_NETLIST out
+# Tile timing ECO on the routed tile: IN_DB (the pass that the tree loop ships), SDC, LANE_LEF, LANE_LIB (SS),
+# LANE_LIB_TT and LANE_LIB_FF in, OUT_DB, OUT_DEF and OUT_NETLIST out
 #
 # The route stage's last steps (hold repair on the trimmed clock, SLVT for setup where 25 ps of hold stay,
-# fill) can leave a few ends just under their margin on sign-off's extraction. Cells on those paths change
+# fill) can leave a few ends just under their margin on sign-off's extraction, and a few clock leaves over
+# sign-off's clock slew limit at TT. Cells on those paths and the drivers of those leaves change
 # threshold voltage only, one step at a time, by the lane ECO's procedures: the flavours of a cell share one
 # layout apart from the implant, so no cell moves and no wire changes, and the extraction stays valid.
 
-set ::env(CORNERS) {SS FF}
+set ::env(CORNERS) {SS TT FF}
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common/platform.tcl
 source $flow_dir/common/results.tcl
@@ -16,6 +17,7 @@ set_thread_count 8
 
 read_lef $::env(LANE_LEF)
 read_liberty -corner SS $::env(LANE_LIB)
+read_liberty -corner TT $::env(LANE_LIB_TT)
 read_liberty -corner FF $::env(LANE_LIB_FF)
 read_db $::env(IN_DB)
 set block [ord::get_db_block]
@@ -48,8 +50,9 @@ proc read_signoff_extraction {name} {
   write_def $stem.$name.def
   exec env IN_DEF=$stem.$name.def LANE_LEF=$::env(LANE_LEF) OUT_SPEF=$stem.$name.spef \
     openroad -no_init -no_splash -exit -threads 8 $flow_dir/tile/extract.tcl >& $stem.$name.log
-  read_spef -corner SS $stem.$name.spef
-  read_spef -corner FF $stem.$name.spef
+  foreach corner {SS TT FF} {
+    read_spef -corner $corner $stem.$name.spef
+  }
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
@@ -68,6 +71,45 @@ read_signoff_extraction before
 puts "== before the ECO"
 report_corner_slacks {SS FF}
 set cells_before [llength [$block getInsts]]
+
+# Clock leaves
+# Sign-off holds every register clock pin to 60 ps of slew at TT. The 1.0 GHz tile of release 1.4 read
+# 64.1 ps there at 56 flops of u_step_xbar behind three BUFx8 leaf buffers of 34 to 36 loads. The driver of
+# each leaf with a register clock pin over 55 ps at TT steps one threshold voltage faster, which drives the
+# same wire harder; the setup and hold steps below then take the earlier clock.
+set clock_slew_aim 55.0
+for {set round 1} {$round <= 2} {incr round} {
+  set_max_transition -clock_path $clock_slew_aim [get_clocks clk]
+  sta::with_output_to_variable report {report_check_types -max_slew -violators -corner TT}
+  set_max_transition -clock_path 60 [get_clocks clk]
+  set leaf_drivers {}
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)/CLK\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> flop]} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $flop/CLK]] -filter "direction == output"] {
+      lappend leaf_drivers [get_full_name [get_property $driver instance]]
+    }
+  }
+  set changed 0
+  foreach name [lsort -unique $leaf_drivers] {
+    set inst [$block findInst [string map {\\ {}} $name]]
+    if {$inst eq "NULL" || [$inst isBlock]} {
+      error "clock leaf driver $name not found as a cell"
+    }
+    set next [faster [[$inst getMaster] getName]]
+    if {$next eq ""} {
+      continue
+    }
+    puts "  clock leaf: $name [[$inst getMaster] getName] -> $next"
+    replace_cell $name $next
+    incr changed
+  }
+  puts "clock round $round: $changed leaf drivers changed"
+  if {!$changed} {
+    break
+  }
+}
 mend_by_flavour max $setup_margin faster min $hold_guard
 mend_by_flavour min $hold_margin slower max $setup_guard
 if {[llength [$block getInsts]] != $cells_before} {

@@ -100,11 +100,11 @@ $(B)/tile/routed.odb $(B)/tile/routed.def $(B)/tile/final.spef $(B)/tile/cts.odb
 # Timing ECO on the shipped pass: threshold voltage steps for the last ends under their margins on
 # sign-off's extraction. No wire changes, so the pass's extraction stays the tile's.
 $(B)/tile/eco.stamp: $(B)/tile/routed.odb FORCE
-	$(call stamp,$(B)/tile/routed.def $(TILE_LANE_SS) $(TILE_LANE_FF) flow/tile/eco.tcl flow/lane/eco.tcl \
+	$(call stamp,$(B)/tile/routed.def $(TILE_LANE_SS) $(TILE_LANE_TT) $(TILE_LANE_FF) flow/tile/eco.tcl flow/lane/eco.tcl \
 	  flow/tile/extract.tcl $(TILE_SDC) $(TILE_FLOW),$(LAYOUT_VERSION))
 
 $(B)/tile/final.odb $(B)/tile/final.def $(B)/tile/final.v &: $(B)/tile/eco.stamp
-	SDC=$(TILE_SDC) $(TILE_LANE_VIEWS) IN_DB=$(B)/tile/routed.odb OUT_DB=$(B)/tile/final.odb \
+	SDC=$(TILE_SDC) $(TILE_LANE_VIEWS) LANE_LIB_TT=$(TILE_LANE_TT) IN_DB=$(B)/tile/routed.odb OUT_DB=$(B)/tile/final.odb \
 	  OUT_DEF=$(B)/tile/final.def OUT_NETLIST=$(B)/tile/final.v $(call layout,$(B)/tile/eco.log,flow/tile/eco.tcl)
 
 tile_clock_report = CORNER=$(1) SDC=$(TILE_SDC) LANE_LEF=$(B)/lane/btl_lane.lef LANE_LIB=$(2) \
