@@ -73,7 +73,7 @@ report_corner_slacks {SS FF}
 set cells_before [llength [$block getInsts]]
 
 # Clock leaves
-# Sign-off holds every register clock pin to 60 ps of slew at TT. The 1.0 GHz tile of release 1.4 read
+# Sign-off holds every register clock pin to 60 ps of slew at TT; clock gates' inputs are not counted. The 1.0 GHz tile of release 1.4 read
 # 64.1 ps there at 56 flops of u_step_xbar behind three BUFx8 leaf buffers of 34 to 36 loads. The driver of
 # each leaf with a register clock pin over 55 ps at TT steps one threshold voltage faster, which drives the
 # same wire harder; the setup and hold steps below then take the earlier clock.
@@ -84,7 +84,8 @@ for {set round 1} {$round <= 2} {incr round} {
   set_max_transition -clock_path 60 [get_clocks clk]
   set leaf_drivers {}
   foreach line [split $report "\n"] {
-    if {![regexp {^(\S+)/CLK\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> flop]} {
+    if {![regexp {^(\S+)/CLK\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> flop]
+        || ![regexp {^(DFF|SDF)} [get_property [get_cells $flop] ref_name]]} {
       continue
     }
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $flop/CLK]] -filter "direction == output"] {
