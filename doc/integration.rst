@@ -810,8 +810,8 @@ implant layers of its own. A wire longer than about 130 um gets a spare
 buffer as a repeater. A spare flop already sits on a clock leaf and a scan
 chain, so a state bit that an ECO adds shifts with the chain it stands on,
 and the chain's length and order at the ports stay the same. The lower-bound
-ECO used three spares of the lane (run record "Lower-bound ECO in metal
-only").
+ECO uses two spares of the lane, a gate and a driver (run records
+"Lower-bound ECO in metal only" and "Three faults at the tile's ports").
 
 Estimates
 ---------

@@ -138,3 +138,18 @@ hold remain, and slower on hold ends under 8 ps, with the lane ECO's procedures.
 changes. On the 1.1 GHz tile it changed 136 cells, most of them the ``beat_data`` capture flops, RVT to
 LVT, in five rounds. The flow then read +9.1 ps of setup at SS and +9.7 ps of hold at FF, and sign-off's
 ``slack`` and ``electrical`` checks passed with +6.1 ps and +9.7 ps.
+
+The 1.0 GHz tile
+----------------
+
+The 1.0 GHz tile's tree loop also shipped pass 1, and the timing ECO stage took it from +0.3 ps to +10.1
+ps of setup at SS in one round. Its whole sign-off then failed the ``clocks`` check alone: 56 register
+clock pins of ``u_step_xbar`` read up to 64.1 ps of slew at TT against 60 ps, behind three ``BUFx8`` leaf
+buffers of 34 to 36 loads. The ECO stage now also loads TT and steps the driver of each clock leaf with a
+register clock pin over 55 ps at TT one threshold voltage faster, before its setup and hold steps (commits
+033a207 and 6cc0dab). The first form of that step also counted the clock gates' inputs, which sign-off's
+check does not; on the 1.1 GHz tile it then stepped six leaves over clock gates and took 500 setup ends
+under the margin, so it was narrowed to flops. In that form it leaves the signed-off 1.1 GHz tile as it
+was (the same DEF), and on the 1.0 GHz tile it steps 20 leaf drivers, one of them twice. No register clock
+pin is then over 55 ps at TT on sign-off's extraction, and the flow reads +10.0 ps of setup at SS and
++15.1 ps of hold at FF.
