@@ -214,3 +214,17 @@ release 1.2: ECO tile whole sign-off,btl_tile_eco,sign-off,52390,0.0164,,0.0164,
 "port faults: 1.0 GHz tile around the larger lane, 40 V6 cut spacing markers on VSS",btl_tile,route,,-0.0196,,0.0046,,40,162764,runs/port_faults.rst
 "port faults: 1.0 GHz lane in the release outline, detailed route diverged",btl_lane,route,,,,,0,77216,29413,runs/port_faults.rst
 "port faults: 1.1 GHz lane, new RTL",btl_lane_g11,route,,0.0072,,0.0049,0,,29413,runs/port_faults.rst
+"port faults: 1.0 GHz lane, clock tree stage repair free to split the key memories' nets (734 pins), route stage global route",btl_lane,route,,-0.4007,-29.6804,-0.0415,,254002,29413,runs/port_faults.rst
+"port faults: 1.0 GHz lane, key memories' nets kept whole (commit 96c4f21)",btl_lane,route,,0.0085,,0.0101,,0,29413,runs/port_faults.rst
+"port faults: 1.1 GHz ECO lane, lower-bound register at the pin strip, one repeater",btl_lane_g11_eco,eco,,-0.0199,,,,,29413,runs/port_faults.rst
+"port faults: 1.1 GHz ECO lane, repeaters every 70 um (not kept)",btl_lane_g11_eco,eco,,-0.0597,,,,,29413,runs/port_faults.rst
+"port faults: 1.1 GHz ECO lane, gate in place of the chain's last cell (not kept)",btl_lane_g11_eco,eco,,-0.0323,,,,,29413,runs/port_faults.rst
+"release 1.4: 1.1 GHz lane, lower-bound register at the carry-in loads (commit 0e6e58f), sign-off",btl_lane_g11,signoff,33578,0.011233,,0.005789,,0,29413,runs/release.rst
+"release 1.4: 1.1 GHz ECO lane, two spares, sign-off",btl_lane_g11_eco,signoff,33578,0.007745,,0.005789,,0,29413,runs/release.rst
+"port faults: 1.1 GHz tile, pass 1, before the timing ECO stage, sign-off slack check",btl_tile_g11,signoff,,-0.009336,,0.010332,,,160707,runs/port_faults.rst
+"release 1.4: 1.1 GHz tile with the timing ECO stage (commit 89b2320), sign-off",btl_tile_g11,signoff,61162,0.006136,,0.009692,,0,160707,runs/release.rst
+"release 1.4: 1.1 GHz ECO tile, sign-off",btl_tile_g11_eco,signoff,61162,0.006136,,0.009692,,0,160707,runs/release.rst
+"release 1.4: 1.0 GHz lane, sign-off",btl_lane,signoff,33005,0.015688,,0.010074,,0,29413,runs/release.rst
+"release 1.4: 1.0 GHz ECO lane, sign-off",btl_lane_eco,signoff,33005,0.015688,,0.010074,,0,29413,runs/release.rst
+"port faults: 1.0 GHz tile before the clock leaf step, sign-off clocks check failed (64.1 ps at TT)",btl_tile,signoff,,,,,,,160707,runs/port_faults.rst
+"release 1.4: 1.0 GHz tile with the clock leaf step (commit 6cc0dab), sign-off",btl_tile,signoff,54774,0.011496,,0.014957,,0,160707,runs/release.rst
