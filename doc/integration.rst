@@ -577,7 +577,10 @@ are named ``spare_<island>_<kind>``.
 
 The lane has 27 islands, 351 spare cells in all, 1.18% of its 29,729
 logic cells, and no logic cell lies more than 24.0 um from an island
-(``make spares-lane``, on the lane of release 1.2). Islands i00 and i01 serve
+(``make spares-lane``, on the lane of release 1.2; the table and map below
+are that lane's). The lane of release 1.4 holds 29 islands, 377 spare cells,
+1.17% of its 32,093 logic cells at 1.0 GHz and of 32,135 at 1.1 GHz, with
+every logic cell within 22.1 and 20.9 um of an island. Islands i00 and i01 serve
 the comparator array, i00 beside its centroid in the east strip and i01 in
 the compare channel. Red squares in the map mark the islands over the lane's
 memories (grey) and its logic (blue, darker where denser), with north up.
@@ -651,7 +654,10 @@ memories (grey) and its logic (blue, darker where denser), with north up.
 
 The top has 61 islands, 793 spare cells in all, 1.67% of its 47,414 logic
 cells, and no logic cell lies more than 22.9 um from an island
-(``make spares-tile``, on the tile of release 1.2). The fetch tracker and
+(``make spares-tile``, on the tile of release 1.2; the table and map below
+are that tile's). The top of release 1.4 has 62 islands, 806 spare cells,
+1.67% of its 48,286 logic cells at 1.0 GHz and 1.50% of 53,624 at 1.1 GHz,
+with every logic cell within 22.5 and 23.5 um of an island. The fetch tracker and
 both crossbars have islands at their centroids and in each half, and the west
 strip and the two channels four each. In the ECO revision no spare of the top
 is used. The map shows the top's islands over the whole tile, with the lanes

@@ -522,3 +522,39 @@ The grade's tile package reads setup +14.26 ps at SS and hold +13.22 ps at FF in
 the three steps that the lack of memory stopped; each passed when run again as described above.
 ``runs/signoff.csv`` holds the rows that ``--record`` wrote in this build, those of ``btl_tile_g11`` and
 ``btl_tile_g11_eco`` from their second runs.
+
+Release 1.4
+===========
+
+Release 1.4 is the RTL of commit 8cf27ca, with the three port faults mended (run record "Three faults at
+the tile's ports"), laid out at both grades in both revisions by the flow of commit 6cc0dab. It was built in
+one build folder on 8 threads on 2026-12-23, stage by stage with the make targets of ``make
+signoff-grade``. The flow changes of commits 96c4f21, 0e6e58f, 89b2320, 033a207 and 6cc0dab were made during that build,
+and every stage that they touch was run again after them: make's content stamps redid the lanes from
+placement and the tiles from their route stages or their timing ECO stage. The 1.1 GHz tile was signed off
+before commits 033a207 and 6cc0dab, whose flow gives the same DEF for it (sha256 ``aa50ceeb...``). The sign-off runs, each with ``--record``, and the project's checks
+ran in the order of ``make signoff-grade``, 1.1 GHz first, as separate commands, one whole sign-off at a
+time, while the other grade's levels were built. It is not one uninterrupted ``make signoff`` from a clean
+checkout.
+
+Verdicts
+--------
+
+::
+
+    SIGNOFF PASS btl_lane: 28 passed
+    SIGNOFF PASS btl_tile: 29 passed
+    SIGNOFF PASS btl_lane_eco: 29 passed
+    SIGNOFF PASS btl_tile_eco: 30 passed
+    SIGNOFF PASS btl_lane_g11: 28 passed
+    SIGNOFF PASS btl_tile_g11: 29 passed
+    SIGNOFF PASS btl_lane_g11_eco: 29 passed
+    SIGNOFF PASS btl_tile_g11_eco: 30 passed
+
+The first whole sign-off of ``btl_tile`` failed its ``clocks`` check alone (56 register clock pins over
+60 ps of slew at TT), which the timing ECO stage's clock step mended (run record "Three faults at the
+tile's ports", section "The 1.0 GHz tile"); the verdict above is that of the run on the mended tile. The
+project's checks (``make checks`` and ``make eco-checks``) passed at both grades: scan shift, scan stages,
+four-state, flat timing (functional setup at SS and hold at FF +11.3 ps and +10.1 ps at 1.0 GHz, +5.6 ps
+and +5.8 ps at 1.1 GHz), the target check, the spare cell checks and the metal-only check with its
+self-test. The figures are in the README's table and in ``runs/signoff.csv``.

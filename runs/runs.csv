@@ -228,3 +228,4 @@ release 1.2: ECO tile whole sign-off,btl_tile_eco,sign-off,52390,0.0164,,0.0164,
 "release 1.4: 1.0 GHz ECO lane, sign-off",btl_lane_eco,signoff,33005,0.015688,,0.010074,,0,29413,runs/release.rst
 "port faults: 1.0 GHz tile before the clock leaf step, sign-off clocks check failed (64.1 ps at TT)",btl_tile,signoff,,,,,,,160707,runs/port_faults.rst
 "release 1.4: 1.0 GHz tile with the clock leaf step (commit 6cc0dab), sign-off",btl_tile,signoff,54774,0.011496,,0.014957,,0,160707,runs/release.rst
+"release 1.4: 1.0 GHz ECO tile, sign-off",btl_tile_eco,signoff,54774,0.011496,,0.014957,,0,160707,runs/release.rst

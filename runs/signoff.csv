@@ -16,22 +16,22 @@ btl_lane,timed_endpoints,28616
 btl_lane,wire_length_um,588416
 btl_lane_eco,bench_batch_cycles,288
 btl_lane_eco,bench_hotleaf_cycles,286
-btl_lane_eco,bench_lower_bound_batch_cycles,288
+btl_lane_eco,bench_lower_bound_batch_cycles,287
 btl_lane_eco,bench_lower_bound_step_cycles,11
 btl_lane_eco,bench_step_cycles,11
-btl_lane_eco,cell_area_um2,4554.28
+btl_lane_eco,cell_area_um2,4919.61
 btl_lane_eco,core_area_um2,29412.9
 btl_lane_eco,die_area_um2,29412.9
 btl_lane_eco,eco_cells_changed,0
 btl_lane_eco,excepted_endpoints,0
 btl_lane_eco,exceptions,1
-btl_lane_eco,hold_slack_ns,0.008888
+btl_lane_eco,hold_slack_ns,0.010074
 btl_lane_eco,period_ns,1
-btl_lane_eco,power_mw,69.8256
-btl_lane_eco,setup_slack_ns,0.019219
-btl_lane_eco,synth_cells,23584
-btl_lane_eco,timed_endpoints,26768
-btl_lane_eco,wire_length_um,558898
+btl_lane_eco,power_mw,70.7888
+btl_lane_eco,setup_slack_ns,0.015688
+btl_lane_eco,synth_cells,25424
+btl_lane_eco,timed_endpoints,28616
+btl_lane_eco,wire_length_um,588518
 btl_lane_g11,bench_batch_cycles,290
 btl_lane_g11,bench_hotleaf_cycles,288
 btl_lane_g11,bench_step_cycles,11
@@ -73,33 +73,33 @@ btl_tile,core_area_um2,160707
 btl_tile,die_area_um2,160707
 btl_tile,excepted_endpoints,636
 btl_tile,exceptions,7
-btl_tile,hold_slack_ns,0.014934
+btl_tile,hold_slack_ns,0.014957
 btl_tile,max_delays_ns,1
 btl_tile,period_ns,1
 btl_tile,power_mw,363.109
-btl_tile,setup_slack_ns,0.008373
+btl_tile,setup_slack_ns,0.011496
 btl_tile,synth_cells,28267
 btl_tile,timed_endpoints,54484
 btl_tile,wire_length_um,1.5927e+06
 btl_tile_eco,bench_batch_cycles,288
 btl_tile_eco,bench_hotleaf_cycles,286
-btl_tile_eco,bench_lower_bound_batch_cycles,288
+btl_tile_eco,bench_lower_bound_batch_cycles,287
 btl_tile_eco,bench_lower_bound_step_cycles,11
 btl_tile_eco,bench_step_cycles,11
-btl_tile_eco,cell_area_um2,8441.41
+btl_tile_eco,cell_area_um2,8495.96
 btl_tile_eco,core_area_um2,160707
 btl_tile_eco,die_area_um2,160707
 btl_tile_eco,eco_cells_changed,0
 btl_tile_eco,excepted_endpoints,636
 btl_tile_eco,exceptions,7
-btl_tile_eco,hold_slack_ns,0.016443
+btl_tile_eco,hold_slack_ns,0.014957
 btl_tile_eco,max_delays_ns,1
 btl_tile_eco,period_ns,1
-btl_tile_eco,power_mw,359.135
-btl_tile_eco,setup_slack_ns,0.016388
-btl_tile_eco,synth_cells,27192
-btl_tile_eco,timed_endpoints,54230
-btl_tile_eco,wire_length_um,1.46583e+06
+btl_tile_eco,power_mw,363.112
+btl_tile_eco,setup_slack_ns,0.011496
+btl_tile_eco,synth_cells,28267
+btl_tile_eco,timed_endpoints,54484
+btl_tile_eco,wire_length_um,1.5927e+06
 btl_tile_g11,bench_batch_cycles,290
 btl_tile_g11,bench_hotleaf_cycles,288
 btl_tile_g11,bench_step_cycles,11
