@@ -57,7 +57,9 @@ failure and stops.
    * - ``+test=miss``
      - misses above the pinned range with duplicates, a miss 1 to 7 cycles
        before a fill's last beat, fills next to steps in every neighbouring
-       cycle, and a moved root with node 0 as an inner child
+       cycle, a moved root with node 0 as an inner child, and misses on a
+       leaf whose fetch has just ended, which must be served without a
+       second read
    * - ``+test=backpressure``
      - results held back by ``result_ready`` while queries keep arriving
    * - ``+test=reset_clk``

@@ -33,6 +33,7 @@ module btl_axi_memory (
   int error_permille = 0;
   bit interleave = 1'b1;
   bit alternate = 1'b0;
+  bit in_order = 1'b0;
   bit gate = 1'b0;
   bit rlast_noise = 1'b0;
   int gather = 0;
@@ -161,6 +162,17 @@ module btl_axi_memory (
 
   function automatic longint errored_at(int unsigned line);
     return error_cycle.exists(line) ? error_cycle[line] : -1;
+  endfunction
+
+  // Every read is answered the given number of cycles after its AR, oldest
+  // first, with the three beats of a burst back to back. A burst that finds
+  // the data channel busy goes out as soon as the one before it has ended.
+  function automatic void set_fixed_latency(int cycles);
+    latency_min = cycles;
+    latency_max = cycles;
+    interleave = 1'b0;
+    alternate = 1'b0;
+    in_order = 1'b1;
   endfunction
 
   // The fault hits the given fetch of the line, counted from 0 since clear().
@@ -329,6 +341,14 @@ module btl_axi_memory (
     end
     if (candidates.size() == 0) begin
       return;
+    end
+    if (chosen < 0 && in_order) begin
+      chosen = candidates[0];
+      foreach (candidates[i]) begin
+        if (arrival[candidates[i]] < arrival[chosen]) begin
+          chosen = candidates[i];
+        end
+      end
     end
     if (chosen < 0 && alternate) begin
       chosen = candidates[0];

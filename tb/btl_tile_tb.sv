@@ -638,6 +638,45 @@ module btl_tile_tb;
     result_ready <= chance(ready_percent);
   end
 
+  // reads of one node seen at the AR and R channels
+  bit watch_on = 1'b0;
+  int unsigned watch_line = 0;
+  logic [1:0] watch_bank = '0;
+  longint watch_ar [$];
+  longint watch_end [$];
+  int watch_neighbours = 0;
+  int unsigned id_line [16];
+  int id_beats [16];
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (axi_rvalid === 1'b1 && axi_rready === 1'b1) begin
+        id_beats[axi_rid]++;
+        if (watch_on && id_beats[axi_rid] == 3 && id_line[axi_rid] == watch_line) begin
+          watch_end.push_back(cycle);
+        end
+      end
+      if (axi_arvalid === 1'b1 && axi_arready === 1'b1) begin
+        id_line[axi_arid] = int'(axi_araddr[39:8]);
+        id_beats[axi_arid] = 0;
+        if (watch_on && int'(axi_araddr[39:8]) == watch_line) begin
+          watch_ar.push_back(cycle);
+        end else if (watch_on && 2'(axi_araddr[39:8] - tree_base[39:8]) == watch_bank) begin
+          watch_neighbours++;
+        end
+      end
+    end
+  end
+
+  function automatic void watch_node(int unsigned node);
+    watch_line = line_of(node);
+    watch_bank = node[1:0];
+    watch_ar.delete();
+    watch_end.delete();
+    watch_neighbours = 0;
+    watch_on = 1'b1;
+  endfunction
+
   // Wait for every queued query's result.
   task automatic drain(int limit, string what);
     longint start = cycle;
@@ -869,6 +908,7 @@ module btl_tile_tb;
     memory.error_permille = 0;
     memory.interleave = 1'b1;
     memory.alternate = 1'b0;
+    memory.in_order = 1'b0;
     memory.gate = 1'b0;
     memory.gather = 0;
   endtask
@@ -1514,6 +1554,91 @@ module btl_tile_tb;
     set_memory_calm();
   endtask
 
+  // Every second query goes to one leaf and the others to distinct leaves of
+  // the other three banks, offered one a cycle. The other fetches keep the
+  // tracker busy while no other fetch goes into the leaf's bank, so each miss
+  // on the leaf either merges with its fetch or finds the fetch ended and the
+  // present copy still there. The leaf must be read exactly once.
+  task automatic present_copy_trial(int unsigned leaf, int latency);
+    int unsigned others [$];
+    int unsigned swap;
+    int leaf_tags [$];
+    int pick;
+    int tag;
+    int longest = 0;
+    int late = 0;
+    longint answered;
+    string reads = "";
+
+    set_memory_calm();
+    preload();
+    foreach (leaf_ids[i]) begin
+      if (leaf_ids[i] % 4 != leaf % 4) begin
+        others.push_back(leaf_ids[i]);
+      end
+    end
+    for (int k = others.size() - 1; k > 0; k--) begin
+      pick = random_below(k + 1);
+      swap = others[k];
+      others[k] = others[pick];
+      others[pick] = swap;
+    end
+
+    memory.set_fixed_latency(latency);
+    watch_node(leaf);
+    wait_cycles(2);
+    for (int i = 0; i < 192; i++) begin
+      if (i % 2 == 0) begin
+        submit(point_on(leaf), tag);
+        leaf_tags.push_back(tag);
+      end else begin
+        submit(point_on(others[i / 2]), tag);
+      end
+    end
+    drain(10000, "misses on one leaf among misses in the other banks");
+    watch_on = 1'b0;
+
+    foreach (leaf_tags[i]) begin
+      if (latency_of[leaf_tags[i]] > longest) begin
+        longest = latency_of[leaf_tags[i]];
+      end
+    end
+    foreach (watch_ar[i]) begin
+      reads = {reads, $sformatf(" AR %0d last beat %0d", watch_ar[i],
+                                i < watch_end.size() ? watch_end[i] : -1)};
+    end
+    $display("INFO present copy: leaf %0d of bank %0d with %0d-cycle reads, %0d reads:%s, longest wait on the leaf %0d cycles",
+             leaf, leaf % 4, latency, watch_ar.size(), reads, longest);
+
+    // queries held back by a second read
+    if (watch_end.size() > 1) begin
+      foreach (leaf_tags[i]) begin
+        answered = issued_cycle[leaf_tags[i]] + latency_of[leaf_tags[i]];
+        if (issued_cycle[leaf_tags[i]] < watch_end[0] && answered > watch_end[1]) begin
+          late++;
+        end
+      end
+    end
+    check(watch_neighbours == 0,
+          $sformatf("%0d reads of other nodes of bank %0d, which no query named",
+                    watch_neighbours, leaf % 4));
+    check(watch_ar.size() == 1,
+          $sformatf("leaf %0d of bank %0d was read %0d times with %0d-cycle reads and no other fetch into its bank:%s. %0d queries on it taken before the first last beat were answered after the second",
+                    leaf, leaf % 4, watch_ar.size(), latency, reads, late));
+    set_memory_calm();
+  endtask
+
+  // The first six leaves, 189 to 194, take the banks in turn.
+  task automatic present_copy_merges();
+    int latencies [6] = '{60, 60, 200, 200, 40, 100};
+
+    set_memory_calm();
+    start_pinned_tree(256);
+    foreach (latencies[t]) begin
+      present_copy_trial(leaf_ids[t], latencies[t]);
+    end
+  endtask
+
   task automatic test_miss();
     int tag;
     int hits [$];
@@ -1586,6 +1711,7 @@ module btl_tile_tb;
     end
 
     fetch_merges();
+    present_copy_merges();
   endtask
 
   // Misses on distinct leaves offered one a cycle, with every read answered
