@@ -7,8 +7,10 @@
 // its bank has a free fill slot. One cycle after the third beat we wake the
 // parked queries and free the entry. A later miss on a node that was just
 // written, with no other fill started in its bank since, is served by a fill
-// of the present copy without a read. While lanes wait for an entry, freed
-// entries go to them in turn.
+// of the present copy without a read. The mark that a node is present is kept
+// apart from its entry, which lanes soon claim again, in a place of its own
+// for each bank and entry. While lanes wait for an entry, freed entries go to
+// them in turn.
 module btl_tracker
   import btl_pkg::*;
 (
@@ -95,7 +97,13 @@ module btl_tracker
   logic [ENTRIES-1:0][8:0] entry_hold;
   logic [ENTRIES-1:0] entry_closed;
   logic [ENTRIES-1:0] entry_copy;
-  logic [ENTRIES-1:0] entry_present;
+  logic [ENTRIES-1:0] entry_marks;
+
+  // present marks
+  logic [LANES-1:0][ENTRIES-1:0] mark_valid;
+  logic [LANES-1:0][ENTRIES-1:0][29:0] mark_node;
+  logic [LANES-1:0] marked;
+  logic mark_write;
 
   // miss requests, one place per lane
   logic [LANES-1:0] request_valid;
@@ -116,7 +124,7 @@ module btl_tracker
   logic [3:0] match_index;
   logic [3:0] free_index;
   logic [ENTRIES-1:0] node_equal;
-  logic [ENTRIES-1:0] present;
+  logic [ENTRIES-1:0] written;
   logic reuse;
   logic refused;
   logic claim_allowed;
@@ -240,15 +248,27 @@ module btl_tracker
     assign node_equal[entry] = entry_node[entry] == lookup_node;
     assign match[entry] = entry_busy[entry] && entry_kind[entry] == FILL_NODE
       && !entry_closed[entry] && !closing[entry] && node_equal[entry];
-    assign present[entry] = node_equal[entry] && (entry_present[entry]
-      || closing[entry] && entry_kind[entry] == FILL_NODE && !entry_error[entry])
-      && !(fill_started && r_bank_q == entry_node[entry][1:0]);
+    assign written[entry] = node_equal[entry] && entry_kind[entry] == FILL_NODE && !entry_error[entry]
+      && (closing[entry] || entry_busy[entry] && entry_closed[entry]);
+  end
+
+  // A node is marked one cycle after its last beat, so the entry that wrote it
+  // stands in for the mark in the closing cycle and the one after.
+  for (genvar bank = 0; bank < LANES; bank++) begin : g_marked
+    logic [ENTRIES-1:0] mark_equal;
+
+    for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_place
+      assign mark_equal[entry] = mark_valid[bank][entry] && mark_node[bank][entry] == lookup_node[31:2];
+    end
+
+    assign marked[bank] = mark_equal != '0;
   end
 
   assign free_onehot = ~entry_busy & (entry_busy + ENTRIES'(1));
   assign any_free = ~entry_busy != '0;
   assign hit = match != '0;
-  assign reuse = present != '0;
+  assign reuse = (marked[lookup_node[1:0]] || written != '0)
+    && !(fill_started && r_bank_q == lookup_node[1:0]);
   assign claim_allowed = lane_waiting == '0 || (lane_grant & lane_waiting & (LANES'(1) << claim_owner)) != '0;
   assign merge = lookup_valid & hit;
   assign claim = lookup_valid & ~hit & any_free & claim_allowed;
@@ -698,6 +718,40 @@ module btl_tracker
   assign wake_entry = wake_entry_q;
   assign wake_error = wake_error_q;
 
+  // present marks
+  // A node stays in its bank from its last beat until a real first beat into
+  // that bank may have replaced it. Only the node's own entry writes its place
+  // again, and a read's first beat into the bank has cleared it by then.
+  assign mark_write = release_now && fill_kind_q == FILL_NODE && !entry_error[fill_entry_q]
+    && entry_marks[fill_entry_q];
+
+  for (genvar bank = 0; bank < LANES; bank++) begin : g_mark_bank
+    for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_mark
+      logic place_write;
+
+      assign place_write = mark_write && fill_bank_q == 2'(bank) && fill_entry_q == 4'(entry);
+
+      always_ff @(posedge clk) begin
+        if (!reset_n) begin
+          mark_valid[bank][entry] <= 1'b0;
+        end else if (flush_send || fill_started && r_bank_q == 2'(bank)) begin
+          mark_valid[bank][entry] <= 1'b0;
+        end else if (place_write) begin
+          mark_valid[bank][entry] <= 1'b1;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (place_write) begin
+          mark_node[bank][entry] <= fill_node_q[31:2];
+        end
+      end
+
+      mark_place_free: assert property (@(posedge clk) disable iff (!reset_n || !checks_on)
+        !(place_write && mark_valid[bank][entry]));
+    end
+  end
+
   // entry state
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     logic claimed;
@@ -720,7 +774,7 @@ module btl_tracker
         entry_ar_pending[entry] <= 1'b0;
         entry_closed[entry] <= 1'b0;
         entry_copy[entry] <= 1'b0;
-        entry_present[entry] <= 1'b0;
+        entry_marks[entry] <= 1'b0;
       end else begin
         if (claimed) begin
           entry_busy[entry] <= 1'b1;
@@ -738,14 +792,13 @@ module btl_tracker
           entry_ar_pending[entry] <= 1'b0;
         end
 
-        // The node stays in its bank from its last beat until a real first
-        // beat into that bank may have replaced it.
-        if (claimed || flush_send) begin
-          entry_present[entry] <= 1'b0;
-        end else if (closing[entry] && entry_kind[entry] == FILL_NODE && !entry_error[entry]) begin
-          entry_present[entry] <= 1'b1;
+        // A read marks its node when it ends. A copy's node keeps its mark,
+        // unless a read into the bank has cleared the bank's marks since the
+        // copy was claimed.
+        if (claimed) begin
+          entry_marks[entry] <= ~(claim & reuse);
         end else if (fill_started && r_bank_q == entry_node[entry][1:0]) begin
-          entry_present[entry] <= 1'b0;
+          entry_marks[entry] <= 1'b1;
         end
 
         if (claimed) begin
