@@ -34,10 +34,13 @@ memory model and a watchdog. The scoreboard checks that every tag comes back
 exactly once with the expected word. The memory model answers with random
 latency and out-of-order IDs, interleaves the beats of different IDs, injects
 SLVERR and DECERR on chosen beats, and checks each AR (length, size, burst
-and address). Random mixes take their expected results from a small
-SystemVerilog reference function that follows the same rules as the Python
-model. A run ends with ``BENCH PASS`` as its last line, or reports the
-failure and stops.
+and address). It also fails a read of a node whose last fetch ended without
+error when no other fetch into the node's bank has sent its first beat since,
+so every run checks the rule on present copies in "Interface of the B+tree
+lookup tile", section "Misses". Random mixes take their expected results
+from a small SystemVerilog reference function that follows the same rules as
+the Python model. A run ends with ``BENCH PASS`` as its last line, or
+reports the failure and stops.
 
 .. list-table:: runs
    :header-rows: 1
@@ -59,7 +62,7 @@ failure and stops.
        before a fill's last beat, fills next to steps in every neighbouring
        cycle, a moved root with node 0 as an inner child, and misses on a
        leaf whose fetch has just ended, which must be served without a
-       second read
+       second read, with such leaves on every tracker entry in every bank
    * - ``+test=backpressure``
      - results held back by ``result_ready`` while queries keep arriving
    * - ``+test=reset_clk``

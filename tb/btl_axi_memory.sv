@@ -84,6 +84,15 @@ module btl_axi_memory (
   logic [3:0] waiting_id = '0;
   logic [39:0] waiting_addr = '0;
 
+  // present copies
+  int unsigned tree_line = 0;
+  int unsigned tree_root = 0;
+  int unsigned tree_pinned = 0;
+  longint last_beat_cycle [int unsigned];
+  bit clean_fetch [int unsigned];
+  longint first_beat_cycle [4] = '{default: -1};
+  int repeats_checked = 0;
+
   initial begin
     axi_arready = 1'b0;
     axi_rvalid = 1'b0;
@@ -127,8 +136,55 @@ module btl_axi_memory (
     end
   endfunction
 
+  // present copies
+  // A miss on a node whose last fetch ended clean must not read it again until
+  // a fetch of another node into its bank has sent its first beat, since that
+  // beat is what may take the node's fill slot. Beats reach the fill bus in R
+  // order and a miss is looked up before its AR, so a read that breaks this is
+  // an error whatever the tile's timing.
+  function automatic void forget();
+    last_beat_cycle.delete();
+    clean_fetch.delete();
+    for (int bank = 0; bank < 4; bank++) begin
+      first_beat_cycle[bank] = -1;
+    end
+  endfunction
+
+  // The bench calls this as it writes CONTROL.PRELOAD, since the preload
+  // empties every fill slot.
+  function automatic void preload_started(int unsigned base_line, int unsigned root,
+                                          int unsigned pinned);
+    tree_line = base_line;
+    tree_root = root;
+    tree_pinned = pinned;
+    forget();
+  endfunction
+
+  function automatic int unsigned node_of(int unsigned line);
+    return line - tree_line;
+  endfunction
+
+  function automatic bit kept_node(int unsigned node);
+    return node == tree_root || (node >= 1 && node <= tree_pinned);
+  endfunction
+
+  function automatic void check_repeat(int unsigned line);
+    int unsigned node = node_of(line);
+    int bank = int'(node[1:0]);
+
+    if (!last_beat_cycle.exists(line) || !clean_fetch[line]) begin
+      return;
+    end
+    repeats_checked++;
+    if (first_beat_cycle[bank] <= last_beat_cycle[line]) begin
+      fail($sformatf("AR of node %0d (bank %0d) reads it again: its last fetch ended clean in cycle %0d, and no fetch into bank %0d has sent a first beat since (latest in cycle %0d)",
+                     node, bank, last_beat_cycle[line], bank, first_beat_cycle[bank]));
+    end
+  endfunction
+
   // contents
   function automatic void clear();
+    forget();
     lines.delete();
     hold_last.delete();
     hold_data.delete();
@@ -224,6 +280,14 @@ module btl_axi_memory (
       return;
     end
 
+    // Only a preload reads the root or a pinned node, and it has emptied
+    // every fill slot before its first AR.
+    if (kept_node(node_of(line))) begin
+      forget();
+    end else begin
+      check_repeat(line);
+    end
+
     busy[slot] = 1'b1;
     fetch_id[slot] = axi_arid;
     fetch_line[slot] = line;
@@ -264,11 +328,16 @@ module btl_axi_memory (
         break;
       end
     end
+    if (beat[f] == 0) begin
+      first_beat_cycle[node_of(line) % 4] = cycle;
+    end
     beat[f]++;
     beats_total++;
     served_cycle[f] = cycle;
     beats_sent[line] = beat[f];
     if (beat[f] == 3) begin
+      last_beat_cycle[line] = cycle;
+      clean_fetch[line] = !errored[f];
       end_cycle[line] = cycle;
       end_latency[line] = cycle - ar_cycle[f];
       if (errored[f]) begin
@@ -371,6 +440,7 @@ module btl_axi_memory (
   endfunction
 
   function automatic void abandon();
+    forget();
     for (int f = 0; f < TABLE; f++) begin
       busy[f] = 1'b0;
     end

@@ -218,6 +218,8 @@ module btl_tile_tb;
     $display("INFO test=%s cycles %0d queries %0d results %0d ARs %0d beats %0d error beats %0d",
              test_name, cycle, queries_taken, results_seen, memory.ar_total,
              memory.beats_total, memory.error_beats);
+    $display("INFO test=%s repeated reads checked against the present copy %0d", test_name,
+             memory.repeats_checked);
     if (total == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -714,6 +716,9 @@ module btl_tile_tb;
 
   task automatic reg_write(logic [15:0] address, logic [31:0] data);
     logic [31:0] unused;
+    if (address == REG_CONTROL && data[0]) begin
+      memory.preload_started(line_of(0), tree_root, tree_pinned);
+    end
     reg_access(1'b1, address, data, unused);
   endtask
 
@@ -1628,12 +1633,58 @@ module btl_tile_tb;
     set_memory_calm();
   endtask
 
+  // Each round parks misses on 16 fresh leaves, one on each entry, with their
+  // last beats held. Misses on 15 more fresh leaves with all beats held are
+  // refused and stall the lanes, and eight queries on each of the 16 leaves
+  // queue behind them. The last beats then go one leaf every 8 cycles, each
+  // freed entry goes to a stalled lane, and the queued misses mostly reach the
+  // tracker after their leaf's fetch has ended with no first beat into any
+  // bank since, so they must use the present copy. The banks turn by one
+  // entry each round.
+  task automatic present_marks(int rounds);
+    int unsigned leaves [16];
+    int unsigned stalls [15];
+    int tag;
+    int ar_before = memory.ar_total;
+    longint start = cycle;
+
+    set_memory_calm();
+    for (int round = 0; round < rounds; round++) begin
+      foreach (leaves[k]) begin
+        leaves[k] = take_fresh_leaf((k + round) % 4);
+        memory.set_hold(line_of(leaves[k]), 1'b1);
+        submit(point_on(leaves[k]), tag);
+      end
+      wait_cycles(80);
+      foreach (stalls[k]) begin
+        stalls[k] = take_fresh_leaf(k % 4);
+        memory.set_hold_data(line_of(stalls[k]), 1'b1);
+        submit(point_on(stalls[k]), tag);
+      end
+      for (int i = 0; i < 128; i++) begin
+        submit(point_on(leaves[i % 16]), tag);
+      end
+      wait_cycles(150);
+
+      foreach (leaves[k]) begin
+        memory.set_hold(line_of(leaves[k]), 1'b0);
+        wait_cycles(8);
+      end
+      wait_cycles(200);
+      foreach (stalls[k]) begin
+        memory.set_hold_data(line_of(stalls[k]), 1'b0);
+      end
+      drain(5000, $sformatf("present marks, round %0d", round));
+    end
+    $display("INFO present marks: %0d rounds in %0d cycles, %0d reads for %0d fresh leaves",
+             rounds, cycle - start, memory.ar_total - ar_before, 31 * rounds);
+  endtask
+
   // The first six leaves, 189 to 194, take the banks in turn.
   task automatic present_copy_merges();
     int latencies [6] = '{60, 60, 200, 200, 40, 100};
 
     set_memory_calm();
-    start_pinned_tree(256);
     foreach (latencies[t]) begin
       present_copy_trial(leaf_ids[t], latencies[t]);
     end
@@ -1711,6 +1762,8 @@ module btl_tile_tb;
     end
 
     fetch_merges();
+    start_pinned_tree(256);
+    present_marks(4);
     present_copy_merges();
   endtask
 
@@ -2222,6 +2275,9 @@ module btl_tile_tb;
                        request_fate, register_name, trial, offset_ps, edges, low_ps);
     end
 
+    if (!write_root) begin
+      memory.preload_started(line_of(0), tree_root, tree_pinned);
+    end
     cfg.raise(1'b1, write_root ? REG_ROOT : REG_CONTROL, write_root ? ROOT_PATTERN : 32'd1);
     @(posedge cfg_clk);
     repeat (edges) @(posedge cfg_clk);
