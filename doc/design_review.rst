@@ -11,7 +11,9 @@ the lane's route and from the review of the direct fill bus against the
 routed lane and the tile's global route (run records "Lane clock tree and
 routing" and "Review of the direct fill bus"). DR-23 to DR-27 came from a
 review of the changed plan of the same kind as the first two, and from the
-lane's clock tree with the change. Runs of the testbench are
+lane's clock tree with the change. DR-28 to DR-32 came from a review of the
+same kind of the tracker's table of present marks, made on the changed plan
+after its RTL was written. Runs of the testbench are
 named by their plusarg.
 
 .. list-table::
@@ -292,6 +294,56 @@ named by their plusarg.
      - low
      - The lane boundary lists the four gate enables with their budgets, and
        both documents state the rule by the cycle after the grant.
+     - documents only
+   * - DR-28
+     - The plan let every read's close write a present mark. A read of node
+       0x105 into bank 1 that ends with SLVERR leaves its slot invalid, yet
+       a later miss on the node would find the mark, and the copy's beats
+       would reach a bank that does not hold the node.
+     - serious
+     - Only a node fetch that ends without error writes a mark. Pinned and
+       root reads write none.
+     - ``+test=errors`` (a miss after third-beat SLVERR reads the node
+       again), assertion that a read beat belongs to an open fetch
+   * - DR-29
+     - The plan did not say what a lookup sees in the cycle of a real first
+       beat into the node's bank, nor in the cycle of the node's last beat,
+       when the entry has stopped merging and the mark is not yet written.
+       Built one way, the first copies a node that the beat may replace,
+       and built the other, the second reads the node again.
+     - moderate
+     - A lookup in the cycle of a real first beat into the bank finds no
+       mark. In the cycle of the last beat and the one after, the entry that
+       fetched the node stands in for its mark.
+     - ``+test=miss`` (the case on one leaf with 40 to 200-cycle reads,
+       and a second query 0 to 39 cycles after a held last beat)
+   * - DR-30
+     - The merge rule named only an entry that is fetching the node. Two
+       copies of one node, claimed in consecutive cycles while read beats
+       fill every cycle, would both become reads at the next real first
+       beat into the bank, two ARs for one node.
+     - minor
+     - A copy takes merges like a read until its last beat goes. The RTL
+       already did so, and the plan now says it.
+     - the memory model's check of no second AR for a node in flight, in
+       every run
+   * - DR-31
+     - The plan did not say that the preload's flush clears the marks. A
+       stale mark of the old tree's node 9 would let a miss after a new
+       preload copy a node that the flushed bank no longer holds.
+     - minor
+     - The flush clears all 64 places.
+     - ``+test=config`` (a preload drops filled nodes whose memory changed)
+   * - DR-32
+     - The interface said that only a miss reaching the tracker after another
+       fetch into the bank has started reads the node again. A copy claimed
+       earlier turns into a read when a real first beat goes to its bank
+       before its own first beat, so the node is read again for a miss that
+       came first.
+     - minor
+     - The interface now states the rule by the first beats: a node is read
+       again only when another fetch into its bank has sent its first beat
+       between the node's last beat and the first beat of the copy.
      - documents only
 
 Review of the 1.1 GHz grade

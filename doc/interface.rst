@@ -307,9 +307,10 @@ last beat. The tracker then takes an entry for a fill of the present copy:
 three beats without data go down the fill bus, the bank finds the node present
 and drops them, and the hold count of the last beat keeps the node for the
 queries parked on that entry. A miss therefore never starts a second read of
-a node that is being fetched or has just been written. Only a miss that
-reaches the tracker after another fetch into the same bank has started, which
-may have replaced the node, reads the node again.
+a node that is being fetched or has just been written. A miss reads the node
+again only when another fetch into the same bank has sent its first beat,
+which may replace the node, between the node's last beat and the first beat
+of the miss's fill of the present copy.
 
 - Read data beats of different IDs may interleave in any order. Each fetch
   keeps its own fill slot and beat count.

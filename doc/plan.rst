@@ -234,7 +234,8 @@ misses in the order they came back and asks a refused one again before any
 later one. While lanes wait, each freed entry is kept for the next waiting
 lane in turn. The context parks on the entry. Each entry is one AXI burst of three 512-bit
 beats with ARID equal to the entry. The tracker issues at most one read per
-node at a time.
+node at a time, except during a preload whose root lies in 1 to ``PINNED``,
+which reads the root twice.
 
 Beats go down the fill bus tagged with entry and beat number. Because read
 data of different IDs may interleave, the bank keeps fill state per entry
@@ -250,14 +251,29 @@ until as many woken steps have hit it. Holds are counted per slot, since an
 entry is reused after its wake.
 
 A lane has one miss request in flight at a time, so misses on a node can
-still reach the tracker after its fill has ended. The tracker marks an
-entry's node present from its last beat until a real first beat goes to the
-same bank, since that fill may replace it. A miss on a present node claims an
+still reach the tracker after its fill has ended. The tracker marks the
+node present from its last beat until a real first beat goes to the same
+bank, since that fill may replace it. An entry is claimed again within a few
+cycles under miss traffic, so the marks are kept apart from the entries, in a
+table with one place for each bank and entry that holds node bits 31:2. A
+node fetch that ends without error writes the place of its bank and entry
+one cycle after its last beat. A real first beat into a bank clears all of
+that bank's places, and a preload's flush clears all 64. Pinned and root
+reads write no mark. Before an entry closes into the same bank again, its
+read's own first beat has cleared its place there, so no valid mark is ever
+overwritten, and 64 places hold every node that the rule keeps present. A
+lookup in the cycle of a real first beat into the node's bank finds no mark.
+A lookup in the cycle of the node's last beat, or in the cycle after, finds
+the node present through the entry that fetched it, which no longer takes
+merges. A miss on a present node claims an
 entry for a fill of the present copy: it issues no read, and its three beats
 come from a stage of their own in cycles that the read beat stage leaves
 free, carry no data, and are dropped by the bank, which adds the hold count of
 the last beat to the slot. A copy whose first beat has not gone when a real
-first beat goes to its bank becomes a read. The bank checks its tags at the
+first beat goes to its bank becomes a read. A copy takes merges like a read
+until its last beat goes. It writes no mark, since its node keeps the one it
+had, unless a read into the bank has cleared the marks after the copy's first
+beat. The bank checks its tags at the
 first beat of each fill. If the node is present, the fill is a duplicate and
 its beats are dropped. Its merge count is added to the
 present slot's hold only after an all-OKAY last beat. An error on a duplicate
