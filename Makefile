@@ -30,6 +30,8 @@ export GRADE_SUFFIX := $(G)
 # the worst of them 43.2 ps away with 36).
 export PORT_SKEW_AIM := 20
 export PORT_DELAY_BUFFER := BUFx4_ASAP7_75t_R
+# The regfiles' clock buffers stand on a VDD strap, for the static drop at 1.1 GHz (tile clock tree stage).
+export RF_CLOCK_ON_STRAP := 1
 else
 $(error GRADE must be 10 or 11)
 endif

@@ -93,6 +93,48 @@ clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP
 set copies [hang_on_leaf_copies $regfile_clocks]
 puts "regfile clock pins on copies of leaf buffers: $copies"
 
+# Regfile clock copies over a VDD strap
+# A copy at its pin stands at the end of a row segment beside the regfile, about 2.5 um from the nearest M5
+# VDD strap of the tile's grid, and at 1.1 GHz its rail read 1.66% of static drop against the tile's 1.5%.
+# With RF_CLOCK_ON_STRAP set (the 1.1 GHz grade), each copy is centred on the nearest such strap of its row,
+# which adds about 2 um of clock wire.
+if {[info exists ::env(RF_CLOCK_ON_STRAP)] && $::env(RF_CLOCK_ON_STRAP)} {
+  set straps {}
+  set strap_width [ord::microns_to_dbu 0.12]
+  foreach swire [[$block findNet VDD] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box getDX] == $strap_width} {
+        lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+      }
+    }
+  }
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![regexp {_[wr]clk_buffer$} [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    foreach strap $straps {
+      lassign $strap x low high
+      if {$centre_y >= $low && $centre_y <= $high && ($best eq "" || abs($x - $centre_x) < $best_distance)} {
+        set best $x
+        set best_distance [expr {abs($x - $centre_x)}]
+      }
+    }
+    if {$best eq ""} {
+      error "no M5 VDD strap in the row of [$inst getName]"
+    }
+    set x [expr {(($best - [$box getDX] / 2) / $site_width) * $site_width}]
+    $inst setLocation $x [$box yMin]
+    incr moved
+  }
+  puts "regfile clock copies centred on M5 VDD straps: $moved"
+}
+
 # Spare flops in the channels behind the span into the channel
 # Each of a channel's spare flops gets a buffer of its own beside it, fed from the buffer at the end of the
 # span that brings the clock over the inner lane. Fed from the span itself their clock pins read 231 ps of
