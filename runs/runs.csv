@@ -229,3 +229,14 @@ release 1.2: ECO tile whole sign-off,btl_tile_eco,sign-off,52390,0.0164,,0.0164,
 "port faults: 1.0 GHz tile before the clock leaf step, sign-off clocks check failed (64.1 ps at TT)",btl_tile,signoff,,,,,,,160707,runs/port_faults.rst
 "release 1.4: 1.0 GHz tile with the clock leaf step (commit 6cc0dab), sign-off",btl_tile,signoff,54774,0.011496,,0.014957,,0,160707,runs/release.rst
 "release 1.4: 1.0 GHz ECO tile, sign-off",btl_tile_eco,signoff,54774,0.011496,,0.014957,,0,160707,runs/release.rst
+"present marks: 1.0 GHz tile, tree loop pass 1, timing ECO stage without change, flow's extraction",btl_tile,route,61532,0.0255,,0.0169,,0,160707,runs/present_marks.rst
+"present marks: 1.1 GHz tile, tree loop pass 1, flow's extraction",btl_tile_g11,route,69939,0.0139,,0.0138,,0,160707,runs/present_marks.rst
+"present marks: 1.1 GHz tile, sign-off failed static drop alone (1.663% on VDD)",btl_tile_g11,signoff,,0.019504,,0.015393,,0,160707,runs/present_marks.rst
+"present marks: 1.1 GHz tile, regfile clock buffers on VDD straps (commit 26e1a06), tree loop pass 3, flow's extraction",btl_tile_g11,route,70617,0.0103,,0.0133,,0,160707,runs/present_marks.rst
+"release 1.5: 1.0 GHz lane (release 1.4 layout), sign-off",btl_lane,signoff,33005,0.015688,,0.010074,,0,29413,runs/release.rst
+"release 1.5: 1.0 GHz tile, sign-off",btl_tile,signoff,62359,0.029982,,0.016886,,0,160707,runs/release.rst
+"release 1.5: 1.0 GHz ECO lane (release 1.4 layout), sign-off",btl_lane_eco,signoff,33005,0.015688,,0.010074,,0,29413,runs/release.rst
+"release 1.5: 1.0 GHz ECO tile, sign-off",btl_tile_eco,signoff,62359,0.029982,,0.016886,,0,160707,runs/release.rst
+"release 1.5: 1.1 GHz lane (release 1.4 layout), sign-off",btl_lane_g11,signoff,33578,0.011233,,0.005789,,0,29413,runs/release.rst
+"release 1.5: 1.1 GHz tile (commit 26e1a06), sign-off",btl_tile_g11,signoff,71447,0.010341,,0.013283,,0,160707,runs/release.rst
+"release 1.5: 1.1 GHz ECO lane (release 1.4 layout), sign-off",btl_lane_g11_eco,signoff,33578,0.007745,,0.005789,,0,29413,runs/release.rst
