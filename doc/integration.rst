@@ -81,10 +81,11 @@ that each output drives the load shown.
 The query and result budgets assume that the dispatcher abuts the north
 edge, and the AXI budget that a NoC router is one hop away.
 
-The tile's sign-off timed every port with these budgets at SS, TT and FF
-in both modes, on the extracted wires, and met them in the release 1.3
-build (commit ea10062), which holds the RTL before the miss queue and the
-fills of a present copy.
+The tile's sign-off times every port with these budgets at SS, TT and FF in
+both modes, on the extracted wires. The released layout of each grade meets
+them with the figures below, which hold over all paths of the tile, ports
+included. The port registers' clocks are given as their widest spread from
+the registers' mean, in functional mode on ``clk``.
 
 .. list-table::
    :header-rows: 1
@@ -94,13 +95,13 @@ fills of a present copy.
      - hold at FF
      - port registers' clocks from their mean at SS, TT, FF
    * - 1.0 GHz
-     - +16.4 ps
-     - +16.4 ps
-     - 29.9, 18.9, 31.1 ps
+     - +30.0 ps
+     - +16.9 ps
+     - 29.0, 19.7, 35.4 ps
    * - 1.1 GHz
-     - +13.9 ps
-     - +13.2 ps
-     - 25.4, 18.1, 16.3 ps
+     - +10.3 ps
+     - +13.3 ps
+     - 25.7, 33.3, 39.4 ps
 
 Pins
 ----
@@ -177,17 +178,17 @@ inverted output. The stitched order and lengths are in the netlist. The
 top's chains are stitched again once its clock tree is built, by clock gate
 and then by clock leaf, so that neighbours on a chain share their clock
 wherever the chain allows. Their order therefore follows the tree rather
-than the placement. Chains 16 to 19 hold 2,697 to 2,699 of the top's flops
-and chain 20 holds 87, as before. In functional mode ``scan_en`` must be held
-at 0.
+than the placement. In release 1.5, chains 16 to 19 hold 3,228 to 3,229
+flops at 1.0 GHz and 3,589 to 3,591 at 1.1 GHz, and chain 20 holds 89, scan port
+stages included. In functional mode ``scan_en`` must be held at 0.
 
 Power
 -----
 
 The supply pins of the tile are its straps on M8 and M9. The tile's grid
 carries current down to the lanes, and the chip's grid connects only to
-these straps. On the workload at TT the tile draws 359.4 mW, about 513 mA
-from 0.7 V, with each lane counted at 69.9 mW from its own power run. The
+these straps. On the workload at TT the tile draws 366.2 mW, about 523 mA
+from 0.7 V, with each lane counted at 70.8 mW from its own power run. The
 SRAM macros' share rests on the per-macro figures in "Plan of the B+tree
 lookup tile", section "Power plan", which are assumed values. The static
 drop is measured from the tile's M8 and M9 straps, and the 2.5% budget runs
@@ -201,17 +202,18 @@ is outside it and gets no share of it.
      - lane, VDD and VSS
      - tile, VDD and VSS
      - sum on VDD
-   * - 1.0 GHz (release 1.2 layouts)
+   * - 1.0 GHz
      - 0.56%, 0.54%
      - 1.28%, 1.13%
      - 1.84%
-   * - 1.1 GHz (release 1.3 build)
-     - 0.62%, 0.60%
-     - 1.49%, 1.25%
-     - 2.11%
+   * - 1.1 GHz
+     - 0.62%, 0.72%
+     - 1.38%, 1.25%
+     - 2.00%
 
-At the 1.1 GHz grade the tile draws 395.5 mW on the workload at TT, with
-the macros taken at 4.4 mW per 64x256 and 1.65 mW per 128x64 or 64x64.
+At the 1.1 GHz grade the tile draws 402.9 mW on the workload at TT, with
+the macros taken at 4.4 mW per 64x256 and 1.65 mW per 128x64 or 64x64. The
+figures are those of the release 1.5 sign-off runs.
 
 Hand-off views
 --------------
@@ -339,9 +341,84 @@ cut resistances, and the three corner files are copies of that one
 extraction, as at sign-off (run record "Hand-off parasitics from sign-off's
 extraction").
 
-The figures below are from ``make handoff`` in the build of the release 1.2
-run (package) and from that run's sign-off (sign-off), commit 82691ea, in
-ps, over all paths, ports included.
+The packages of release 1.5 read as follows in functional mode, in ps, over
+all paths, ports included, beside the sign-off runs of the same layouts.
+Every figure of both modes is positive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - level
+     - revision
+     - setup at SS, package
+     - setup at SS, sign-off
+     - hold at FF, package
+     - hold at FF, sign-off
+   * - 1.0 GHz
+     - lane
+     - base
+     - +15.4
+     - +15.7
+     - +10.1
+     - +10.1
+   * - 1.0 GHz
+     - lane
+     - eco
+     - +15.4
+     - +15.7
+     - +10.1
+     - +10.1
+   * - 1.0 GHz
+     - tile
+     - base
+     - +26.1
+     - +30.0
+     - +16.9
+     - +16.9
+   * - 1.0 GHz
+     - tile
+     - eco
+     - +26.1
+     - +30.0
+     - +16.9
+     - +16.9
+   * - 1.1 GHz
+     - lane
+     - base
+     - +10.5
+     - +11.2
+     - +5.8
+     - +5.8
+   * - 1.1 GHz
+     - lane
+     - eco
+     - +10.5
+     - +7.7
+     - +5.8
+     - +5.8
+   * - 1.1 GHz
+     - tile
+     - base
+     - +12.7
+     - +10.3
+     - +13.3
+     - +13.3
+   * - 1.1 GHz
+     - tile
+     - eco
+     - +12.7
+     - +10.3
+     - +13.3
+     - +13.3
+
+Here the packages read hold at FF as sign-off does, and setup at SS up to
+3.9 ps apart, lower than sign-off for the 1.0 GHz tile and higher by 2.8 ps
+for the 1.1 GHz ECO lane. These differences were not broken down.
+
+Package and sign-off were compared in every mode and corner on release 1.2.
+The figures below are from ``make handoff`` in the build of that run
+(package) and from its sign-off (sign-off), commit 82691ea.
 
 .. list-table::
    :header-rows: 1
@@ -531,8 +608,8 @@ every level of both revisions but two, and the tile's figures agree within
 
 A chip integrator should therefore expect the lane's package to read
 setup and hold at the inputs up to about 3 ps apart from sign-off, either
-way, and the tile's within 1.2 ps in functional mode. Every package figure
-is positive.
+way, and the tile's up to about 4 ps in functional mode (release 1.5).
+Every package figure is positive.
 
 ECO revision
 ------------
@@ -578,7 +655,7 @@ are named ``spare_<island>_<kind>``.
 The lane has 27 islands, 351 spare cells in all, 1.18% of its 29,729
 logic cells, and no logic cell lies more than 24.0 um from an island
 (``make spares-lane``, on the lane of release 1.2; the table and map below
-are that lane's). The lane of release 1.4 holds 29 islands, 377 spare cells,
+are that lane's). The lane of releases 1.4 and 1.5 holds 29 islands, 377 spare cells,
 1.17% of its 32,093 logic cells at 1.0 GHz and of 32,135 at 1.1 GHz, with
 every logic cell within 22.1 and 20.9 um of an island. Islands i00 and i01 serve
 the comparator array, i00 beside its centroid in the east strip and i01 in
@@ -655,9 +732,10 @@ memories (grey) and its logic (blue, darker where denser), with north up.
 The top has 61 islands, 793 spare cells in all, 1.67% of its 47,414 logic
 cells, and no logic cell lies more than 22.9 um from an island
 (``make spares-tile``, on the tile of release 1.2; the table and map below
-are that tile's). The top of release 1.4 has 62 islands, 806 spare cells,
-1.67% of its 48,286 logic cells at 1.0 GHz and 1.50% of 53,624 at 1.1 GHz,
-with every logic cell within 22.5 and 23.5 um of an island. The fetch tracker and
+are that tile's). The top of release 1.5 has 67 islands and 871 spare cells,
+1.51% of its 57,615 logic cells, at 1.0 GHz, and 71 islands and 923 spare
+cells, 1.47% of 62,890, at 1.1 GHz, with every logic cell within 22.4 and
+22.5 um of an island. The fetch tracker and
 both crossbars have islands at their centroids and in each half, and the west
 strip and the two channels four each. In the ECO revision no spare of the top
 is used. The map shows the top's islands over the whole tile, with the lanes
@@ -874,26 +952,27 @@ functional mode.
 Known limits
 ------------
 
-The design is signed off at both levels in both revisions (release 1.2).
+Both grades are signed off at both levels in both revisions (release 1.5).
 The tile's clock branch to the scan port stages at the west end runs on
 wire over two lanes, so those stages move against the other port registers
-between SS and FF. In release 1.2 they stand 28.0 ps early at SS and 25.8
-ps late at FF against the port registers' mean, and port skew on ``clk`` at
-sign-off is 29.9, 18.9 and 31.1 ps at SS, TT and FF, inside the 50 ps limit.
-The stages carry data only while the chains shift at 100 MHz, where the
-budget is 3.0 ns.
+between SS and FF. In release 1.5 they stand 32.2 ps early at SS and 31.4
+ps late at FF at 1.0 GHz (33.0 ps early at SS and 26.8 ps late at FF at 1.1 GHz) against their aim, and
+port skew on ``clk`` at sign-off stays inside the limit at every corner
+(section "Port timing"). The stages carry data only while the chains shift
+at 100 MHz, where the budget is 3.0 ns.
 
-For the same reason the clock reaches ``u_lane0`` and ``u_lane3`` 29.2 and
-19.7 ps later at FF than the tree aims, while every lane pin is within 5.3
-ps at SS. Paths from the top into those lanes lose that much hold margin at
-FF. Flat timing of the tile with its four lanes reads hold at FF +8.9 ps in
-functional mode and +10.5 ps in shift mode, and setup at SS +18.9 ps.
+For the same reason the clock reaches the lanes 10.5 to 30.5 ps later at FF
+than the tree aims at 1.0 GHz (4.8 to 21.9 ps at 1.1 GHz), while every lane pin
+is within 7.7 ps (2.1 ps at 1.1 GHz) at SS. Paths from the top into those lanes
+lose that much hold margin at FF. Flat timing of the tile with its four lanes
+reads setup at SS +28.9 ps and hold at FF +10.1 ps in functional mode at
+1.0 GHz, and +16.9 ps and +5.8 ps at 1.1 GHz.
 
-The tile's worst slew at SS is 278.5 ps against 320 ps, at the far end of a
-repeater wire across an inner lane. Such wires cannot take a repeater over
-the lane, and the route stage routes any of them that reads over 280 ps
-straight across on M6.
+The tile's worst slew at SS is 276.0 ps at 1.0 GHz and 279.0 ps at 1.1 GHz,
+against 320 ps, at the far end of repeater wires across an inner lane. Such
+wires cannot take a repeater over the lane, and the route stage routes any
+of them that reads over 280 ps straight across on M6.
 
-The lane's worst setup at SS is +21.8 ps, at its input ``fill_in_data[60]``,
-and its worst hold at FF +8.9 ps, at a scan input. The tile's registers that
-drive the lane's inputs are balanced to the lane's flops.
+The lane's worst setup at SS is +15.7 ps at 1.0 GHz and +11.2 ps at 1.1 GHz,
+and its worst hold at FF +10.1 and +5.8 ps. The tile's registers that drive
+the lane's inputs are balanced to the lane's flops.

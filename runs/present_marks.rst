@@ -115,8 +115,9 @@ bank. This adds about 3,270 cycles to ``miss``.
 On the new RTL all twelve runs pass at seeds 1 and 2 at both grades, and at seed 1 at the lane level. The
 check looks only for extra reads: a copy cannot be seen at the port, and a copy of a node that the bank no
 longer holds is left to the scoreboard. Its reach into every place rests on the lanes stalling behind
-refused misses, which the interface does not promise. The sign-off runs of release 1.5 below all ran this
-bench.
+refused misses, which the interface does not promise. Six of the eight sign-off runs of release 1.5 ran
+this bench; the other two ran it in runs of the bench's checks alone (run record "Release 1.0", section
+"Release 1.5").
 
 Synthesis
 ---------
@@ -153,4 +154,43 @@ Moved onto the nearest M5 VDD strap of their row in a copy of the routed DEF, th
 pins at 1.37%. The tile's clock tree stage now centres each copy on that strap when ``RF_CLOCK_ON_STRAP``
 is set, which the 1.1 GHz grade sets, for about 2 um more clock wire. The 1.0 GHz grade leaves the copies
 at their pins, as in its signed-off layout.
+
+Layout and sign-off
+-------------------
+
+The tiles were laid out again from synthesis. At 1.0 GHz the tree loop shipped pass 1 and the timing ECO
+stage changed nothing. At 1.1 GHz, with the regfiles' clock buffers on their straps, it shipped pass 3, and
+the ECO stage changed nothing there either. A rebuild of the 1.0 GHz tile with the clock tree stage of
+commit 26e1a06 gave the same DEF (sha256 ``641d314d...``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile, sign-off
+     - release 1.4, 1.0 / 1.1 GHz
+     - release 1.5, 1.0 / 1.1 GHz
+   * - cells after synthesis
+     - 28,267 / 32,217
+     - 37,113 / 40,227
+   * - cells routed
+     - 54,774 / 61,162
+     - 62,359 / 71,447
+   * - setup at SS (ps)
+     - +11.5 / +6.1
+     - +30.0 / +10.3
+   * - hold at FF (ps)
+     - +15.0 / +9.7
+     - +16.9 / +13.3
+   * - static drop on VDD
+     - 1.28% / 1.49%
+     - 1.28% / 1.38%
+   * - power on the workload at TT
+     - 363.1 / 399.0 mW
+     - 366.2 / 402.9 mW
+   * - port skew on ``clk`` at SS, TT, FF (ps)
+     - 39.1, 28.9, 26.2 / 21.7, 22.6, 25.0
+     - 29.0, 19.7, 35.4 / 25.7, 33.3, 39.4
+
+The 1.1 GHz port skew at FF, 39.4 ps, keeps 6.1 ps to its 45 ps limit, and is the figure of this build
+that lies closest to a limit.
 

@@ -558,3 +558,47 @@ project's checks (``make checks`` and ``make eco-checks``) passed at both grades
 four-state, flat timing (functional setup at SS and hold at FF +11.3 ps and +10.1 ps at 1.0 GHz, +5.6 ps
 and +5.8 ps at 1.1 GHz), the target check, the spare cell checks and the metal-only check with its
 self-test. The figures are in the README's table and in ``runs/signoff.csv``.
+
+Release 1.5
+===========
+
+Release 1.5 is the RTL of commit 11a7c7e, whose tracker keeps its present marks in a table of their own
+(run record "A node read again after its tracker entry was claimed"), with the bench of commit 1ace826. It
+was built in the build folder of release 1.4 on 8 threads on 2026-12-24, by the make targets of ``make
+signoff-grade``. The lanes' sources did not change, so make's content stamps kept the lanes and ECO lanes
+of release 1.4, and the tiles of both grades and their ECO tiles were built again from synthesis. The
+1.1 GHz tile failed sign-off's static drop check, and was built again from its clock tree stage with the
+flow of commit 26e1a06, which places the regfiles' clock buffers on a VDD strap at that grade. The sign-off
+runs, each with ``--record``, ran one whole sign-off at a time as separate commands, with the project's
+checks beside them. It is not one uninterrupted ``make signoff`` from a clean checkout.
+
+Verdicts
+--------
+
+::
+
+    SIGNOFF PASS btl_lane: 28 passed
+    SIGNOFF PASS btl_tile: 29 passed
+    SIGNOFF PASS btl_lane_eco: 29 passed
+    SIGNOFF PASS btl_tile_eco: 30 passed
+    SIGNOFF PASS btl_lane_g11: 28 passed
+    SIGNOFF PASS btl_tile_g11: 29 passed
+    SIGNOFF PASS btl_lane_g11_eco: 29 passed
+    SIGNOFF PASS btl_tile_g11_eco: 30 passed
+
+The runs went in this order, with the bench named: ``btl_lane``, ``btl_tile`` and ``btl_lane_eco`` of
+1.0 GHz (commit 11a7c7e); ``btl_tile_eco``, stopped when the bench changed; then, all on the bench of commit
+1ace826, ``btl_lane_g11``, the first ``btl_tile_g11``, ``btl_lane_g11_eco`` (whose patched bench copy was
+still that of commit 11a7c7e), ``btl_tile_eco``, ``btl_lane`` again, ``btl_tile_g11`` on the new layout,
+``btl_tile_g11_eco`` and ``btl_lane_g11_eco`` again. A second ``btl_tile_eco`` that a script started beside
+the first ``btl_lane_g11_eco`` was stopped after four minutes. The verdicts above are the last run of each
+level, so ``btl_tile`` and ``btl_lane_eco`` of 1.0 GHz ran the bench before its rule check at the AXI port.
+With the final bench, their lock, design, bench, coverage, mutant and gate-level checks passed in runs of
+those checks alone. The first ``btl_tile_g11`` failed its ``ir`` check alone (run record "A node read
+again after its tracker entry was claimed", section "Static drop of the 1.1 GHz tile").
+
+The project's checks (``make checks`` and ``make eco-checks``) passed at both grades: scan shift, scan
+stages, four-state, flat timing (functional setup at SS and hold at FF +28.9 ps and +10.1 ps at 1.0 GHz,
++16.9 ps and +5.8 ps at 1.1 GHz), the target check, the spare cell checks and the metal-only check with its
+self-test. ``make handoff`` built and timed both revisions' packages at both grades (integration notes,
+"Package timing"). The figures are in the README's table and in ``runs/signoff.csv``.
