@@ -27,6 +27,8 @@ module btl_tile_tb;
   localparam int STREAM_DEPTH = 40;
   // All 256 contexts parked about 280 cycles after the last query was taken.
   localparam int PARK_WAIT = 600;
+  localparam int IN_PROGRESS = 256;
+  localparam int INTAKE_DEPTH = 256;
 
   // clocks
   real period_ns = 1.0;
@@ -173,6 +175,7 @@ module btl_tile_tb;
   int latency_of [256];
   int busy_tags = 0;
   int queries_taken = 0;
+  int buffered_takes = 0;
   int results_seen = 0;
   int excused_errors = 0;
   int bound_checked = 0;
@@ -191,6 +194,13 @@ module btl_tile_tb;
   bit ready_wander = 1'b0;
   bit port_checks = 1'b0;
   longint watchdog_cycles = 60000;
+
+  // Only the run that fills the intake buffer lets several queries hold one
+  // tag. Their expected words wait in the order of submission, and the first
+  // shared_taken[tag] of them belong to queries that the tile has taken.
+  logic [127:0] shared_words [256][$];
+  int shared_taken [256];
+  int shared_count = 0;
 
   // failures
   string test_name = "workload";
@@ -418,6 +428,7 @@ module btl_tile_tb;
       issued_cycle[t] = 0;
       taken_index[t] = 0;
       latency_of[t] = 0;
+      shared_taken[t] = 0;
     end
   end
 
@@ -427,9 +438,13 @@ module btl_tile_tb;
     last_result_cycle = -1;
   endfunction
 
+  function automatic bit tag_free(int tag);
+    return !tag_busy[tag] && shared_words[tag].size() == 0;
+  endfunction
+
   task automatic send(logic [143:0] query, logic [127:0] expect_word);
     int tag = int'(query[135:128]);
-    while (tag_busy[tag]) begin
+    while (!tag_free(tag)) begin
       @(posedge clk);
     end
     tag_busy[tag] = 1'b1;
@@ -450,7 +465,7 @@ module btl_tile_tb;
     tag = -1;
     while (tag < 0) begin
       for (int i = 0; i < 256 && tag < 0; i++) begin
-        if (!tag_busy[(next_tag + i) % 256]) begin
+        if (tag_free((next_tag + i) % 256)) begin
           tag = (next_tag + i) % 256;
         end
       end
@@ -478,6 +493,40 @@ module btl_tile_tb;
     void'(reference(query));
     send(query, fetch_error_word(8'(tag)));
   endtask
+
+  // queries sharing a tag
+  function automatic void send_shared(logic [143:0] query);
+    int tag = int'(query[135:128]);
+    check(!tag_busy[tag], $sformatf("tag %0d is shared while a query of its own holds it", tag));
+    shared_words[tag].push_back(reference(query));
+    shared_count++;
+    query_queue.push_back(query);
+  endfunction
+
+  // A result of a shared tag answers the oldest of the tag's queries in
+  // flight whose word it matches. A result that matches none of them answers
+  // the oldest, so that the counts stay right after the failure.
+  function automatic void check_shared(logic [127:0] word);
+    int tag = int'(word[7:0]);
+    int match = -1;
+    string words = "";
+    for (int i = 0; i < shared_taken[tag]; i++) begin
+      words = {words, $sformatf(" %h", shared_words[tag][i])};
+      if (match < 0 && word === shared_words[tag][i]) begin
+        match = i;
+      end
+    end
+    if (match < 0) begin
+      fail($sformatf("tag %0d: got %h, expected the word of one of its queries in flight:%s",
+                     tag, word, words));
+      match = 0;
+    end
+    shared_words[tag].delete(match);
+    shared_taken[tag]--;
+    shared_count--;
+    results_seen++;
+    last_result_cycle = cycle;
+  endfunction
 
   // A query may come back with fetch error instead of its result only when
   // a read of a node on its path ended with an error while it was in flight.
@@ -548,6 +597,10 @@ module btl_tile_tb;
       fail($sformatf("result word has unknown bits: %h", word));
       return;
     end
+    if (shared_taken[tag] > 0) begin
+      check_shared(word);
+      return;
+    end
     if (!outstanding[tag]) begin
       fail($sformatf("result for tag %0d, which has no query in flight%s: %h", tag,
                      dropped[tag] ? " (dropped by reset)" : "", word));
@@ -605,11 +658,22 @@ module btl_tile_tb;
 
     if (query_valid && query_ready === 1'b1) begin
       tag = int'(query_data[135:128]);
-      check(queued[tag], $sformatf("bench lost track of tag %0d", tag));
-      queued[tag] = 1'b0;
-      outstanding[tag] = 1'b1;
-      issued_cycle[tag] = cycle;
-      taken_index[tag] = queries_taken;
+      if (shared_taken[tag] < shared_words[tag].size()) begin
+        shared_taken[tag]++;
+      end else begin
+        check(queued[tag], $sformatf("bench lost track of tag %0d", tag));
+        queued[tag] = 1'b0;
+        outstanding[tag] = 1'b1;
+        issued_cycle[tag] = cycle;
+        taken_index[tag] = queries_taken;
+      end
+
+      // With more than 258 queries in the tile, at least two of them wait in
+      // the intake buffer, so this one is written behind them. Queries dropped
+      // by a reset stay in the count, so it holds only in runs without one.
+      if (queries_taken - results_seen > IN_PROGRESS + 2) begin
+        buffered_takes++;
+      end
       queries_taken++;
       if (first_query_cycle < 0) begin
         first_query_cycle = cycle;
@@ -683,10 +747,10 @@ module btl_tile_tb;
   task automatic drain(int limit, string what);
     longint start = cycle;
     int missing;
-    while (busy_tags > 0 && cycle - start < limit) begin
+    while ((busy_tags > 0 || shared_count > 0) && cycle - start < limit) begin
       @(posedge clk);
     end
-    if (busy_tags > 0) begin
+    if (busy_tags > 0 || shared_count > 0) begin
       missing = 0;
       for (int t = 0; t < 256; t++) begin
         if (tag_busy[t] && missing < 8) begin
@@ -694,9 +758,13 @@ module btl_tile_tb;
                          what, t, queued[t] ? "never taken" : "taken", issued_cycle[t],
                          limit));
           missing++;
+        end else if (shared_words[t].size() > 0 && missing < 8) begin
+          fail($sformatf("%s: tag %0d has %0d shared queries without a result after %0d cycles, %0d of them taken",
+                         what, t, shared_words[t].size(), limit, shared_taken[t]));
+          missing++;
         end
       end
-      fail($sformatf("%s: %0d queries unanswered", what, busy_tags));
+      fail($sformatf("%s: %0d queries unanswered", what, busy_tags + shared_count));
       finish_run();
     end
   endtask
@@ -2511,6 +2579,117 @@ module btl_tile_tb;
     end
   endtask
 
+  // A query on a stored key whose word depends on every field that the
+  // intake buffer holds. Ranges end on a later key of the leaf, past the leaf
+  // or at random. The first key of every leaf but the first is a separator,
+  // on which the lower-bound bit takes the ECO revision to another leaf.
+  function automatic logic [143:0] buffer_query(int tag);
+    int unsigned leaf = leaf_ids[random_below(leaf_ids.size())];
+    int last = node_count(leaf) - 1;
+    int slot = chance(25) ? 0 : random_below(last + 1);
+    logic [63:0] low = node_key(leaf, slot);
+    logic [63:0] high;
+    bit range_query = 1'b1;
+    logic [143:0] query;
+    case (random_below(4))
+      0: begin
+        high = random64();
+        range_query = 1'b0;
+      end
+      1: high = node_key(leaf, slot + random_below(last - slot + 1));
+      2: high = '1;
+      default: high = low + (random64() >> random_below(64));
+    endcase
+    query = make_query(low, high, range_query, chance(50), 6'(random_below(64)));
+    query[135:128] = 8'(tag);
+    return query;
+  endfunction
+
+  // Each query's word differs from the words of the other queries that hold
+  // its tag, so that no result can pass for another's.
+  task automatic submit_shared(int tag);
+    logic [143:0] query;
+    logic [127:0] word;
+    bit clash;
+    int tries = 0;
+    do begin
+      query = buffer_query(tag);
+      word = reference(query);
+      clash = 1'b0;
+      for (int i = 0; i < shared_words[tag].size(); i++) begin
+        clash |= shared_words[tag][i] === word;
+      end
+      tries++;
+    end while (clash && tries < 100);
+    check(!clash, $sformatf("no query for tag %0d differs from the others that hold it", tag));
+    send_shared(query);
+  endtask
+
+  // The tile takes exactly 512 queries while result_ready is 0, 256 in
+  // progress and 256 in the intake buffer. Tags repeat, since 256 tags can't
+  // cover them.
+  localparam int FILL_OFFERED = 600;
+  localparam int FULL_WAIT = 1000;
+
+  task automatic fill_intake();
+    int taken_before = queries_taken;
+    int results_before = results_seen;
+    int buffered_before = buffered_takes;
+    int count = 0;
+    int ready_cycles = 0;
+    longint start;
+
+    // filled with results held back
+    ready_percent = 0;
+    offer_percent = 100;
+    wait_cycles(2);
+    repeat (FILL_OFFERED) begin
+      submit_shared(count % 256);
+      count++;
+    end
+    start = cycle;
+    while (queries_taken - taken_before < IN_PROGRESS + INTAKE_DEPTH && cycle - start < 2000) begin
+      @(posedge clk);
+    end
+    for (int i = 0; i < FULL_WAIT; i++) begin
+      @(negedge clk);
+      ready_cycles += query_ready === 1'b1;
+    end
+    check(queries_taken - taken_before == IN_PROGRESS + INTAKE_DEPTH,
+          $sformatf("%0d of %0d queries taken with result_ready low, want %0d",
+                    queries_taken - taken_before, FILL_OFFERED, IN_PROGRESS + INTAKE_DEPTH));
+    check(ready_cycles == 0,
+          $sformatf("query_ready was 1 in %0d of %0d cycles with the intake buffer full",
+                    ready_cycles, FULL_WAIT));
+    check(results_seen == results_before, "results were taken with result_ready low");
+    ready_percent = 50;
+    drain(20000, "queries through the full intake buffer");
+
+    // Several rounds of the buffer with dispatch held up by results waiting
+    // for the host, so that the head register is refilled from regfile reads.
+    // The last pattern offers slower than results leave, so the buffer also
+    // runs empty.
+    for (int pattern = 0; pattern < 3; pattern++) begin
+      ready_percent = pattern == 0 ? 50 : (pattern == 1 ? 20 : 90);
+      offer_percent = pattern == 2 ? 40 : 100;
+      repeat (pattern == 2 ? 300 : 500) begin
+        submit_shared(count % 256);
+        count++;
+        while (query_queue.size() > 16) begin
+          @(posedge clk);
+        end
+      end
+    end
+    drain(20000, "queries sharing tags under backpressure");
+    ready_percent = 100;
+    offer_percent = 100;
+    $display("INFO intake buffer: %0d queries sharing tags, %0d taken behind two or more in the buffer",
+             count, buffered_takes - buffered_before);
+    check(buffered_takes - buffered_before > 2 * INTAKE_DEPTH,
+          $sformatf("only %0d queries were taken behind others in the intake buffer",
+                    buffered_takes - buffered_before));
+  endtask
+
   // backpressure on results
   task automatic test_backpressure();
     int tag;
@@ -2552,6 +2731,8 @@ module btl_tile_tb;
     end
     ready_percent = 100;
     offer_percent = 100;
+
+    fill_intake();
   endtask
 
   // random mixes
@@ -2636,7 +2817,7 @@ module btl_tile_tb;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(10);
-    check(busy_tags == 0, "queries left at the end");
+    check(busy_tags == 0 && shared_count == 0, "queries left at the end");
     finish_run();
   end
 
