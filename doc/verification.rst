@@ -30,17 +30,21 @@ Testbench
 
 ``btl_tile_tb`` holds the tile as ``dut`` with a query driver, a result
 monitor with a scoreboard, a register port driver on ``cfg_clk``, an AXI
-memory model and a watchdog. The scoreboard checks that every tag comes back
-exactly once with the expected word. The memory model answers with random
-latency and out-of-order IDs, interleaves the beats of different IDs, injects
-SLVERR and DECERR on chosen beats, and checks each AR (length, size, burst
-and address). It also fails a read of a node whose last fetch ended without
-error when no other fetch into the node's bank has sent its first beat since,
-so every run checks the rule on present copies in "Interface of the B+tree
-lookup tile", section "Misses". Random mixes take their expected results
-from a small SystemVerilog reference function that follows the same rules as
-the Python model. A run ends with ``BENCH PASS`` as its last line, or
-reports the failure and stops.
+memory model and a watchdog. The scoreboard checks that every query comes back
+exactly once with the expected word. A tag names one query at a time, except
+in the backpressure run, where several queries share each tag because the
+intake buffer is only reached with more than 256 queries in the tile. A result
+of a shared tag must then match the word of one of the tag's queries in
+flight, and the queries sharing a tag are chosen so that their words differ.
+The memory model answers with random latency and out-of-order IDs, interleaves
+the beats of different IDs, injects SLVERR and DECERR on chosen beats, and
+checks each AR (length, size, burst and address). It also fails a read of a
+node whose last fetch ended without error when no other fetch into the node's
+bank has sent its first beat since, so every run checks the rule on present
+copies in "Interface of the B+tree lookup tile", section "Misses". Random
+mixes take their expected results from a small SystemVerilog reference
+function that follows the same rules as the Python model. A run ends with
+``BENCH PASS`` as its last line, or reports the failure and stops.
 
 .. list-table:: runs
    :header-rows: 1
@@ -64,7 +68,11 @@ reports the failure and stops.
        leaf whose fetch has just ended, which must be served without a
        second read, with such leaves on every tracker entry in every bank
    * - ``+test=backpressure``
-     - results held back by ``result_ready`` while queries keep arriving
+     - results held back by ``result_ready`` while queries keep arriving,
+       and the intake buffer filled. With results held back, exactly 512
+       queries must be taken (256 in progress and 256 in the intake buffer,
+       "Interface of the B+tree lookup tile", section "Normal operation"),
+       then 1,300 more go through the buffer under backpressure
    * - ``+test=reset_clk``
      - ``rst_n`` alone in mid-traffic, handshake outputs checked before any
        clock edge, a query in the first cycle after release, and a register
