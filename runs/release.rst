@@ -602,3 +602,29 @@ stages, four-state, flat timing (functional setup at SS and hold at FF +28.9 ps 
 +16.9 ps and +5.8 ps at 1.1 GHz), the target check, the spare cell checks and the metal-only check with its
 self-test. ``make handoff`` built and timed both revisions' packages at both grades (integration notes,
 "Package timing"). The figures are in the README's table and in ``runs/signoff.csv``.
+
+Release 1.5 with the intake buffer phase
+----------------------------------------
+
+The bench of commits d7af317 and 2992df0 adds the intake buffer phase to the ``backpressure`` run (run
+record "The intake buffer, written by no run of the bench"). The RTL and the flow are release 1.5's. A clean
+clone of commit 7ef12ec, with an empty build folder, built both grades side by side on 8 threads on
+2026-12-25 by the make targets of ``make signoff-grade``, from synthesis to GDS with the ECO revisions.
+The 1.0 GHz tile's DEF equals release 1.5's (SHA-256 641d314d...), and every sign-off figure of the lanes
+and tiles equals release 1.5's. The clone then took the bench commits, which change no input of a layout
+stage, and each level was signed off at commit 2992df0::
+
+    SIGNOFF PASS btl_lane: 28 passed
+    SIGNOFF PASS btl_tile: 29 passed
+    SIGNOFF PASS btl_lane_g11: 28 passed
+    SIGNOFF PASS btl_tile_g11: 29 passed
+    SIGNOFF PASS btl_lane_g11_eco: 29 passed
+    SIGNOFF PASS btl_tile_g11_eco: 30 passed
+
+The 1.0 GHz lane's run was started by ``make signoff``, which was stopped during the tile's run that
+followed. The other runs went one at a time in the order of ``make signoff-grade``, the 1.1 GHz grade
+first, with the project's checks beside them. ``make checks`` passed at 1.1 GHz. The 1.0 GHz ECO lane and
+ECO tile, and the remaining project checks, had not finished when this was written. The mutant draws
+caught 26 of 30 and 18 of 20 at the lanes and 27 of 30 and 19 of 20 at the tiles, the same survivors as
+before. The tiles' coverage is 99.61% of lines and 98.76% of branches at 1.0 GHz, 99.63% and 98.83% at
+1.1 GHz.
