@@ -246,3 +246,5 @@ release 1.2: ECO tile whole sign-off,btl_tile_eco,sign-off,52390,0.0164,,0.0164,
 "release 1.5, clean clone, bench 2992df0: 1.1 GHz tile, sign-off",btl_tile_g11,signoff,71447,0.010341,,0.013283,,0,160707,runs/release.rst
 "release 1.5, clean clone, bench 2992df0: 1.1 GHz ECO lane, sign-off",btl_lane_g11_eco,signoff,33578,0.007745,,0.005789,,0,29413,runs/release.rst
 "release 1.5, clean clone, bench 2992df0: 1.1 GHz ECO tile, sign-off",btl_tile_g11_eco,signoff,71447,0.010341,,0.013283,,0,160707,runs/release.rst
+"release 1.5, clean clone, bench 2992df0: 1.0 GHz ECO lane, sign-off",btl_lane_eco,signoff,33005,0.015688,,0.010074,,0,29413,runs/release.rst
+"release 1.5, clean clone, bench 2992df0: 1.0 GHz ECO tile, sign-off",btl_tile_eco,signoff,62359,0.029982,,0.016886,,0,160707,runs/release.rst
